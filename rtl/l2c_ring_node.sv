@@ -1,0 +1,336 @@
+// Register ring node
+
+module l2c_ring_node (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        l2_reset_n,
+
+    // Ring
+    input  logic        ring_in_valid,
+    input  logic [15:0] ring_in_flit,
+    output logic        ring_out_valid,
+    output logic [15:0] ring_out_flit,
+
+    // Handshake with the main clock side
+    output logic        request_flag,
+    output logic        request_write,
+    output logic [7:0]  request_index,
+    output logic [31:0] request_data,
+    input  logic        acknowledge_flag,
+    input  logic        response_error,
+    input  logic [31:0] response_data
+);
+
+    localparam logic [1:0] KIND_READ     = 2'b01;
+    localparam logic [1:0] KIND_WRITE    = 2'b10;
+    localparam logic [1:0] KIND_RESPONSE = 2'b11;
+    localparam logic [1:0] STATUS_OK     = 2'b00;
+    localparam logic [1:0] STATUS_ERROR  = 2'b01;
+    localparam logic [1:0] STATUS_BUSY   = 2'b10;
+
+    typedef enum logic [1:0] {
+        FORWARD,
+        ANSWER,
+        CONSUME
+    } action_t;
+
+    typedef enum logic [2:0] {
+        SERVICE_IDLE,
+        SERVICE_RECEIVE,
+        SERVICE_LAUNCH,
+        SERVICE_REQUEST,
+        SERVICE_RELEASE
+    } service_t;
+
+    // Synchronise the acknowledge and the main clock reset
+
+    logic acknowledge_seen;
+    logic l2_in_reset;
+    logic l2_alive;
+
+    // Carry the reset inverted, so that the node takes requests from its first cycle after its own reset
+    l2c_sync #(
+        .WIDTH (2)
+    ) u_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .async_in ({acknowledge_flag, ~l2_reset_n}),
+        .sync_out ({acknowledge_seen, l2_in_reset})
+    );
+
+    assign l2_alive = ~l2_in_reset;
+
+    // Track the flit position inside a frame, dropping a frame that breaks off
+
+    logic [1:0] position;
+    action_t    action;
+    service_t   service;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position <= 2'd0;
+        end else if (!ring_in_valid || position == 2'd2) begin
+            position <= 2'd0;
+        end else begin
+            position <= position + 2'd1;
+        end
+    end
+
+    // Decide what to do with a frame from its header
+
+    logic [1:0] header_kind;
+    logic [5:0] header_hops;
+    logic       header_request;
+    logic       header_local;
+    logic       header_valid;
+    action_t    header_action;
+    logic [15:0] header_out;
+
+    assign header_kind = ring_in_flit[15:14];
+    assign header_hops = ring_in_flit[13:8];
+    assign header_request = (header_kind == KIND_READ) | (header_kind == KIND_WRITE);
+    assign header_local = header_request & (header_hops == 6'd0);
+    assign header_valid = ring_in_valid & (position == 2'd0);
+
+    always_comb begin
+        header_action = FORWARD;
+        header_out = ring_in_flit;
+        if (header_request & !header_local) begin
+            header_out = {header_kind, header_hops - 6'd1, ring_in_flit[7:0]};
+        end else if (header_local & !l2_alive) begin
+            header_action = ANSWER;
+            header_out = {KIND_RESPONSE, STATUS_ERROR, 4'd0, ring_in_flit[7:0]};
+        end else if (header_local & ((service != SERVICE_IDLE) | acknowledge_seen)) begin
+            header_action = ANSWER;
+            header_out = {KIND_RESPONSE, STATUS_BUSY, 4'd0, ring_in_flit[7:0]};
+        end else if (header_local) begin
+            header_action = CONSUME;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            action <= FORWARD;
+        end else if (header_valid) begin
+            action <= header_action;
+        end
+    end
+
+    // Turn every arriving flit into a flit to send, or into nothing
+
+    logic        pass_valid;
+    logic [15:0] pass_flit;
+    logic        pass_continues;
+
+    always_comb begin
+        if (header_valid) begin
+            pass_valid = header_action != CONSUME;
+            pass_flit = header_out;
+        end else begin
+            pass_valid = ring_in_valid & (action != CONSUME);
+            pass_flit = (action == ANSWER) ? 16'd0 : ring_in_flit;
+        end
+    end
+
+    assign pass_continues = pass_valid & ~header_valid;
+
+    // Capture a consumed request while both handshake flags are low
+
+    logic capture_header;
+    logic capture_high;
+    logic capture_low;
+
+    assign capture_header = header_valid & (header_action == CONSUME);
+    assign capture_high = ring_in_valid & (position == 2'd1) & (service == SERVICE_RECEIVE);
+    assign capture_low = ring_in_valid & (position == 2'd2) & (service == SERVICE_RECEIVE);
+
+    logic request_clk;
+
+    l2c_clock_gate u_request_gate (
+        .clk       (clk),
+        .enable    (capture_header | capture_high | capture_low),
+        .scan_en   (scan_en),
+        .gated_clk (request_clk)
+    );
+
+    // Keep the held request without reset, so that a reset of this side never
+    // changes what the main clock side samples
+    always_ff @(posedge request_clk) begin
+        if (capture_header) begin
+            request_write <= header_kind == KIND_WRITE;
+            request_index <= ring_in_flit[7:0];
+        end
+        if (capture_high) begin
+            request_data[31:16] <= ring_in_flit;
+        end
+        if (capture_low) begin
+            request_data[15:0] <= ring_in_flit;
+        end
+    end
+
+    // Run one request through the handshake
+
+    logic       response_pending;
+    logic       response_sent;
+    logic [1:0] response_status;
+    logic       response_zero;
+    logic       send_start;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            service <= SERVICE_IDLE;
+            request_flag <= 1'b0;
+            response_pending <= 1'b0;
+            response_status <= STATUS_OK;
+            response_zero <= 1'b0;
+        end else begin
+            if (response_sent) begin
+                response_pending <= 1'b0;
+            end
+            case (service)
+                SERVICE_IDLE: begin
+                    if (capture_header) begin
+                        service <= SERVICE_RECEIVE;
+                    end
+                end
+                SERVICE_RECEIVE: begin
+                    if (!ring_in_valid) begin
+                        service <= SERVICE_IDLE;
+                    end else if (capture_low) begin
+                        service <= SERVICE_LAUNCH;
+                    end
+                end
+                SERVICE_LAUNCH: begin
+                    if (!l2_alive) begin
+                        response_pending <= 1'b1;
+                        response_status <= STATUS_ERROR;
+                        response_zero <= 1'b1;
+                        service <= SERVICE_RELEASE;
+                    end else if (!acknowledge_seen) begin
+                        request_flag <= 1'b1;
+                        service <= SERVICE_REQUEST;
+                    end
+                end
+                SERVICE_REQUEST: begin
+                    if (!l2_alive) begin
+                        request_flag <= 1'b0;
+                        response_pending <= 1'b1;
+                        response_status <= STATUS_ERROR;
+                        response_zero <= 1'b1;
+                        service <= SERVICE_RELEASE;
+                    end else if (acknowledge_seen) begin
+                        request_flag <= 1'b0;
+                        response_pending <= 1'b1;
+                        response_status <= response_error ? STATUS_ERROR : STATUS_OK;
+                        response_zero <= 1'b0;
+                        service <= SERVICE_RELEASE;
+                    end
+                end
+                default: begin
+                    if (send_start && !l2_alive) begin
+                        response_zero <= 1'b1;
+                    end
+                    if (!acknowledge_seen && !response_pending) begin
+                        service <= SERVICE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Send the response when the output is between frames and nothing waits
+
+    logic        send_active;
+    logic [1:0]  send_index;
+    logic        send_now;
+    logic [1:0]  send_flit_index;
+    logic [15:0] send_flit;
+    logic [1:0]  send_status;
+    logic [31:0] send_data;
+    logic [1:0]  queue_count;
+
+    assign send_start = response_pending & ~send_active & (queue_count == 2'd0) & ~pass_continues;
+    assign send_now = send_start | send_active;
+    assign send_flit_index = send_active ? send_index : 2'd0;
+    assign response_sent = send_now & (send_flit_index == 2'd2);
+
+    // Answer ERROR with data 0 if the main clock side went into reset before the header leaves
+    assign send_status = l2_alive ? response_status : STATUS_ERROR;
+
+    // The held response is stable until this node raises its next request
+    assign send_data = response_zero ? 32'd0 : response_data;
+
+    always_comb begin
+        case (send_flit_index)
+            2'd0: send_flit = {KIND_RESPONSE, send_status, 4'd0, request_index};
+            2'd1: send_flit = send_data[31:16];
+            default: send_flit = send_data[15:0];
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_active <= 1'b0;
+            send_index <= 2'd0;
+        end else if (send_now) begin
+            send_active <= ~response_sent;
+            send_index <= send_flit_index + 2'd1;
+        end
+    end
+
+    // Queue passing flits behind a response, three deep
+
+    logic        queue_push;
+    logic        queue_pop;
+    logic [1:0]  queue_slot;
+    logic [15:0] queue_flit [3];
+
+    assign queue_pop = ~send_now & (queue_count != 2'd0);
+    assign queue_push = pass_valid & (send_now | (queue_count != 2'd0));
+    assign queue_slot = queue_count - {1'b0, queue_pop};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+            for (int slot = 0; slot < 3; slot++) begin
+                queue_flit[slot] <= '0;
+            end
+        end else begin
+            queue_count <= queue_slot + {1'b0, queue_push};
+            for (int slot = 0; slot < 3; slot++) begin
+                if (queue_push && queue_slot == 2'(slot)) begin
+                    queue_flit[slot] <= pass_flit;
+                end else if (queue_pop && slot < 2) begin
+                    queue_flit[slot] <= queue_flit[slot + 1];
+                end
+            end
+        end
+    end
+
+    // Check that a response never meets a full queue
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(queue_push && !queue_pop && queue_count == 2'd3)) else $error("ring node queue overflow");
+        end
+    end
+
+    // Register the output
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_out_valid <= 1'b0;
+            ring_out_flit <= '0;
+        end else if (send_now) begin
+            ring_out_valid <= 1'b1;
+            ring_out_flit <= send_flit;
+        end else if (queue_count != 2'd0) begin
+            ring_out_valid <= 1'b1;
+            ring_out_flit <= queue_flit[0];
+        end else begin
+            ring_out_valid <= pass_valid;
+            ring_out_flit <= pass_valid ? pass_flit : 16'd0;
+        end
+    end
+
+endmodule
