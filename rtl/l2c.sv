@@ -1,7 +1,7 @@
 // Shared L2 memory controller
 
 module l2c #(
-    parameter int BUFFER_ENTRIES = 4
+    parameter int BUFFER_ENTRIES = 6
 ) (
     input  logic         clk_l2,
     input  logic         rst_l2_n,

@@ -167,6 +167,7 @@ module l2c_cache
     logic                  maint_lost;
     logic                  maint_parked;
     logic                  maint_finished;
+    logic                  maint_behind;
     logic                  maint_park_on_wb;
     logic [BUFFER_ENTRIES-1:0] maint_park_mask;
     logic                  walk_waiting;
@@ -188,6 +189,7 @@ module l2c_cache
     logic [1:0][AGE_BITS-1:0]          ta_age;
     logic [1:0]                        tr_valid;
     lane_op_t [1:0]                    tr_op;
+    logic [1:0][AGE_BITS-1:0]          tr_age;
     logic [1:0]                        hb_valid;
     lane_op_t [1:0]                    hb_op;
     logic [1:0][AGE_BITS-1:0]          hb_age;
@@ -260,6 +262,7 @@ module l2c_cache
             .range_last       (range_last),
             .tr_valid         (tr_valid[lane]),
             .tr_op            (tr_op[lane]),
+            .tr_age           (tr_age[lane]),
             .hb_valid         (hb_valid[lane]),
             .hb_op            (hb_op[lane]),
             .hb_age           (hb_age[lane]),
@@ -340,7 +343,8 @@ module l2c_cache
     logic [1:0]                        fill_alloc_no_way;
     logic [1:0]                        fill_alloc_lock;
     logic [1:0][1:0]                   fill_alloc_owner;
-    logic [2:0]                        fill_free_count;
+    logic                              fill_free_some;
+    logic                              fill_free_more;
     logic [1:0][2:0]                   fill_free_index;
     logic [BUFFER_ENTRIES-1:0]         fill_pending;
     logic [BUFFER_ENTRIES-1:0]         fill_answer;
@@ -364,7 +368,8 @@ module l2c_cache
     logic [1:0]                        wb_alloc_maint;
     logic [1:0][127:0]                 wb_alloc_data;
     logic [1:0][15:0]                  wb_alloc_strb;
-    logic [2:0]                        wb_free_count;
+    logic                              wb_free_some;
+    logic                              wb_free_more;
     logic [1:0][2:0]                   wb_free_index;
     logic [1:0]                        wb_capture_valid;
     logic [1:0][2:0]                   wb_capture_index;
@@ -388,7 +393,8 @@ module l2c_cache
         .alloc_no_way    (fill_alloc_no_way),
         .alloc_lock      (fill_alloc_lock),
         .alloc_owner     (fill_alloc_owner),
-        .free_count      (fill_free_count),
+        .free_some       (fill_free_some),
+        .free_more       (fill_free_more),
         .free_index      (fill_free_index),
         .tr_line         (tr_line),
         .tr_match        (tr_fill_match),
@@ -443,7 +449,8 @@ module l2c_cache
         .alloc_data       (wb_alloc_data),
         .alloc_strb       (wb_alloc_strb),
         .alloc_maint      (wb_alloc_maint),
-        .free_count       (wb_free_count),
+        .free_some        (wb_free_some),
+        .free_more        (wb_free_more),
         .free_index       (wb_free_index),
         .capture_valid    (wb_capture_valid),
         .capture_index    (wb_capture_index),
@@ -568,6 +575,12 @@ module l2c_cache
     ) u_resolve (
         .clk               (clk),
         .rst_n             (rst_n),
+        .ta_valid          (ta_valid),
+        .ta_op             (ta_op),
+        .ta_age            (ta_age),
+        .tr_valid          (tr_valid),
+        .tr_op             (tr_op),
+        .tr_age            (tr_age),
         .hb_valid          (hb_valid),
         .hb_op             (hb_op),
         .hb_age            (hb_age),
@@ -594,9 +607,11 @@ module l2c_cache
         .tag_room          (tag_room),
         .fill_pending      (fill_pending),
         .wb_busy           (wb_busy),
-        .fill_free_count   (fill_free_count),
+        .fill_free_some    (fill_free_some),
+        .fill_free_more    (fill_free_more),
         .fill_free_index   (fill_free_index),
-        .wb_free_count     (wb_free_count),
+        .wb_free_some      (wb_free_some),
+        .wb_free_more      (wb_free_more),
         .wb_free_index     (wb_free_index),
         .walk_waiting      (walk_waiting),
         .walk_set          (walk_set),
@@ -617,6 +632,7 @@ module l2c_cache
         .park_mask         (park_mask),
         .answer_take       (answer_take),
         .maint_done        (maint_finished),
+        .maint_behind      (maint_behind),
         .maint_park        (maint_parked),
         .maint_park_on_wb  (maint_park_on_wb),
         .maint_park_mask   (maint_park_mask),
@@ -828,6 +844,7 @@ module l2c_cache
         .taken               (maint_take),
         .lost                (maint_lost),
         .done                (maint_finished),
+        .behind              (maint_behind),
         .parked              (maint_parked),
         .parked_on_wb        (maint_park_on_wb),
         .parked_mask         (maint_park_mask),

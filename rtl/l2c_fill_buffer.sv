@@ -16,7 +16,8 @@ module l2c_fill_buffer
     input  logic [1:0]                            alloc_no_way,
     input  logic [1:0]                            alloc_lock,
     input  logic [1:0][1:0]                       alloc_owner,
-    output logic [2:0]                            free_count,
+    output logic                                  free_some,
+    output logic                                  free_more,
     output logic [1:0][2:0]                       free_index,
 
     // Compares for the lanes in TR
@@ -82,13 +83,15 @@ module l2c_fill_buffer
 
     // Find the free entries
     always_comb begin
-        free_count = '0;
+        free_some = 1'b0;
+        free_more = 1'b0;
         free_index[0] = '0;
         free_index[1] = '0;
         for (int index = BUFFER_ENTRIES - 1; index >= 0; index--) begin
             if (state[index] == FILL_FREE) begin
                 free_index[0] = 3'(index);
-                free_count = free_count + 3'd1;
+                free_more = free_more | free_some;
+                free_some = 1'b1;
             end
         end
         for (int index = 0; index < BUFFER_ENTRIES; index++) begin

@@ -8,6 +8,14 @@ module l2c_hb_resolve
     input  logic                             clk,
     input  logic                             rst_n,
 
+    // Requests in TA and TR, for the order between the lanes
+    input  logic [1:0]                       ta_valid,
+    input  lane_op_t [1:0]                   ta_op,
+    input  logic [1:0][AGE_BITS-1:0]         ta_age,
+    input  logic [1:0]                       tr_valid,
+    input  lane_op_t [1:0]                   tr_op,
+    input  logic [1:0][AGE_BITS-1:0]         tr_age,
+
     // Lane state in HB
     input  logic [1:0]                       hb_valid,
     input  lane_op_t [1:0]                   hb_op,
@@ -37,9 +45,11 @@ module l2c_hb_resolve
     input  logic                             tag_room,
     input  logic [BUFFER_ENTRIES-1:0]        fill_pending,
     input  logic [BUFFER_ENTRIES-1:0]        wb_busy,
-    input  logic [2:0]                       fill_free_count,
+    input  logic                             fill_free_some,
+    input  logic                             fill_free_more,
     input  logic [1:0][2:0]                  fill_free_index,
-    input  logic [2:0]                       wb_free_count,
+    input  logic                             wb_free_some,
+    input  logic                             wb_free_more,
     input  logic [1:0][2:0]                  wb_free_index,
     input  logic                             walk_waiting,
     input  logic [7:0]                       walk_set,
@@ -68,6 +78,7 @@ module l2c_hb_resolve
 
     // Outcome of a maintenance operation in HB
     output logic                             maint_done,
+    output logic                             maint_behind,
     output logic                             maint_park,
     output logic                             maint_park_on_wb,
     output logic [BUFFER_ENTRIES-1:0]        maint_park_mask,
@@ -175,8 +186,8 @@ module l2c_hb_resolve
         for (int lane = 0; lane < 2; lane++) begin
             logic first;
             first = ~hb_valid[1-lane] | ~may_allocate[1-lane] | (may_allocate[lane] & older[lane]);
-            fill_room[lane] = (fill_free_count >= 3'd2) | ((fill_free_count == 3'd1) & first);
-            wb_room[lane] = (wb_free_count >= 3'd2) | ((wb_free_count == 3'd1) & first);
+            fill_room[lane] = fill_free_more | (fill_free_some & first);
+            wb_room[lane] = wb_free_more | (wb_free_some & first);
         end
     end
 
@@ -324,16 +335,43 @@ module l2c_hb_resolve
         end
     end
 
-    // Two lanes touching one set: the younger one replays. The test uses what each lane
-    // wants to do, not whether it gets its banks, so that it stays short. A miss that may not
-    // allocate yet touches nothing, so that it never blocks the first waiter of the queue.
+    // Find an older request of the same set in TA, TR or HB of the other lane. Requests of an
+    // agent that waits in the allocation queue do not count, nor does an older miss that cannot
+    // allocate now or that gives way because its victim is this lane's hit: each of them may be
+    // waiting for this lane to go on. Only a strictly older request in TA or TR counts, because
+    // ages saturate and a tie there could block both lanes for good; in HB a tie goes to lane 0.
+    logic [1:0] older_ahead;
+
+    always_comb begin
+        for (int lane = 0; lane < 2; lane++) begin
+            logic ta_older;
+            logic tr_older;
+            logic ta_waits;
+            logic tr_waits;
+            logic hb_waits;
+            ta_older = ta_age[1-lane] > hb_age[lane];
+            tr_older = tr_age[1-lane] > hb_age[lane];
+            ta_waits = ta_op[1-lane].maint ? waiting[AGENT_MAINT] : waiting[1-lane];
+            tr_waits = tr_op[1-lane].maint ? waiting[AGENT_MAINT] : waiting[1-lane];
+            hb_waits = agent_waiting[1-lane] | wants_wait[1-lane] | victim_clash[1-lane];
+            older_ahead[lane] = (ta_valid[1-lane] & (ta_op[1-lane].line[7:0] == set[lane]) & ta_older &
+                                 ~ta_waits) |
+                                (tr_valid[1-lane] & (tr_op[1-lane].line[7:0] == set[lane]) & tr_older &
+                                 ~tr_waits) |
+                                (same_set & older[1-lane] & ~hb_waits);
+        end
+    end
+
+    // Let a lane change a set only when no older request of the other lane is on that set, in
+    // flight or in HB. Otherwise the younger one replays. The test uses what each lane wants to
+    // do, not whether it gets its banks, so that it stays short, and a miss that may not
+    // allocate yet touches nothing.
     logic [1:0] lose_set;
     logic [1:0] execute;
 
     always_comb begin
-        lose_set[0] = same_set & touch[0] & touch[1] & older[1];
-        lose_set[1] = same_set & touch[1] & touch[0] & older[0];
         for (int lane = 0; lane < 2; lane++) begin
+            lose_set[lane] = touch[lane] & older_ahead[lane];
             execute[lane] = ready[lane] & ~lose_set[lane];
         end
     end
@@ -357,7 +395,10 @@ module l2c_hb_resolve
         end
     end
 
-    // Report the maintenance step, which is in one lane at most
+    // Report the maintenance step, which is in one lane at most. While it waits behind another
+    // waiter it is not offered, so that it does not take the lane of the first waiter.
+    assign maint_behind = waiting[AGENT_MAINT] & behind[AGENT_MAINT];
+
     always_comb begin
         maint_done = 1'b0;
         maint_park = 1'b0;
@@ -399,20 +440,15 @@ module l2c_hb_resolve
         end
     end
 
-    // Drive the bank accesses
+    // Drive the bank accesses. Row and write come straight from the compare, because only the
+    // late enable decides whether the access happens: the target is the hit way of a lookup.
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
             logic [1:0] way;
-            if (action[lane] == ACT_HIT) begin
-                way = hit_way[lane];
-            end else if (action[lane] == ACT_MAINT) begin
-                way = target_way[lane];
-            end else begin
-                way = victim_way[lane];
-            end
+            way = target[lane] ? target_way[lane] : victim_way[lane];
             if (hb_valid[lane]) begin
                 bank_access[lane] = execute[lane] & need_banks[lane];
-                bank_write[lane] = (action[lane] == ACT_HIT) & hb_op[lane].write;
+                bank_write[lane] = hit[lane] & hb_op[lane].write & ~hb_op[lane].maint;
                 bank_row[lane] = {way, set[lane][7:1]};
             end else begin
                 bank_access[lane] = window_go[lane] & window_allowed[lane];
@@ -654,9 +690,9 @@ module l2c_hb_resolve
     // Check that two new entries never share one free entry
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(fill_alloc[0] && fill_alloc[1]) || fill_free_count >= 3'd2)
+            assert (!(fill_alloc[0] && fill_alloc[1]) || fill_free_more)
                 else $error("two fills share one free entry");
-            assert (!(wb_alloc[0] && wb_alloc[1]) || wb_free_count >= 3'd2)
+            assert (!(wb_alloc[0] && wb_alloc[1]) || wb_free_more)
                 else $error("two writebacks share one free entry");
         end
     end

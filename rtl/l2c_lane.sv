@@ -41,6 +41,7 @@ module l2c_lane
 
     output logic                      tr_valid,
     output lane_op_t                  tr_op,
+    output logic [AGE_BITS-1:0]       tr_age,
     output logic                      hb_valid,
     output lane_op_t                  hb_op,
     output logic [AGE_BITS-1:0]       hb_age,
@@ -106,7 +107,6 @@ module l2c_lane
     end
 
     // Carry the age of the request along for the order between the lanes
-    logic [AGE_BITS-1:0] tr_age;
 
     always_ff @(posedge clk) begin
         tr_op <= ta_op;

@@ -51,6 +51,7 @@ module l2c_maint
     input  logic [1:0]                  taken,
     input  logic                        lost,
     input  logic                        done,
+    input  logic                        behind,
     input  logic                        parked,
     input  logic                        parked_on_wb,
     input  logic [BUFFER_ENTRIES-1:0]   parked_mask,
@@ -143,7 +144,7 @@ module l2c_maint
         op.command = command;
         op.way = way;
         op.line = line;
-        offer = (op_state == OP_READY) &
+        offer = (op_state == OP_READY) & ~behind &
                 (((state == ADDRESS_WALK) & ~window_line) | ((state == SET_WALK) & set_checked));
     end
 

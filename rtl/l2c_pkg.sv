@@ -1,4 +1,4 @@
-// Cache constants and helpers
+// Cache constants, types and functions
 
 package l2c_pkg;
 
@@ -11,7 +11,7 @@ package l2c_pkg;
 
     // Port request queue and ages
     localparam int QUEUE_DEPTH = 4;
-    localparam int AGE_BITS    = 6;
+    localparam int AGE_BITS    = 8;
 
     // Tag write queue
     localparam int TAG_QUEUE_DEPTH = 8;

@@ -1,0 +1,62 @@
+# Kinabalu-L2C build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+PYTHON ?= python3
+THREADS ?= 8
+BUFFER_ENTRIES ?= 6
+
+.PHONY: all help kit check signoff signoff-early floorplan-check model bench clean
+
+all: views
+
+help:
+	@echo "make kit          graded run-time copy of the kit under build/kit"
+	@echo "make synth        synthesized netlist build/synth/l2c.v"
+	@echo "make place        floorplan, grid, scan and global placement"
+	@echo "make groute       global route and congestion map"
+	@echo "make views        GDS, LEF, Liberty, netlist, SPEF and SDC under build/views"
+	@echo "make bench        every testbench run in the simulator"
+	@echo "make model        the protocol and pipeline models (outside CI)"
+	@echo "make check        what CI runs"
+	@echo "make signoff      every check of the sign-off command on a clean build"
+
+# Grade rules on a run-time copy of the kit
+kit: $(BUILD)/kit/.done
+$(BUILD)/kit/.done: scripts/grade_kit.py
+	$(PYTHON) scripts/grade_kit.py --out $(BUILD)/kit
+	touch $@
+
+include tools/synth.mk
+include tools/flow.mk
+include tools/backend.mk
+include tb/bench.mk
+include model/model.mk
+
+# Floorplan and scan targets of the placed design
+floorplan-check: $(BUILD)/flow/l2c_placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+
+# Sign-off, early checks on the placed design
+signoff-early: $(BUILD)/flow/l2c_placed.def
+	signoff run signoff/l2c.toml --early $<
+
+# Continuous integration
+check:
+	signoff run signoff/l2c.toml --only lock,design,bench,mutants
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) floorplan-check
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/l2c_placed.v
+	$(MAKE) signoff-early
+
+# Whole sign-off from a clean build
+signoff:
+	$(MAKE) views
+	signoff run signoff/l2c.toml
+
+clean:
+	rm -rf $(BUILD)/*
