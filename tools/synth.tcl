@@ -23,9 +23,11 @@ read_lef -library $cell_views/lef/sky130_fd_sc_hd.lef
 read_lef -library $kit_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_lef -library $kit_dir/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
-# Bar probe, power-domain and scan cells
+# Bar probe, power-domain, scan and enable flop cells
 # Scan flops stay out because the flow swaps flops for their scan twins after the floorplan.
-set_dont_use {sky130_fd_sc_hd__probe* *lpflow* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
+# Enable flops stay out too: their scan twin (sedfxtp) needs about 0.96 ns of setup at the slow
+# corner, against about 0.5 ns for a plain scan flop behind a mux.
+set_dont_use {sky130_fd_sc_hd__probe* *lpflow* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*}
 
 # Keep registers by name and value for the equivalence check and sign-off's RTL comparison
 set_register_policy keep
