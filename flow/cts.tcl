@@ -1,0 +1,183 @@
+# Clock trees of l2c
+
+source [file join [file dirname [info script]] common.tcl]
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+set report_dir [file join $flow_dir reports]
+file mkdir $report_dir
+
+# Read the views of both corners, slow first
+set fast_liberty_files $::env(FAST_LIBERTY_FILES)
+set read_files {}
+foreach lib [concat $liberty_files $fast_liberty_files] {
+    if {$lib ni $read_files} {
+        read_liberty $lib
+        lappend read_files $lib
+    }
+}
+read_db [file join $flow_dir 6_place.odb]
+
+# Time both modes at both corners
+set modes [list func $sdc_file shift $::env(SHIFT_SDC)]
+foreach {mode file} $modes {
+    read_sdc -mode $mode $file
+}
+foreach {mode file} $modes {
+    define_scene ${mode}_slow -mode $mode -liberty $liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files
+}
+set_mode func
+
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Estimate wires with values fitted to the slow corner's extraction of a routed run
+# The LEF's values give half the capacitance that extraction finds, and a tree built on them came
+# out 70% later once routed. Clock wires take the trunk rule's double width on met3 and met4.
+set layer_values {
+    met1 1.63e-3 1.80e-4
+    met2 1.65e-3 1.65e-4
+    met3 1.78e-4 1.81e-4
+    met4 1.80e-4 1.57e-4
+}
+foreach {layer resistance capacitance} $layer_values {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach via {mcon via via2 via3} {
+    set_layer_rc -via $via -resistance 6.1e-3
+}
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -resistance 1.2e-4 -capacitance 1.9e-4
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Buffer the test inputs
+# Case analysis holds scan_en and test_mode constant in both modes, so repair would leave their
+# nets with all their loads and sign-off would see their slew. Free them for this repair; the
+# constraints are read again once the tree is built.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+estimate_parasitics -placement
+repair_design
+
+# Show where the clk_l2 tree starts
+set block [ord::get_db_block]
+set clock_pin [$block findBTerm clk_l2]
+set pin_box [$clock_pin getBBox]
+puts [format "cts: clk_l2 pin at (%.1f, %.1f) um, die centre line at x %.1f um" \
+    [expr {[$pin_box xCenter] / 1000.0}] [expr {[$pin_box yCenter] / 1000.0}] \
+    [expr {[[$block getDieArea] xCenter] / 1000.0}]]
+
+# Build the trees
+# The data macros' clk0 and both clocks of the tag macros are sinks of the clk_l2 tree, as the
+# flops are, so one skew bound covers them all. Inverters below a buffer at the root reached the
+# farthest sinks about 0.4 ns sooner than clock buffers at the slow corner. Sign-off holds clock
+# pins to 150 ps at the typical corner, which a slew of 0.25 ns at the registers at the slow corner
+# keeps with some margin. The skew aim leaves room for routing under 0.6 ns.
+set clock_tree_skew 0.35
+set clock_tree_slew 0.25
+set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set leaf_sinks 32
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -max_skew $clock_tree_skew -max_slew $clock_tree_slew -sink_clustering_size $leaf_sinks \
+    -apply_ndr none
+
+# Time ports against the built tree
+set ::clock_tree_built 1
+foreach {mode file} $modes {
+    read_sdc -mode $mode $file
+}
+set_mode func
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew
+report_clock_latency
+report_check_types -max_delay -min_delay
+
+# Repair setup, then hold with a margin for the fast corner
+set setup_margin 0.05
+set hold_margin 0.1
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalise
+detailed_placement
+check_placement -verbose
+
+# Give trunk nets double width and spacing
+# A trunk net drives only buffers, inverters and clock gates of the tree. A net that reaches
+# the clock pin of a flop or a macro is a leaf net and keeps the default rule.
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+proc clock_cell {instance} {
+    set master [$instance getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    set inputs 0
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { lappend outputs [$mterm getName] }
+        }
+    }
+    return [expr {[llength $outputs] == 1 && ($inputs == 1 || $outputs eq "GCLK")}]
+}
+set frontier [list [$clock_pin getNet]]
+set seen {}
+set trunk_nets {}
+while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[$net getName] in $seen} {
+        continue
+    }
+    lappend seen [$net getName]
+    set drives_tree 0
+    set drives_sink 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set instance [$iterm getInst]
+        if {![clock_cell $instance]} {
+            set drives_sink 1
+            continue
+        }
+        set drives_tree 1
+        foreach output [$instance getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                lappend frontier [$output getNet]
+            }
+        }
+    }
+    if {$drives_tree && !$drives_sink} {
+        lappend trunk_nets [$net getName]
+    }
+}
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+puts "cts: clock_trunk rule on [llength $trunk_nets] of [llength $seen] clk_l2 nets"
+
+# Report
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_design_area
+report_check_types -max_delay -min_delay
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+puts [format "cts: setup %.3f ns, hold %.3f ns, setup TNS %.2f ns" \
+    [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
+
+save_stage 8_cts

@@ -1,0 +1,155 @@
+# Timing ECO on the routed l2c
+
+source [file join [file dirname [info script]] common.tcl]
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+set report_dir [file join $flow_dir reports]
+file mkdir $report_dir
+
+# Read the views of both corners, slow first
+set fast_liberty_files $::env(FAST_LIBERTY_FILES)
+set read_files {}
+foreach lib [concat $liberty_files $fast_liberty_files] {
+    if {$lib ni $read_files} {
+        read_liberty $lib
+        lappend read_files $lib
+    }
+}
+read_db [file join $flow_dir 9_route.odb]
+
+# Time both modes at both corners on the built tree
+set ::clock_tree_built 1
+set modes [list func $sdc_file shift $::env(SHIFT_SDC)]
+foreach {mode file} $modes {
+    read_sdc -mode $mode $file
+}
+foreach {mode file} $modes {
+    define_scene ${mode}_slow -mode $mode -liberty $liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files
+}
+set_mode func
+
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Estimate wires with values fitted to the slow corner's extraction of a routed run
+# The LEF's values give half the capacitance that extraction finds, and a tree built on them came
+# out 70% later once routed. Clock wires take the trunk rule's double width on met3 and met4.
+set layer_values {
+    met1 1.63e-3 1.80e-4
+    met2 1.65e-3 1.65e-4
+    met3 1.78e-4 1.81e-4
+    met4 1.80e-4 1.57e-4
+}
+foreach {layer resistance capacitance} $layer_values {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach via {mcon via via2 via3} {
+    set_layer_rc -via $via -resistance 6.1e-3
+}
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -resistance 1.2e-4 -capacitance 1.9e-4
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Extract the slow corner with the maximum rules and the fast one with the minimum rules
+proc extract_corners {stage} {
+    set rules $::env(EXTRACTION_RULES)
+    foreach {side scenes} {max {func_slow shift_slow} min {func_fast shift_fast}} {
+        set spef [file join $::report_dir ${stage}_$side.spef]
+        extract_parasitics -ext_model_file $rules.$side.calibre
+        write_spef $spef
+        foreach scene $scenes {
+            read_spef -corner $scene $spef
+        }
+    }
+}
+
+# Report before the ECO
+extract_corners 10_eco_before
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, setup TNS %.2f ns" \
+    [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
+report_check_types -max_delay -min_delay -max_slew -max_capacitance
+report_tns
+report_tns -min
+
+# Repair on extracted wires, then route the nets that changed
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend trunk_nets [$net getName]
+    }
+}
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+    source $::env(ROUTE_HOOK)
+}
+
+# Case analysis holds scan_en and test_mode constant, so they are freed for the slew repair and
+# constrained again for the timing repair. The slew margin covers the diodes added below and the
+# sign-off extraction, which read up to 7% more slew at SRAM inputs than the router.
+global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+repair_design -slew_margin 25
+foreach {mode file} $modes {
+    read_sdc -mode $mode $file
+}
+set_mode func
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.02
+detailed_placement
+check_placement -verbose
+
+# Route again the trunk nets that the trunk check found off the rule
+# The router tapers a trunk to the default width where it cannot keep double spacing. A route from
+# scratch with another seed has cleared such spots.
+set reroute {}
+if {[info exists ::env(TRUNK_FIXES)] && [file exists $::env(TRUNK_FIXES)]} {
+    set channel [open $::env(TRUNK_FIXES)]
+    set reroute [split [string trim [read $channel]] "\n"]
+    close $channel
+}
+foreach name $reroute {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $reroute] trunk nets routed again"
+global_route -end_incremental
+detailed_route -output_drc [file join $report_dir 10_eco_drc.rpt] -verbose 1 -or_seed 3
+
+# Repair antennas with a wide margin
+# The router's own check reads up to 4.4 times lower ratios than the open check that sign-off runs,
+# on nets from the input ports and into the SRAMs. With 80% of margin the open check finds none.
+set diode_master sky130_fd_sc_hd__diode_2
+set violations [check_antennas -report_file [file join $report_dir 10_eco_antenna.rpt]]
+puts "eco: $violations nets over the antenna ratio by the router's check"
+repair_antennas $diode_master -ratio_margin 80
+detailed_placement
+check_placement -verbose
+detailed_route -output_drc [file join $report_dir 10_eco_drc.rpt] -verbose 1
+
+# Report after the ECO
+extract_corners 10_eco_after
+report_check_types -max_delay -min_delay -max_slew -max_capacitance
+report_tns
+report_tns -min
+report_design_area
+puts "eco: [check_antennas] antenna violations"
+puts [format "eco: after, setup %.3f ns, hold %.3f ns, setup TNS %.2f ns" \
+    [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
+set markers 0
+set drc_report [open [file join $report_dir 10_eco_drc.rpt]]
+foreach line [split [read $drc_report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $drc_report
+puts "eco: $markers router markers left"
+
+save_stage 10_eco

@@ -1,0 +1,57 @@
+# Hand-off views of l2c, one corner a session
+
+source [file join [file dirname [info script]] common.tcl]
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+set corner $::env(VIEW_CORNER)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+# Read the views of this corner alone
+# A session with several corners would give every timing model the slow corner's clock-to-output.
+set corner_files [dict create \
+    ss_100C_1v60 [list $liberty_files max] \
+    tt_025C_1v80 [list $::env(TYPICAL_LIBERTY_FILES) nom] \
+    ff_n40C_1v95 [list $::env(FAST_LIBERTY_FILES) min]]
+lassign [dict get $corner_files $corner] corner_liberty_files rules_side
+foreach lib $corner_liberty_files {
+    read_liberty $lib
+}
+read_db [file join $flow_dir 11_finish.odb]
+
+# Extract with the rules of this corner
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES).$rules_side.calibre
+set spef [file join $views_dir $design\_$corner.spef]
+write_spef $spef
+read_spef $spef
+
+# Time against an SDC without driving cells
+# The timing model would otherwise count the clock port's driving cell into every arc.
+set ::clock_tree_built 1
+set model_sdc [file join $flow_dir $design\_model_$corner.sdc]
+set channel [open $sdc_file]
+set lines [split [read $channel] "\n"]
+close $channel
+set channel [open $model_sdc w]
+foreach line $lines {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+        puts $channel $line
+    }
+}
+close $channel
+read_sdc $model_sdc
+report_check_types -max_delay -min_delay
+
+# Write the timing model
+write_timing_model -library_name $design\_$corner [file join $views_dir $design\_$corner.lib]
+puts "views: timing model and parasitics of $corner written"
+
+# Write the netlist, the abstract and the constraints once
+if {[info exists ::env(VIEW_SHARED)] && $::env(VIEW_SHARED)} {
+    read_sdc $sdc_file
+    write_sdc [file join $views_dir $design.sdc]
+    write_verilog -remove_cells [get_lib_cells {*/sky130_fd_sc_hd__fill_*}] [file join $views_dir $design.v]
+    write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
+    puts "views: netlist, LEF abstract and SDC written"
+}
