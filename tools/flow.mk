@@ -40,44 +40,44 @@ groute: $(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/7_congestion.png
 flow-images: $(FLOW_DIR)/6_place.png $(FLOW_DIR)/7_congestion.png
 
 # Floorplan stages
-$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $(NETLIST) $(FLOW_SDC) $(BUILD)/kit/.done
+$(FLOW_DIR)/1_floorplan.odb: $(call src,flow/floorplan.tcl) $(call src,flow/scan.tcl) $(call src,$(FLOW_COMMON)) $(NETLIST) $(call src,$(FLOW_SDC)) $(BUILD)/kit/.done
 	$(call flow_stage,flow/floorplan.tcl,1_floorplan)
 
-$(FLOW_DIR)/2_macros.odb: flow/macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/2_macros.odb: $(call src,flow/macros.tcl) $(call src,$(FLOW_COMMON)) $(FLOW_DIR)/1_floorplan.odb
 	$(call flow_stage,flow/macros.tcl,2_macros)
 
-$(FLOW_DIR)/3_pins.odb: flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_macros.odb
+$(FLOW_DIR)/3_pins.odb: $(call src,flow/pins.tcl) $(call src,$(FLOW_COMMON)) $(FLOW_DIR)/2_macros.odb
 	$(call flow_stage,flow/pins.tcl,3_pins)
 
-$(FLOW_DIR)/4_taps.odb: flow/taps.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pins.odb
+$(FLOW_DIR)/4_taps.odb: $(call src,flow/taps.tcl) $(call src,$(FLOW_COMMON)) $(FLOW_DIR)/3_pins.odb
 	$(call flow_stage,flow/taps.tcl,4_taps)
 
-$(FLOW_DIR)/5_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_taps.odb
+$(FLOW_DIR)/5_pdn.odb: $(call src,flow/pdn.tcl) $(call src,$(FLOW_COMMON)) $(FLOW_DIR)/4_taps.odb
 	$(call flow_stage,flow/pdn.tcl,5_pdn)
 
 # Global placement, scan stitching and legalisation, with the netlist for the
 # equivalence check
-$(FLOW_DIR)/6_place.odb $(FLOW_DIR)/l2c_placed.def $(FLOW_DIR)/l2c_placed.v &: flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+$(FLOW_DIR)/6_place.odb $(FLOW_DIR)/l2c_placed.def $(FLOW_DIR)/l2c_placed.v &: $(call src,flow/place.tcl) $(call src,flow/scan.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(FLOW_SDC)) \
         $(FLOW_DIR)/5_pdn.odb
 	$(call flow_stage,flow/place.tcl,6_place)
 
 # Global route, routes kept for the congestion map
-$(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/7_groute.segments &: flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/6_place.odb
+$(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/7_groute.segments &: $(call src,flow/groute.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(FLOW_SDC)) $(FLOW_DIR)/6_place.odb
 	$(call flow_stage,flow/groute.tcl,7_groute)
 
 # Pictures
-$(FLOW_DIR)/6_place.png: flow/image.tcl $(FLOW_DIR)/6_place.odb
+$(FLOW_DIR)/6_place.png: $(call src,flow/image.tcl) $(FLOW_DIR)/6_place.odb
 	@echo "flow: picture of the placed design"
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 \
 	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(FLOW_DIR)/logs/6_place_image.log 2>&1
 
-$(FLOW_DIR)/7_congestion.png: scripts/congestion_map.py flow/settings.tcl $(FLOW_DIR)/7_groute.segments
+$(FLOW_DIR)/7_congestion.png: $(call src,scripts/congestion_map.py) $(call src,flow/settings.tcl) $(FLOW_DIR)/7_groute.segments
 	$(PYTHON) scripts/congestion_map.py --def $(FLOW_DIR)/7_groute.def --settings flow/settings.tcl \
 	    --segments $(FLOW_DIR)/7_groute.segments --tech-lef $(FLOW_TECH_LEF) \
 	    $(addprefix --macro-lef ,$(FLOW_MACRO_LEFS)) --out $@
 
 # Supply feed points for sign-off, from the grid
-power-sources: $(FLOW_DIR)/5_pdn.odb scripts/power_sources.py
+power-sources: $(FLOW_DIR)/5_pdn.odb $(call src,scripts/power_sources.py)
 	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/5_pdn.def --settings flow/settings.tcl \
 	    --out signoff/l2c.power.toml
 

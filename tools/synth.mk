@@ -27,7 +27,7 @@ $(SYNTH_DIR)/parameters.txt: FORCE
 	mkdir -p $(@D)
 	echo "BUFFER_ENTRIES=$(BUFFER_ENTRIES)" | cmp -s - $@ || echo "BUFFER_ENTRIES=$(BUFFER_ENTRIES)" > $@
 
-$(SYNTH_DIR)/l2c.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SYNTH_DIR)/parameters.txt $(BUILD)/kit/.done
+$(SYNTH_DIR)/l2c.v: $(call src,$(RTL_FILES) constraints/func.sdc tools/synth.tcl) $(SYNTH_DIR)/parameters.txt $(BUILD)/kit/.done
 	@echo "synth: $(words $(RTL_FILES)) RTL files, BUFFER_ENTRIES=$(BUFFER_ENTRIES)"
 	start=$$(date +%s); \
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(BUILD)/kit $(BUFFER_ENTRIES) $(THREADS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; \

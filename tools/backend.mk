@@ -1,0 +1,129 @@
+# Layout rules from the clock tree to the hand-off views
+
+VIEWS_DIR := $(BUILD)/views
+PYTHON_EXE ?= $(PYTHON)
+SHIFT_SDC ?= constraints/shift.sdc
+KIT_LIB := $(BUILD)/kit/lib
+SRAM_LIBS := $(KIT_LIB)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(KIT_LIB)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+FAST_LIBS := $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+TYPICAL_LIBS := $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
+EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CELL_GDS := $(FLOW_CELL_VIEWS)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+            $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+BACKEND_CONSTRAINTS := $(FLOW_SDC) $(SHIFT_SDC)
+TRUNK_CHECK_LEFS = --lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) $(addprefix --lef ,$(FLOW_MACRO_LEFS))
+
+BACKEND_ENV = $(FLOW_ENV) THREADS=$(THREADS) SHIFT_SDC=$(SHIFT_SDC) \
+              FAST_LIBERTY_FILES="$(FAST_LIBS)" TYPICAL_LIBERTY_FILES="$(TYPICAL_LIBS)" \
+              EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS_DIR=$(VIEWS_DIR) ROUTE_HOOK=tools/route_hook.tcl
+
+# Run one stage script in the router and show its summary lines
+# (1: script, 2: log name, 3: more settings)
+define backend_stage
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@echo "flow: $(2) started"
+	@start=$$(date +%s); \
+	$(BACKEND_ENV) $(3) $(PNR) -exit $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -40 $(FLOW_DIR)/logs/$(2).log; echo "flow: $(2) failed"; exit 1; }; \
+	grep -hE '^[a-z_]+: ' $(FLOW_DIR)/logs/$(2).log || true; \
+	echo "flow: $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: cts route eco finish gds views trunk-check clock-check backend-images \
+        trunk-check-fails clock-check-fails
+
+cts: $(FLOW_DIR)/8_cts.odb
+route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
+finish: $(BUILD)/flow/l2c_final.def
+gds: $(BUILD)/flow/l2c.gds
+views: $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.sdc $(VIEWS_DIR)/l2c.gds \
+       $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEWS_DIR)/l2c_$(corner).lib)
+backend-images: $(FLOW_DIR)/8_cts.png $(FLOW_DIR)/l2c_final.png
+
+# Clock trees, timing repair and legalisation
+$(FLOW_DIR)/8_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(FLOW_DIR)/6_place.odb
+	$(call backend_stage,flow/cts.tcl,8_cts)
+
+# Global route, antenna repair and detailed route
+$(FLOW_DIR)/9_route.odb: flow/route.tcl tools/route_hook.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(FLOW_DIR)/8_cts.odb
+	$(call backend_stage,flow/route.tcl,9_route)
+
+# Last repairs on extracted wires
+# The trunk check lists the nets off the rule, which the ECO routes again, so its failure is ignored here.
+$(FLOW_DIR)/10_eco.odb: flow/eco.tcl tools/route_hook.tcl scripts/check_trunks.py $(FLOW_COMMON) \
+        $(BACKEND_CONSTRAINTS) $(FLOW_DIR)/9_route.odb
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@rm -f $(FLOW_DIR)/reports/9_route_trunks.txt
+	-$(PYTHON) scripts/check_trunks.py --def $(FLOW_DIR)/9_route.def $(TRUNK_CHECK_LEFS) \
+	    --list $(FLOW_DIR)/reports/9_route_trunks.txt > $(FLOW_DIR)/logs/9_route_trunks.log
+	@tail -1 $(FLOW_DIR)/logs/9_route_trunks.log
+	$(call backend_stage,flow/eco.tcl,10_eco,TRUNK_FIXES=$(FLOW_DIR)/reports/9_route_trunks.txt)
+
+# Fill and supply connections
+$(BUILD)/flow/l2c_final.def: flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/10_eco.odb
+	$(call backend_stage,flow/finish.tcl,11_finish)
+
+# GDS with the cell and SRAM layouts
+$(BUILD)/flow/l2c.gds: scripts/merge_gds.py $(BUILD)/flow/l2c_final.def
+	@echo "flow: merging the GDS"
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/flow/l2c_final.def \
+	    --tech-lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) $(addprefix --lef ,$(FLOW_MACRO_LEFS)) \
+	    --gds $(CELL_GDS) $(addprefix --macro-gds ,$(SRAM_GDS)) \
+	    --work $(BUILD)/gds --out $@
+
+# Hand-off views, one session for each corner
+$(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.sdc $(VIEWS_DIR)/l2c_ss_100C_1v60.lib &: \
+        flow/views.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(BUILD)/flow/l2c_final.def
+	$(call backend_stage,flow/views.tcl,12_views_ss_100C_1v60,VIEW_CORNER=ss_100C_1v60 VIEW_SHARED=1)
+
+$(VIEWS_DIR)/l2c_tt_025C_1v80.lib: flow/views.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(BUILD)/flow/l2c_final.def
+	$(call backend_stage,flow/views.tcl,12_views_tt_025C_1v80,VIEW_CORNER=tt_025C_1v80)
+
+$(VIEWS_DIR)/l2c_ff_n40C_1v95.lib: flow/views.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(BUILD)/flow/l2c_final.def
+	$(call backend_stage,flow/views.tcl,12_views_ff_n40C_1v95,VIEW_CORNER=ff_n40C_1v95)
+
+$(VIEWS_DIR)/l2c.gds: $(BUILD)/flow/l2c.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Trunk rule on the routed clock tree
+trunk-check: $(BUILD)/flow/l2c_final.def scripts/check_trunks.py
+	$(PYTHON) scripts/check_trunks.py --def $(BUILD)/flow/l2c_final.def $(TRUNK_CHECK_LEFS)
+
+# Skew and insertion delay of clk_l2 at the slow corner on extracted wires
+clock-check: $(BUILD)/flow/l2c_final.def $(VIEWS_DIR)/l2c.v scripts/check_clock.tcl
+	$(BACKEND_ENV) CHECK_DEF=$(BUILD)/flow/l2c_final.def CHECK_SPEF=$(VIEWS_DIR)/l2c_ss_100C_1v60.spef \
+	    $(VIEWER) -exit scripts/check_clock.tcl
+
+# Both checks must fail on inputs that break their rules
+trunk-check-fails:
+	@echo "trunk-check-fails: checking tests/cases/trunk_bad.def, which must fail"
+	if $(PYTHON) scripts/check_trunks.py --def tests/cases/trunk_bad.def \
+	    --lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF); then \
+	    echo "trunk-check-fails: the bad layout passed"; exit 1; \
+	else \
+	    echo "trunk-check-fails: failed as it must"; \
+	fi
+
+clock-check-fails: $(FLOW_DIR)/8_cts.def
+	@echo "clock-check-fails: checking the clock tree against tests/cases/clock_limits_tight.tcl, which must fail"
+	if $(BACKEND_ENV) CHECK_DEF=$(FLOW_DIR)/8_cts.def CHECK_LIMITS=tests/cases/clock_limits_tight.tcl \
+	    $(VIEWER) -exit scripts/check_clock.tcl; then \
+	    echo "clock-check-fails: the tree passed limits it cannot meet"; exit 1; \
+	else \
+	    echo "clock-check-fails: failed as it must"; \
+	fi
+
+# Pictures
+$(FLOW_DIR)/8_cts.def: $(FLOW_DIR)/8_cts.odb
+
+$(FLOW_DIR)/8_cts.png: flow/image.tcl $(FLOW_DIR)/8_cts.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/8_cts.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 \
+	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(FLOW_DIR)/logs/8_cts_image.log 2>&1
+
+$(FLOW_DIR)/l2c_final.png: flow/image.tcl $(BUILD)/flow/l2c_final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/flow/l2c_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 \
+	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(FLOW_DIR)/logs/final_image.log 2>&1
