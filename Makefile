@@ -24,9 +24,16 @@ help:
 	@echo "make check        what CI runs"
 	@echo "make signoff      every check of the sign-off command on a clean build"
 
+# Content stamps of the sources
+# A rule names a source through $(call src,FILE); its stamp moves only when the content changes,
+# so a stage is redone on a change of content and never on a date alone.
+STAMPS := $(BUILD)/stamps
+STAMPED :=
+src = $(eval STAMPED += $(1))$(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
 # Grade rules on a run-time copy of the kit
 kit: $(BUILD)/kit/.done
-$(BUILD)/kit/.done: scripts/grade_kit.py
+$(BUILD)/kit/.done: $(call src,scripts/grade_kit.py)
 	$(PYTHON) scripts/grade_kit.py --out $(BUILD)/kit
 	touch $@
 
@@ -35,6 +42,9 @@ include tools/flow.mk
 include tools/backend.mk
 include tb/bench.mk
 include model/model.mk
+
+# Refresh the stamps before any rule runs
+$(shell $(PYTHON) scripts/stamp.py $(STAMPS) $(sort $(STAMPED)))
 
 # Floorplan and scan targets of the placed design
 floorplan-check: $(BUILD)/flow/l2c_placed.def
