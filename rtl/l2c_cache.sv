@@ -209,6 +209,7 @@ module l2c_cache
     logic [1:0]                        target_dirty;
     logic [1:0]                        target_lock;
     logic [1:0][TAG_BITS-1:0]          target_tag;
+    logic [1:0]                        target_tag_parity;
     logic [1:0]                        parity_bad;
     logic [1:0][1:0]                   parity_lane_way;
     logic [1:0][3:0]                   parity_ways;
@@ -274,6 +275,7 @@ module l2c_cache
             .target_dirty     (target_dirty[lane]),
             .target_lock      (target_lock[lane]),
             .target_tag       (target_tag[lane]),
+            .target_tag_parity (target_tag_parity[lane]),
             .parity_bad       (parity_bad[lane]),
             .parity_way       (parity_lane_way[lane]),
             .parity_ways      (parity_ways[lane]),
@@ -364,10 +366,13 @@ module l2c_cache
     logic [AGE_BITS-1:0]               fill_bank_age;
     logic [1:0]                        wb_alloc;
     logic [1:0][LINE_BITS-1:0]         wb_alloc_line;
+    logic [1:0]                        wb_alloc_use_victim;
+    logic [1:0]                        wb_alloc_use_target;
     logic [1:0]                        wb_alloc_direct;
     logic [1:0]                        wb_alloc_maint;
     logic [1:0][127:0]                 wb_alloc_data;
     logic [1:0][15:0]                  wb_alloc_strb;
+    logic [1:0]                        wb_alloc_data_enable;
     logic                              wb_free_some;
     logic                              wb_free_more;
     logic [1:0][2:0]                   wb_free_index;
@@ -445,10 +450,15 @@ module l2c_cache
         .scan_en          (scan_en),
         .alloc_valid      (wb_alloc),
         .alloc_line       (wb_alloc_line),
+        .alloc_use_victim (wb_alloc_use_victim),
+        .alloc_victim_tag (victim_tag),
+        .alloc_use_target (wb_alloc_use_target),
+        .alloc_target_tag (target_tag),
         .alloc_direct     (wb_alloc_direct),
         .alloc_data       (wb_alloc_data),
         .alloc_strb       (wb_alloc_strb),
         .alloc_maint      (wb_alloc_maint),
+        .alloc_data_enable (wb_alloc_data_enable),
         .free_some        (wb_free_some),
         .free_more        (wb_free_more),
         .free_index       (wb_free_index),
@@ -592,6 +602,7 @@ module l2c_cache
         .target_dirty      (target_dirty),
         .target_lock       (target_lock),
         .target_tag        (target_tag),
+        .target_tag_parity (target_tag_parity),
         .parity_bad        (parity_bad),
         .parity_way        (parity_lane_way),
         .parity_ways       (parity_ways),
@@ -599,7 +610,6 @@ module l2c_cache
         .victim_way        (victim_way),
         .victim_valid      (victim_valid),
         .victim_dirty      (victim_dirty),
-        .victim_tag        (victim_tag),
         .uncached          (uncached),
         .fill_match        (fill_match),
         .wb_match          (wb_match),
@@ -654,6 +664,8 @@ module l2c_cache
         .fill_alloc_owner  (fill_alloc_owner),
         .wb_alloc          (wb_alloc),
         .wb_alloc_line     (wb_alloc_line),
+        .wb_alloc_use_victim (wb_alloc_use_victim),
+        .wb_alloc_use_target (wb_alloc_use_target),
         .wb_alloc_direct   (wb_alloc_direct),
         .wb_alloc_maint    (wb_alloc_maint),
         .tag_push          (tag_push[1:0]),
@@ -675,6 +687,8 @@ module l2c_cache
     // Partial lines of uncached writes come from the head of the port queue
     assign wb_alloc_data = head_wdata;
     assign wb_alloc_strb = head_be;
+    assign wb_alloc_data_enable[0] = hb_valid[0] & hb_op[0].write;
+    assign wb_alloc_data_enable[1] = hb_valid[1] & hb_op[1].write;
 
     // Bank requesters
     logic [REQUESTERS-1:0]                  bank_request;

@@ -28,6 +28,7 @@ module l2c_hb_resolve
     input  logic [1:0]                       target_dirty,
     input  logic [1:0]                       target_lock,
     input  logic [1:0][TAG_BITS-1:0]         target_tag,
+    input  logic [1:0]                       target_tag_parity,
     input  logic [1:0]                       parity_bad,
     input  logic [1:0][1:0]                  parity_way,
     input  logic [1:0][3:0]                  parity_ways,
@@ -35,7 +36,6 @@ module l2c_hb_resolve
     input  logic [1:0][1:0]                  victim_way,
     input  logic [1:0]                       victim_valid,
     input  logic [1:0]                       victim_dirty,
-    input  logic [1:0][TAG_BITS-1:0]         victim_tag,
     input  logic [1:0]                       uncached,
     input  logic [1:0][BUFFER_ENTRIES-1:0]   fill_match,
     input  logic [1:0][BUFFER_ENTRIES-1:0]   wb_match,
@@ -106,6 +106,8 @@ module l2c_hb_resolve
     output logic [1:0][1:0]                  fill_alloc_owner,
     output logic [1:0]                       wb_alloc,
     output logic [1:0][LINE_BITS-1:0]        wb_alloc_line,
+    output logic [1:0]                       wb_alloc_use_victim,
+    output logic [1:0]                       wb_alloc_use_target,
     output logic [1:0]                       wb_alloc_direct,
     output logic [1:0]                       wb_alloc_maint,
 
@@ -300,13 +302,15 @@ module l2c_hb_resolve
                 action[lane] = ACT_MAINT;
                 if (hb_op[lane].command == MAINT_PRELOAD_LOCK) begin
                     maint_tag[lane] = ~target_lock[lane];
-                    maint_entry[lane] = make_entry(1'b1, target_dirty[lane], 1'b1, target_tag[lane]);
+                    maint_entry[lane] = make_entry_parity(1'b1, target_dirty[lane], 1'b1, target_tag[lane],
+                                                          target_tag_parity[lane]);
                 end else if (command_invalidate) begin
                     maint_tag[lane] = 1'b1;
                     maint_entry[lane] = '0;
                 end else begin
                     maint_tag[lane] = target_dirty[lane];
-                    maint_entry[lane] = make_entry(target_lock[lane], 1'b0, 1'b1, target_tag[lane]);
+                    maint_entry[lane] = make_entry_parity(target_lock[lane], 1'b0, 1'b1, target_tag[lane],
+                                                          target_tag_parity[lane]);
                 end
                 maint_write_back[lane] = command_write_back & target_dirty[lane];
                 need_banks[lane] = maint_write_back[lane];
@@ -542,23 +546,22 @@ module l2c_hb_resolve
                               ((action[lane] == ACT_MAINT) & maint_write_back[lane]));
             wb_alloc_direct[lane] = (action[lane] == ACT_UNCACHED_WRITE);
             wb_alloc_maint[lane] = hb_op[lane].maint;
-            if (action[lane] == ACT_MISS) begin
-                wb_alloc_line[lane] = {victim_tag[lane], set[lane]};
-            end else if (action[lane] == ACT_MAINT) begin
-                wb_alloc_line[lane] = {target_tag[lane], set[lane]};
-            end else begin
-                wb_alloc_line[lane] = hb_op[lane].line;
-            end
+            wb_alloc_line[lane] = hb_op[lane].line;
+            wb_alloc_use_victim[lane] = (action[lane] == ACT_MISS);
+            wb_alloc_use_target[lane] = (action[lane] == ACT_MAINT);
         end
     end
 
-    // Push tag writes and touch the pseudo-LRU state
+    // Push tag writes and touch the pseudo-LRU state. The parity of a new entry is built from the
+    // parity of its tag, taken from registers or in parallel with the compare, so that only the
+    // lock and dirty bits of the chosen way are left at the end of the cycle.
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
             tag_push[lane] = 1'b0;
             tag_set[lane] = set[lane];
             tag_ways[lane] = 4'b0001 << hit_way[lane];
-            tag_entry[lane] = make_entry(target_lock[lane], 1'b1, 1'b1, hb_op[lane].line[19:8]);
+            tag_entry[lane] = make_entry_parity(target_lock[lane], 1'b1, 1'b1, hb_op[lane].line[19:8],
+                                                ^hb_op[lane].line[19:8]);
             if (action[lane] == ACT_ERROR) begin
                 tag_push[lane] = execute[lane];
                 tag_ways[lane] = parity_ways[lane];

@@ -55,6 +55,7 @@ module l2c_lane
     output logic                      target_dirty,
     output logic                      target_lock,
     output logic [TAG_BITS-1:0]       target_tag,
+    output logic                      target_tag_parity,
     output logic                      parity_bad,
     output logic [1:0]                parity_way,
     output logic [3:0]                parity_ways,
@@ -177,6 +178,7 @@ module l2c_lane
     logic [3:0]                entry_lock;
     logic [3:0][TAG_BITS-1:0]  entry_tag;
     logic [3:0]                entry_bad;
+    logic [3:0]                tag_parity;
     logic [3:0]                compare_way;
     logic [3:0]                hit_vector;
 
@@ -187,6 +189,7 @@ module l2c_lane
             entry_dirty[way] = hb_tags[16*way + 13];
             entry_lock[way] = hb_tags[16*way + 14];
             entry_bad[way] = ^hb_tags[16*way +: 16];
+            tag_parity[way] = ^hb_tags[16*way +: 12];
             compare_way[way] = (3'(way) >= ram_ways);
             hit_vector[way] = entry_valid[way] & compare_way[way] &
                               (entry_tag[way] == hb_op.line[19:8]);
@@ -242,6 +245,7 @@ module l2c_lane
         target_dirty = entry_dirty[target_way];
         target_lock = entry_lock[target_way];
         target_tag = entry_tag[target_way];
+        target_tag_parity = tag_parity[target_way];
     end
 
     // Choose a victim among unlocked cache ways without a fill in flight

@@ -66,6 +66,13 @@ package l2c_pkg;
         return {^body, body};
     endfunction
 
+    // Same entry, with the parity of the tag already known
+    function automatic logic [15:0] make_entry_parity(input logic lock, input logic dirty,
+                                                      input logic valid, input logic [TAG_BITS-1:0] tag,
+                                                      input logic tag_parity);
+        return {lock ^ dirty ^ valid ^ tag_parity, lock, dirty, valid, tag};
+    endfunction
+
     // Pick an invalid eligible way, else walk the tree past ineligible ways
     function automatic logic [1:0] pick_victim(input logic [3:0] eligible, input logic [3:0] valid,
                                                input logic [2:0] plru);

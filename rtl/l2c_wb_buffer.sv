@@ -12,10 +12,15 @@ module l2c_wb_buffer
     // Allocation from HB: lane 0 takes the lowest free entry, lane 1 the highest
     input  logic [1:0]                      alloc_valid,
     input  logic [1:0][LINE_BITS-1:0]       alloc_line,
+    input  logic [1:0]                      alloc_use_victim,
+    input  logic [1:0][TAG_BITS-1:0]        alloc_victim_tag,
+    input  logic [1:0]                      alloc_use_target,
+    input  logic [1:0][TAG_BITS-1:0]        alloc_target_tag,
     input  logic [1:0]                      alloc_direct,
     input  logic [1:0][127:0]               alloc_data,
     input  logic [1:0][15:0]                alloc_strb,
     input  logic [1:0]                      alloc_maint,
+    input  logic [1:0]                      alloc_data_enable,
     output logic                            free_some,
     output logic                            free_more,
     output logic [1:0][2:0]                 free_index,
@@ -59,32 +64,135 @@ module l2c_wb_buffer
     logic [BUFFER_ENTRIES-1:0][15:0]        strb;
     logic [BUFFER_ENTRIES-1:0]              maint;
 
+    // Stage each allocation for one cycle. The HB decision then only loads these registers, and
+    // the entry takes its line, strobes and data in the next cycle. The line is chosen after the
+    // register, so that the late choice between request, victim and maintenance line loads a few
+    // select bits instead of the whole line.
+    logic [1:0][BUFFER_ENTRIES-1:0] stage_take;
+    logic [1:0]                     stage_valid;
+    logic [1:0][LINE_BITS-1:0]      stage_request_line;
+    logic [1:0]                     stage_use_victim;
+    logic [1:0][TAG_BITS-1:0]       stage_victim_tag;
+    logic [1:0]                     stage_use_target;
+    logic [1:0][TAG_BITS-1:0]       stage_target_tag;
+    logic [1:0][LINE_BITS-1:0]      stage_line;
+    logic [1:0]                     stage_direct;
+    logic [1:0]                     stage_maint;
+    logic [1:0][127:0]              stage_data;
+    logic [1:0][15:0]               stage_strb;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_take <= '0;
+        end else begin
+            for (int lane = 0; lane < 2; lane++) begin
+                for (int index = 0; index < BUFFER_ENTRIES; index++) begin
+                    stage_take[lane][index] <= alloc_valid[lane] && free_index[lane] == 3'(index);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_request_line <= alloc_line;
+        stage_use_victim <= alloc_use_victim;
+        stage_victim_tag <= alloc_victim_tag;
+        stage_use_target <= alloc_use_target;
+        stage_target_tag <= alloc_target_tag;
+        stage_direct <= alloc_direct;
+        stage_maint <= alloc_maint;
+    end
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_stage
+        logic stage_clk;
+
+        l2c_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (alloc_data_enable[lane]),
+            .scan_en   (scan_en),
+            .gated_clk (stage_clk)
+        );
+
+        always_ff @(posedge stage_clk) begin
+            stage_data[lane] <= alloc_data[lane];
+            stage_strb[lane] <= alloc_strb[lane];
+        end
+
+        assign stage_valid[lane] = |stage_take[lane];
+
+        // Choose the staged line
+        always_comb begin
+            stage_line[lane] = stage_request_line[lane];
+            if (stage_use_victim[lane]) begin
+                stage_line[lane][19:8] = stage_victim_tag[lane];
+            end else if (stage_use_target[lane]) begin
+                stage_line[lane][19:8] = stage_target_tag[lane];
+            end
+        end
+    end
+
+    // Mark an entry held from its allocation to its write response, as the state does, but in a
+    // register of its own, so that the free entries come straight from flip-flops.
+    logic [BUFFER_ENTRIES-1:0] held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held <= '0;
+        end else begin
+            for (int index = 0; index < BUFFER_ENTRIES; index++) begin
+                if ((alloc_valid[0] && free_index[0] == 3'(index)) ||
+                    (alloc_valid[1] && free_index[1] == 3'(index))) begin
+                    held[index] <= 1'b1;
+                end else if (wb_done_valid && wb_done_id == 3'(index)) begin
+                    held[index] <= 1'b0;
+                end
+            end
+        end
+    end
+
     // Find the free entries
+    logic [BUFFER_ENTRIES-1:0] free;
+
     always_comb begin
         free_some = 1'b0;
         free_more = 1'b0;
         free_index[0] = '0;
         free_index[1] = '0;
+        free = ~held;
         for (int index = BUFFER_ENTRIES - 1; index >= 0; index--) begin
-            if (state[index] == WB_FREE) begin
+            if (free[index]) begin
                 free_index[0] = 3'(index);
                 free_more = free_more | free_some;
                 free_some = 1'b1;
             end
         end
         for (int index = 0; index < BUFFER_ENTRIES; index++) begin
-            if (state[index] == WB_FREE) begin
+            if (free[index]) begin
                 free_index[1] = 3'(index);
             end
         end
     end
 
-    // Compare the line with the lanes in TR
+    // Keep a copy of each line and its busy flag for the compare with the lanes in TR. The copy
+    // can be placed near the lanes, away from the line data and the memory master.
+    logic [BUFFER_ENTRIES-1:0][LINE_BITS-1:0] match_line;
+    logic [BUFFER_ENTRIES-1:0]                match_busy;
+
+    // Compare the line with the lanes in TR, staged lines included
+    logic [1:0][1:0] stage_match;
+
     always_comb begin
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int source = 0; source < 2; source++) begin
+                stage_match[lane][source] = stage_line[source] == tr_line[lane];
+            end
+        end
         for (int index = 0; index < BUFFER_ENTRIES; index++) begin
-            busy[index] = (state[index] != WB_FREE);
+            busy[index] = ~free[index];
             for (int lane = 0; lane < 2; lane++) begin
-                tr_match[lane][index] = busy[index] && line[index] == tr_line[lane];
+                tr_match[lane][index] = (match_busy[index] && match_line[index] == tr_line[lane]) ||
+                                        (stage_take[0][index] && stage_match[lane][0]) ||
+                                        (stage_take[1][index] && stage_match[lane][1]);
             end
         end
     end
@@ -116,8 +224,8 @@ module l2c_wb_buffer
         logic       load;
         logic       data_clk;
 
-        assign take[0] = alloc_valid[0] && free_index[0] == 3'(index);
-        assign take[1] = alloc_valid[1] && free_index[1] == 3'(index);
+        assign take[0] = stage_take[0][index];
+        assign take[1] = stage_take[1][index];
         assign capture[0] = capture_valid[0] && capture_index[0] == 3'(index);
         assign capture[1] = capture_valid[1] && capture_index[1] == 3'(index);
 
@@ -129,8 +237,8 @@ module l2c_wb_buffer
                 case (state[index])
                     WB_FREE: begin
                         if (take[0] || take[1]) begin
-                            maint[index] <= take[0] ? alloc_maint[0] : alloc_maint[1];
-                            if (take[0] ? alloc_direct[0] : alloc_direct[1]) begin
+                            maint[index] <= take[0] ? stage_maint[0] : stage_maint[1];
+                            if (take[0] ? stage_direct[0] : stage_direct[1]) begin
                                 state[index] <= WB_READY;
                             end else begin
                                 state[index] <= WB_DATA;
@@ -159,12 +267,24 @@ module l2c_wb_buffer
             end
         end
 
+        // Track the compare copy
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                match_busy[index] <= 1'b0;
+            end else if (take[0] || take[1]) begin
+                match_busy[index] <= 1'b1;
+            end else if (wb_done_valid && wb_done_id == 3'(index)) begin
+                match_busy[index] <= 1'b0;
+            end
+        end
+
         // Store line address and strobes
         always_ff @(posedge clk) begin
             if (take[0] || take[1]) begin
-                line[index] <= take[0] ? alloc_line[0] : alloc_line[1];
-                strb[index] <= (take[0] ? alloc_direct[0] : alloc_direct[1]) ?
-                               (take[0] ? alloc_strb[0] : alloc_strb[1]) : 16'hffff;
+                line[index] <= take[0] ? stage_line[0] : stage_line[1];
+                match_line[index] <= take[0] ? stage_line[0] : stage_line[1];
+                strb[index] <= (take[0] ? stage_direct[0] : stage_direct[1]) ?
+                               (take[0] ? stage_strb[0] : stage_strb[1]) : 16'hffff;
             end
         end
 
@@ -186,9 +306,9 @@ module l2c_wb_buffer
             end else if (capture[1]) begin
                 line_data <= capture_data[1];
             end else if (take[0]) begin
-                line_data <= alloc_data[0];
+                line_data <= stage_data[0];
             end else begin
-                line_data <= alloc_data[1];
+                line_data <= stage_data[1];
             end
         end
 
@@ -210,10 +330,18 @@ module l2c_wb_buffer
         walk_set_busy = 1'b0;
         maint_writebacks = 1'b0;
         for (int index = 0; index < BUFFER_ENTRIES; index++) begin
-            if (busy[index] && line[index][7:0] == walk_set) begin
+            if (state[index] != WB_FREE && line[index][7:0] == walk_set) begin
                 walk_set_busy = 1'b1;
             end
-            if (busy[index] && maint[index]) begin
+            if (state[index] != WB_FREE && maint[index]) begin
+                maint_writebacks = 1'b1;
+            end
+        end
+        for (int source = 0; source < 2; source++) begin
+            if (stage_valid[source] && stage_line[source][7:0] == walk_set) begin
+                walk_set_busy = 1'b1;
+            end
+            if (stage_valid[source] && stage_maint[source]) begin
                 maint_writebacks = 1'b1;
             end
         end
