@@ -55,7 +55,7 @@ signoff-early: $(BUILD)/flow/l2c_placed.def
 	signoff run signoff/l2c.toml --early $<
 
 # Continuous integration
-check:
+check: kit
 	signoff run signoff/l2c.toml --only lock,design,bench,mutants
 	$(MAKE) synth
 	$(MAKE) place
