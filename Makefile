@@ -21,6 +21,7 @@ help:
 	@echo "make views        GDS, LEF, Liberty, netlist, SPEF and SDC under build/views"
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make model        the protocol and pipeline models (outside CI)"
+	@echo "make reset-x      four-state simulation: no control output unknown after reset"
 	@echo "make check        what CI runs"
 	@echo "make signoff      every check of the sign-off command on a clean build"
 
@@ -40,6 +41,7 @@ $(BUILD)/kit/.done: $(call src,scripts/grade_kit.py)
 include tools/synth.mk
 include tools/flow.mk
 include tools/backend.mk
+include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
 
@@ -62,6 +64,7 @@ check: kit
 	$(MAKE) floorplan-check
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/l2c_placed.v
 	$(MAKE) signoff-early
+	$(MAKE) reset-x
 
 # Whole sign-off from a clean build
 signoff:
