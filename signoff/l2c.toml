@@ -55,4 +55,55 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=2"
+
+# Fixed AXI4 fields of the memory master
+[[allow]]
+what = "constant_output"
+names = ["mem_arburst", "mem_arlen", "mem_arsize", "mem_arcache", "mem_arprot",
+         "mem_awburst", "mem_awlen", "mem_awsize", "mem_awcache", "mem_awprot"]
+reason = "every memory transaction is one INCR burst of two 8-byte beats, normal non-cacheable bufferable and unprivileged, so these fields never change"
+
+# Inputs that the design does not need
+[[allow]]
+what = "unread_input"
+names = ["core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]",
+         "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]", "dma_wlast"]
+reason = "core requests address whole 16-byte lines, so the byte offset is ignored; a DMA write burst ends on its length, and WLAST is only checked by the testbench's protocol assertions"
+
+# Ring crossing between clk_ring and clk_l2
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_flag", "u_ring_target.acknowledge_flag"]
+reason = "request and acknowledge flags of the ring handshake, each through a two-stage synchroniser in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_data", "u_ring_node.request_index", "u_ring_node.request_write"]
+reason = "the held request of the ring node, loaded only while the handshake is idle and read in clk_l2 after the synchronised request flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_target.response_data", "u_ring_target.response_error"]
+reason = "the held response of the register side, read by the ring node after the synchronised acknowledge flag"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_l2_n"]
+to = ["u_l2_reset.stage1", "u_l2_reset.stage2"]
+reason = "asynchronous assertion and synchronous release of the clk_l2 reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "asynchronous assertion and synchronous release of the clk_ring reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_l2_reset.stage2"]
+reason = "the ring node sees the clk_l2 reset through its own synchroniser, so it can answer frames with an error while the register side is in reset"
