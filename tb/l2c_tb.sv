@@ -1265,6 +1265,76 @@ module l2c_tb;
         end
         set_ram_ways(0, "no RAM ways");
 
+        note("fresh fills: a set walk invalidates a fresh line before its request uses it");
+        set_ram_ways(2, "two RAM ways");
+        for (int offset = 0; offset < 16; offset++) begin
+            bit [23:0] locked;
+            bit [23:0] fresh;
+            int waited;
+            set = 8'h00;
+            locked = line_address(12'h010 + offset, set);
+            fresh = line_address(12'h002 + offset % 5, set);
+            maintenance(MAINT_PRELOAD_LOCK, locked[23:4], locked[23:4], "lock one of the two cache ways");
+
+            // Hold the fill of the fresh line until the walk waits for it at set 0, its first set
+            reg_write(REG_MAINT_START, 32'h002000);
+            reg_write(REG_MAINT_END, 32'h006FF0);
+            memory.hold_reads = 1;
+            r1 = core1.read(fresh);
+            for (waited = 0; waited < 200 && !memory.lines_in_read.exists(fresh[23:4]); waited++) cycles(1);
+            if (waited >= 200) fail($sformatf("fresh line %06h: no fill issued", fresh));
+            reg_write(REG_MAINT_CMD, MAINT_INVALIDATE);
+            cycles(offset);
+            memory.hold_reads = 0;
+
+            // Both reads of the fresh line must complete
+            for (waited = 0; waited < 2000 && !r1.done; waited++) cycles(1);
+            r0 = core0.read(fresh);
+            wait_idle("fresh line invalidated");
+            if (!r1.done || !r0.done) fail($sformatf("fresh line %06h invalidated at offset %0d: reads hang", fresh, offset));
+            wait_command("set walk over a fresh line");
+            maintenance(MAINT_INVALIDATE, locked[23:4], locked[23:4], "unlock");
+            maintenance(MAINT_INVALIDATE, fresh[23:4], fresh[23:4], "drop the fresh line");
+        end
+        set_ram_ways(0, "no RAM ways");
+
+        note("fresh fills: both cores miss on new lines of a set with one cache way");
+        set_ram_ways(3, "three RAM ways");
+        memory.in_order = 0;
+        for (int round = 0; round < 8; round++) begin
+            memory.latency_min = 1 + round * 3;
+            memory.latency_max = 2 + round * 5;
+            set = 8'h90 + round;
+
+            // From round 4 on, a preload holds some fill entries, so the cores' misses take the others
+            fork
+                if (round >= 4) begin
+                    maintenance(MAINT_PRELOAD_LOCK, {12'h600, 8'hA0 + 8'(round)}, {12'h600, 8'hA0 + 8'(round)} + round,
+                                "preload beside one cache way");
+                end
+                for (int i = 0; i < 24; i++) begin
+                    void'(core0.write(line_address(12'h500 + i, set), random_be(), random_line(), random_below(3)));
+                    void'(core1.read(line_address(12'h540 + i, set), random_below(3)));
+                end
+            join
+            wait_idle("one cache way");
+            if (round >= 4) begin
+                maintenance(MAINT_INVALIDATE, {12'h600, 8'hA0 + 8'(round)}, {12'h600, 8'hA0 + 8'(round)} + round,
+                            "unlock");
+            end
+            for (int i = 0; i < 24; i++) begin
+                for (int port = 0; port < 2; port++) begin
+                    int line;
+                    line = {12'h500 + 12'(i + port * 64), 8'(set)};
+                    if (fetched(line) != 1) begin
+                        fail($sformatf("one cache way: line %05h requested once and fetched %0d times", line,
+                                       fetched(line)));
+                    end
+                end
+            end
+        end
+        set_ram_ways(0, "no RAM ways");
+
         note("fresh fills: eight misses on one set from both cores");
         memory.in_order = 0;
         memory.latency_min = 2;
@@ -1400,6 +1470,8 @@ module l2c_tb;
             writes_before = memory.writes_total;
             r = core0.write(addr, 16'h0F0F, random_line());
             wait_idle("uncached write");
+            // The write is answered once it is in its writeback entry, so its AW can come later
+            for (int waited = 0; waited < 500 && memory.writes_total == writes_before; waited++) cycles(1);
             wait_memory_idle();
             if (memory.writes_total - writes_before != 1) begin
                 fail($sformatf("uncached write of %06h made %0d writes, expected 1", addr, memory.writes_total - writes_before));
@@ -2284,6 +2356,40 @@ module l2c_tb;
         end
     endtask
 
+    // DMA beat rate on banks 4 and 5 while group A is idle (0), shared by two hit streams (1) or also takes fills (2)
+    task automatic group_b_dma_rate(int group_a_load, output real rate);
+        longint start;
+        int beats_before;
+        bit running;
+        running = 1;
+        fork
+            while (running && group_a_load > 0) begin
+                while (core0.requests.size() > 4 || core1.requests.size() > 4) @(posedge clk_l2);
+                if (group_a_load == 2 && chance(10)) begin
+                    void'(core0.read(line_address(12'h400 + random_below(256), 8'h20 + random_below(16) * 2)));
+                end else begin
+                    void'(core0.read(line_address(12'h010 + random_below(2), random_below(32) * 2)));
+                end
+                void'(core1.read(line_address(12'h010 + random_below(2), random_below(32) * 2)));
+            end
+            // Fixed bursts keep every beat on banks 4 and 5
+            begin
+                for (int i = 0; i < 12; i++) begin
+                    while (dma.pending() >= 2) @(posedge clk_l2);
+                    dma.queue_burst(l2c_tb_bursts::make(0, i % 16, 24'hFFC010 + (i % 8) * 32, 15, 3, 0));
+                    if (i == 2) begin
+                        start = cycle_now();
+                        beats_before = dma.beats_total;
+                    end
+                end
+                while (dma.pending() > 1) @(posedge clk_l2);
+                rate = real'(dma.beats_total - beats_before) / real'(cycle_now() - start);
+                running = 0;
+            end
+        join
+        wait_idle("group B DMA");
+    endtask
+
     task automatic test_aging();
         int lines[$];
         int base_latency;
@@ -2314,6 +2420,22 @@ module l2c_tb;
         wait_idle("dma alone");
         base_gap = dma.longest_beat_wait;
         note($sformatf("aging: hit %0d cycles and DMA beat gap %0d cycles without contention", base_latency, base_gap));
+
+        note("aging: the DMA reads group B while both cores contend for group A");
+        begin
+            real alone;
+            real beside_hits;
+            real beside_fills;
+            group_b_dma_rate(0, alone);
+            group_b_dma_rate(1, beside_hits);
+            group_b_dma_rate(2, beside_fills);
+            note($sformatf("aging: DMA beats per cycle on group B: %.3f alone, %.3f beside hits, %.3f beside fills",
+                           alone, beside_hits, beside_fills));
+            if (beside_hits < alone - 0.02 || beside_fills < alone - 0.02) begin
+                fail($sformatf("aging: DMA reads of group B slowed by group A traffic (%.3f and %.3f, %.3f alone)",
+                               beside_hits, beside_fills, alone));
+            end
+        end
 
         note("aging: core 1 hits and DMA reads on the same banks");
         worst = 0;

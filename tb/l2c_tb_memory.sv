@@ -50,6 +50,7 @@ module l2c_tb_memory (
     int latency_min = 4;
     int latency_max = 20;
     bit in_order = 0;
+    bit hold_reads = 0;
 
     // Error injection, one transfer each, by line of the 24-bit space: beats 1, 2 or 3 (both)
     int read_error_lines[int];
@@ -269,7 +270,7 @@ module l2c_tb_memory (
             if (current_read < 0 && !(rvalid && !rready)) begin
                 automatic int ready_list[$];
                 foreach (reads[i]) begin
-                    if (reads[i].ready_cycle <= cycle_now() && (!in_order || i == 0)) begin
+                    if (reads[i].ready_cycle <= cycle_now() && (!in_order || i == 0) && !hold_reads) begin
                         ready_list.push_back(i);
                     end
                 end
