@@ -1348,6 +1348,7 @@ module l2c_tb;
         end
 
         flush_and_check("collide");
+        test_models_cases();
     endtask
 
     // Random traffic with evictions and random memory behaviour
@@ -2694,6 +2695,9 @@ module l2c_tb;
         flush_and_check("reset");
     endtask
 
+
+    // Cases from the protocol and pipeline models
+    `include "tb/l2c_tb_models.svh"
 
     // Test selection
     initial begin
