@@ -1,0 +1,351 @@
+==========================
+Kinabalu-L2C design review
+==========================
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it and recomputing its budgets. A second reading
+of the plan found five more cases, which are now rules of the specification.
+The Murphi models add their own findings. Each row gives the failing case, its
+severity, the fix in the design (or the reason for none) and what covers it.
+Where a case has no test yet, the last column says so.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Core 0 write-hits a clean line in set 0x23 in HB while core 1's lookup of
+       set 0x23 in TR holds tag data read before the dirty-set write, so core 1
+       evicts the line as clean and the write is lost. Two misses on one line a
+       cycle apart allocate it in two ways.
+     - high
+     - Every set-changing HB decision stays in a pending register until its tag
+       write is done, and a lane in HB whose set matches is replayed from TA.
+     - Pipeline model. Run ``collide``: a write hit on a clean line against a
+       miss in its set at offsets -2 to 2, the same line from both cores at
+       offsets -2 to 2, and a preload and a core miss on one line 0 to 2
+       cycles apart. No write may be lost and each line is filled once.
+   * - DR-2
+     - Core 0 misses on a cacheable line and then issues a window access, which
+       returns first, so the core takes its data as the miss's data.
+     - high
+     - Lanes are fixed to ports, a request takes banks only after every earlier
+       request of its port, a miss squashes every younger request of its port,
+       and a window access leaves Q only when its port has nothing in TA to HB
+       and no parked miss.
+     - Run ``basic``: a miss then a window access, and a hit held behind a hit
+       under bank contention, with the per-port order check of every run.
+   * - DR-3
+     - A lookup parks on a fill entry in the cycle in which that entry sends its
+       wake-ups and frees itself, so it is never replayed and the port hangs.
+     - high
+     - HB compares the park target with entries retiring that cycle or already
+       free, and replays such a lane at once.
+     - Protocol and pipeline models (deadlock). Run ``collide``: a secondary
+       miss at every offset 0 to 23 from the primary, with one fill and no
+       hang.
+   * - DR-4
+     - A dirty line in way 0 is hidden when ``RAM_WAYS`` goes from 0 to 1, so a
+       core read fetches the stale copy from memory. A fill allocated just
+       before the write lands in what has become RAM.
+     - high
+     - A converting way leaves victim choice at once but stays in the hit
+       compare until the walk has cleaned its entry in that set. The walk starts
+       after fills into converting ways retire. RAM ways' tags are kept invalid.
+     - Run ``convert``: dirty lines in every way of 64 sets, then
+       ``RAM_WAYS`` from 0 to 2 while both cores stream with fills in flight,
+       and the memory-image check at the end.
+   * - DR-5
+     - An upset on the dirty bit of a dirty line makes it look clean, an upset on
+       valid hides it, and an upset on the tag of a dirty victim writes the line
+       to the wrong address.
+     - high
+     - Parity is checked on every entry read, whatever valid says. A bad entry
+       is never written back. It is invalidated and logged, raises
+       ``core_irq`` and errors the access.
+     - Run ``parity``: upsets through the tag macro model on the dirty, valid,
+       lock, tag and parity bits of a loaded line and on the valid bit of a
+       free entry, with no writeback of the line or of the tag-flipped line.
+   * - DR-6
+     - ``rst_ring_n`` asserts while the register file samples a held ring
+       request, and a mixed word writes ``L2_MODE``. The same happens to held
+       read data with ``rst_l2_n``.
+     - high
+     - The held request and response registers have no reset and load only
+       while the handshake is idle. Only the flags are reset. Each minimum reset
+       length covers a full handshake round trip.
+     - Run ``reset``: each reset alone and both together, at the minimum
+       length, asserted in every ``clk_ring`` cycle of a ``MAINT_START``
+       write. The register afterwards holds the old or the new value, never a
+       mix.
+   * - DR-7
+     - A maintenance command or mode write in the first 256 cycles after
+       ``rst_l2_n`` reads tag rows that are not yet cleared and writes back
+       garbage.
+     - high
+     - Commands wait until the tag clear has ended.
+     - Run ``maint``: a command and a mode write in the first cycles after
+       ``rst_l2_n``.
+   * - DR-8
+     - Both cores streaming writes to clean lines need two lookups and two tag
+       writes per cycle from two tag ports and reach only four words per cycle.
+     - medium
+     - The dirty bit stays in the tag entry, as the entry format requires, and
+       the limit of four words per cycle is stated. Tag writes are shared
+       equally between the lanes, and a lane with a write waiting to issue
+       leaves port 0 to a queued tag write so that the limit is reached.
+     - Run ``workload``: figures ``clean_write_words_per_cycle`` and
+       ``dirty_write_words_per_cycle``.
+   * - DR-9
+     - With the tag macros' read ports tied off, one lookup per cycle caps
+       throughput at four words per cycle.
+     - high
+     - Both ports of both tag macros are used, with ``clk1`` on the tree. T1 is
+       mirrored so the port-1 edges face each other.
+     - Run ``workload``: figure ``bank_words_per_cycle``. The floorplan check
+       of the placed design.
+   * - DR-10
+     - With both data rows inside the keep-out's lower edge, the spine beside
+       the tags is 495 um, about 728 met3 tracks for about 784 signals crossing
+       the middle.
+     - high
+     - D4 to D6 are flush with the north edge and only D7 stands below the
+       keep-out, so the spine over the tags is about 1,320 um. The ring node
+       moves into the north gap.
+     - Global route of the first placement with no overflow, with its
+       congestion map.
+   * - DR-11
+     - Up to 3.9 ns of insertion delay taken from each output budget leaves
+       too little for the output paths.
+     - medium
+     - The budgets count from the mean clock arrival, so insertion does not
+       come out of them. Port paths start or end at a register beside the pin,
+       and port registers lie within sign-off's window around the mean
+       arrival.
+     - Sign-off timing and clock checks in ``func``.
+   * - DR-12
+     - The SRAM late derate of 1.166 leaves out the 5% variation.
+     - medium
+     - The SRAM views carry 1.224 late and 0.855 early.
+     - Constraints as read by sign-off, and the TR, DR and HB setup figures in
+       the run records.
+   * - DR-13
+     - Met5 straps above the keep-out's lower edge cannot be fed at their east
+       end, which triples their drop at the same width.
+     - medium
+     - Those straps are fed from the west and tied through met4 in the D6 to D7
+       gap to the straps below, which are fed at both ends.
+     - Sign-off static drop check with the real feed points, and the drop map
+       in the run records.
+
+Second reading
+==============
+
+Each of these cases holds for the plan as written. The fix is a rule of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A set walk of write back and invalidate reads a set while a fill for a
+       line of the range in that set is in flight, so the line is valid after
+       the command reports done. A command reports done before its writebacks
+       have reached memory.
+     - high
+     - A set walk waits at each set until every fill and writeback entry of
+       that set has retired. An address walk parks like any lookup. A command
+       reports done only after all of its writebacks have their B responses.
+     - Protocol model. Run ``maint``: a set walk under traffic in the same
+       sets, with every dirty line in memory and no B outstanding when
+       ``MAINT_BUSY`` falls, write back and invalidate over a 1,025-line set
+       walk, and address walks parked on a line in the writeback buffer and on
+       a line in the fill buffer.
+   * - SR-2
+     - A fill that receives ``RRESP`` SLVERR installs the bad data as a valid
+       line, and the requests parked on it are answered with that data.
+     - high
+     - An R error leaves the tag invalid and writes no bank. The missing request
+       and every request parked on the entry get ``corek_rsp_error``. A B error
+       loses the line. Both are logged and raise the interrupt.
+     - Run ``memerr``: requests of both cores waiting for a failed fill, a
+       write miss with a failed fill, and writeback errors by maintenance and
+       by eviction.
+   * - SR-3
+     - Both lanes take set-changing decisions on one set in the same cycle.
+       Each matches the other's decision, both replay, and they can repeat this
+       forever.
+     - high
+     - The older request's decision stands (lane 0 on equal age) and only the
+       other lane replays.
+     - Pipeline model. Run ``collide``: both cores set dirty in one set in one
+       cycle, and different lines of one set both missing at offsets -2 to
+       2.
+   * - SR-4
+     - In a set with one eligible way, each core's miss evicts the line just
+       filled for the other core before it is used, and neither core ever hits.
+     - high
+     - A freshly filled way stays out of victim choice until the request that
+       fetched it has taken its banks or has been answered with an error. A
+       lookup with no eligible way replays until one becomes eligible.
+     - Protocol model. Run ``collide``: eight misses on one set from both
+       cores.
+   * - SR-5
+     - ``RAM_WAYS`` is lowered while a DMA burst to the leaving way is in
+       progress, so a fill allocated into the way is overwritten by the DMA's
+       remaining beats.
+     - high
+     - Window accesses to the leaving way are refused from the cycle the
+       command is taken, and the way joins victim choice only after every
+       admitted core and DMA window access to it has finished.
+     - Run ``convert``: ``RAM_WAYS`` from 2 to 1 with DMA bursts and window
+       accesses to the leaving way in flight, a way leaving RAM while two
+       256-beat DMA writes to it still run and both cores miss on every set,
+       and back to 0 with DMA bursts running.
+
+Model findings
+==============
+
+Each model fails without the fix and passes with it, and its counterexample is
+the failing case. MC-1 to MC-4 come from the protocol model and MC-5 to MC-8
+from the pipeline model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - Core 1's fill of Y lands in the only unlocked way and is marked as
+       fresh. A maintenance invalidate of Y clears the entry before core 1
+       replays, so core 1 misses again, its own mark excludes the only usable
+       way, and both cores hang.
+     - high
+     - The fresh-fill mark belongs to the tag entry, and every tag write that
+       invalidates a way clears it.
+     - Protocol model. Run ``collide``: case MC-1, which did not reach the
+       race in any of its 21 offsets, so the bench does not yet show this fix.
+   * - MC-2
+     - With one unlocked way in a set, core 0 waits for a way while core 1's
+       newer misses take it each time it frees up, so core 0 waits without
+       bound.
+     - high
+     - Allocation is granted in age order. While an older lookup waits to
+       allocate, a younger miss waits too.
+     - Protocol model. Run ``collide``: case MC-2.
+   * - MC-3
+     - A write back by set waits at a set for its fill and writeback entries,
+       while the two cores keep allocating new entries in that set, so the
+       command never completes.
+     - medium
+     - While a set walk waits at a set, misses in that set that need a new
+       entry wait too. The walk waits only for the entries present when it
+       arrived.
+     - Protocol model. Run ``collide``: case MC-3.
+   * - MC-4
+     - Maintenance writes back line X, which stays valid. Core 0 write-hits X,
+       and an eviction of X starts a second writeback with another ID, so
+       memory can take the stale write last.
+     - high
+     - Every lookup whose line matches a writeback entry parks, hit or miss.
+     - Protocol model. Run ``collide``: case MC-4.
+   * - MC-5
+     - Core 1's read of X is in TA in the cycle in which the tag write of X's
+       fill is presented on the other port of the same row. The macro returns
+       the old entry, the write is no longer current when the lane reaches TR,
+       and the fill entry has retired, so core 1 allocates a second copy of X.
+     - high
+     - A tag write is forwarded into the lane in TR and into the lane whose TA
+       read falls in the same cycle (the write is carried one more cycle).
+     - Pipeline model. Run ``collide``: a secondary miss at every offset 0 to
+       23 from the primary, with one fill.
+   * - MC-6
+     - Core 0 reads X twice back to back while core 1's fill of X is out. The
+       older request replays because the fill retires in its HB cycle, and the
+       younger one, which saw the fill's tag write, hits and is answered
+       first.
+     - high
+     - Every replay from HB, not only a miss, squashes the younger requests of
+       its port in TA and TR back to Q, in order.
+     - Pipeline model. Run ``collide``: case MC-6.
+   * - MC-7
+     - Core 0's read of A loses a bank cycle in HB while core 1's younger write
+       sets dirty on A's set. Core 0 replays, and on each later pass another
+       younger decision of core 1 on that set is pending, so core 0 yields
+       again and again while core 1 is answered each time.
+     - high
+     - A set-changing decision is not taken while the other lane holds an
+       older request of the same set in TA, TR or HB. The oldest request of a
+       port that hits then answers within 51 cycles.
+     - Pipeline model. Run ``workload``: core 0 read hits against core 1
+       writes to clean lines, which must keep answering core 0. Run
+       ``collide``: case MC-7, which passes on the run list's seed and holds
+       the oldest request about 250 cycles on seeds 1, 5, 7 and 8. That miss
+       is open.
+   * - MC-8
+     - Both cache ways of a set are locked. Core 0's read of C allocates an
+       uncached fill in HB while core 1's read of C is in TR. The uncached fill
+       writes no tag and the TR compare ran before it existed, so core 1
+       allocates a second fill of C. With writes, two partial writebacks of
+       one line go out under different IDs and can reach memory in either
+       order.
+     - high
+     - HB also compares its line with the fill and writeback entries allocated
+       in the previous cycle and replays on a match.
+     - Pipeline model. Run ``collide``: case MC-8.
+
+Changes after the review
+========================
+
+Changes to the architecture made after the review are listed here with the case
+that called for them. They have not yet had a review of their own by readers who
+had no part in them, which the project requires for such a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CH-1
+     - Both cores stream full-line writes to clean lines that hit. Every write
+       needs a lookup and a dirty-set tag write, tag writes wait for port 0
+       behind the lookups, and the two cores reach 1.6 words per cycle.
+     - medium
+     - A lane that has a write to issue leaves port 0 to a waiting tag write,
+       and core writes are held out of TA while more than three tag writes are
+       staged or queued. Clean-line writes reach 4.0 words per cycle, as the
+       plan expects for two tag ports.
+     - Run ``workload``: figure ``clean_write_words_per_cycle`` (4.0, the
+       bench fails below 3.5) and the core 0 read hits against core 1 clean
+       writes.
+   * - CH-2
+     - The HB decision drove the line, strobes, data and state of the
+       writeback buffer's entries directly, 22 logic levels and long wires,
+       and global route missed setup by 1.03 ns.
+     - medium
+     - The HB decision claims an entry through small stage registers and the
+       entry loads one cycle later. An uncached partial-line write reaches the
+       memory master one cycle later; nothing else changes at the ports.
+     - Every run of the testbench; run r05 (global route +0.035 ns).

@@ -1,0 +1,217 @@
+=================================
+Kinabalu-L2C integration notes
+=================================
+
+Kinabalu-L2C is delivered as one hard block, ``l2c``, for sky130hd. It is
+closed flat with its ten SRAM macros inside, so you place it as a single macro
+and connect its pins, clocks, resets, supply and scan chains. What the ports do
+is specified in *Kinabalu-L2C interface*, and the budgets behind the figures
+here are derived in *Kinabalu-L2C specification*.
+
+The hand-off views have not yet been built from a database that passes
+sign-off, so the sizes and timings below are planned figures and will be
+replaced by measured ones.
+
+Views
+=====
+
+``make views`` builds every view from a clean checkout and places them in
+``build/views/``. The timing model and the parasitics are written for each of
+the three corners, named ``ss_100C_1v60``, ``tt_025C_1v80`` and
+``ff_n40C_1v95``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``l2c.gds``
+     - Layout with the standard cells and SRAM macros merged in
+   * - LEF
+     - ``l2c.lef``
+     - Abstract for chip placement and routing
+   * - Liberty
+     - ``l2c_<corner>.lib``
+     - Timing model of the top, one for each corner
+   * - Netlist
+     - ``l2c.v``
+     - Gate-level netlist with the macros as instances, fill cells removed
+   * - SPEF
+     - ``l2c_<corner>.spef``
+     - Extracted parasitics of the routed block, one for each corner
+   * - SDC
+     - ``l2c.sdc``
+     - The block's constraints in the ``func`` mode
+
+Outline and keep-out
+====================
+
+The block is a rectangle of about 3,236 um by 2,157 um (3:2, wider east-west).
+A square of about 431 um at its northeast corner is a keep-out for the chip's
+process and temperature monitor and its analog routing. The block places no
+shape there on any layer, and you may route the monitor's signals through it.
+The outline follows from 45% utilization of the synthesized design and can
+still change until it is fixed for the hand-off.
+
+Signals route on met1 to met4 inside the block. Met5 carries only the block's
+power straps. Do not route chip signals over the block.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Edge
+     - Pins
+     - Placement
+   * - West
+     - ``core0_*``, ``core1_*``, ``core_irq``
+     - Within the middle band, about 1,320 um
+   * - South
+     - ``dma_*``, ``clk_l2``, ``rst_l2_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - The gap of about 360 um in the middle of the south edge
+   * - East
+     - ``mem_*``
+     - The lower part of the edge, below the north row of macros, about
+       870 um
+   * - North
+     - ``ring_*``, ``clk_ring``, ``rst_ring_n``
+     - The gap in the middle of the north edge
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``clk_l2``
+     - 12.8 ns
+     - 50 ns
+     - Cores, DMA fabric and memory controller must be synchronous to it.
+   * - ``clk_ring``
+     - 40 ns
+     - 50 ns
+     - Asynchronous to ``clk_l2``. The ring's other nodes run on it.
+
+The ``clk_l2`` tree inside the block is rooted at the pin in the middle of the
+south edge, with at most 3.5 ns insertion delay and at most 0.6 ns skew. The
+Liberty model gives the insertion delay for your clock balancing. Drive both
+clock pins with a transition of at most 0.5 ns.
+
+Port timing
+===========
+
+The block meets its timing with the external delays below, counted from the
+mean clock arrival at the block's port registers. Every port path starts or
+ends at a register beside its pin, with no logic after an output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - ``core*``
+     - 5.1 ns
+     - 5.1 ns
+     - 7.3 ns
+   * - ``dma_*``
+     - 6.4 ns
+     - 6.4 ns
+     - 6.0 ns
+   * - ``mem_*``
+     - 5.8 ns
+     - 5.8 ns
+     - 6.6 ns
+   * - ``ring_*``
+     - 20 ns
+     - 20 ns
+     - 18.8 ns (on ``clk_ring``)
+
+Inputs are assumed to be driven by the equivalent of a
+``sky130_fd_sc_hd__buf_4``, and every output to see a load of 20 fF. If your
+wiring to a neighbour is longer than that load allows, add a repeater outside
+the block and take its delay from the neighbour's side of the budget.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+synchroniser inside the block, so you may release them at any time. Hold each
+reset for at least the length in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Reset
+     - ``clk_l2`` cycles
+     - ``clk_ring`` cycles
+   * - ``rst_l2_n``
+     - 16 (204.8 ns)
+     - 6
+   * - ``rst_ring_n``
+     - 7
+     - 2 (80 ns)
+   * - Both together
+     - 16 (204.8 ns)
+     - 6
+
+Both clocks must run while a reset is asserted. The memory controller and the
+DMA fabric must be reset together with ``rst_l2_n``, as AXI requires, and the
+cores must treat it as the end of every outstanding request. A reset of
+``clk_ring`` alone leaves the block's configuration and cache as they are. After
+``rst_l2_n`` the block clears its tags for 256 cycles and keeps every ready low
+until then.
+
+Supply
+======
+
+The supply nets are ``VDD`` and ``VSS``, and their pins are the met5 straps,
+which run east-west across the whole width. The block's grid also has met1
+followpins and met4 straps beside the macros. Connect every met5 strap at both
+its west and its east end. The straps north of the keep-out's lower edge
+end at the keep-out and take their supply from the west end only.
+
+The block draws about 75 mW (estimate), of which the ten SRAM macros take 60 mW
+at 6 mW each. Its own static drop is held to 3% on each rail. The drops of the
+chip grid and of the block add, so the chip grid must deliver the supply at the
+strap ends within the chip's own share of the drop budget.
+
+Test
+====
+
+In functional operation tie ``test_mode`` and ``scan_en`` low. For scan, drive
+``test_mode`` high, both clocks at 50 ns, and ``scan_en`` high while shifting.
+The block has nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk_l2``
+and chain 8 on ``clk_ring``. Each ``clk_l2`` chain holds about 800 flops. The
+SRAM chip selects are held inactive during shift. With ``test_mode`` high the
+reset pins drive the flops directly, so control them from the tester.
+
+The chains are not stitched yet, and ``scan_out`` is tied low until they are.
+
+Limits assumed of neighbours
+============================
+
+- The cores hold a request stable until it is accepted and take every response
+  in the cycle it arrives. The block has no back-pressure on responses.
+- The DMA fabric follows AXI4 and addresses only the RAM window. Bursts do not
+  cross 4 KB and WRAP bursts are aligned.
+- The memory controller follows AXI4, returns exactly two beats per read and one
+  response per write, and may reorder and interleave responses of different
+  IDs. The block's ``rready`` and ``bready`` are always high out of reset.
+- The ring master sends one request at a time to the block's node and waits for
+  the response, and keeps the three flits of a frame on consecutive cycles.
