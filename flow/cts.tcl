@@ -49,7 +49,7 @@ foreach via {mcon via via2 via3} {
 }
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -resistance 1.2e-4 -capacitance 1.9e-4
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Buffer the test inputs
 # Case analysis holds scan_en and test_mode constant in both modes, so repair would leave their
@@ -75,8 +75,11 @@ puts [format "cts: clk_l2 pin at (%.1f, %.1f) um, die centre line at x %.1f um" 
 # The data macros' clk0 and both clocks of the tag macros are sinks of the clk_l2 tree, as the
 # flops are, so one skew bound covers them all. Inverters below a buffer at the root reached the
 # farthest sinks about 0.4 ns sooner than clock buffers at the slow corner. Sign-off holds clock
-# pins to 150 ps at the typical corner, which a slew of 0.25 ns at the registers at the slow corner
-# keeps with some margin. The skew aim leaves room for routing under 0.6 ns.
+# pins to 150 ps at the typical corner, and an aim of 0.25 ns at the slow corner gave 146 to 153 ps
+# there, so the aim cannot be eased to shorten the tree. The 32 held data registers of bank 1, which
+# one buffer behind their gate drives, reached 152 ps. An aim of 0.24 ns did not mend them, because
+# the tree builder eased it where rows lacked room, and left 1,248 pins over. The skew aim leaves
+# room for routing under 0.6 ns.
 set clock_tree_skew 0.35
 set clock_tree_slew 0.25
 set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}

@@ -50,7 +50,7 @@ foreach via {mcon via via2 via3} {
 }
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -resistance 1.2e-4 -capacitance 1.9e-4
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Extract the slow corner with the maximum rules and the fast one with the minimum rules
 proc extract_corners {stage} {
@@ -122,13 +122,14 @@ puts "eco: [llength $reroute] trunk nets routed again"
 global_route -end_incremental
 detailed_route -output_drc [file join $report_dir 10_eco_drc.rpt] -verbose 1 -or_seed 3
 
-# Repair antennas with a wide margin
-# The router's own check reads up to 4.4 times lower ratios than the open check that sign-off runs,
-# on nets from the input ports and into the SRAMs. With 80% of margin the open check finds none.
+# Repair antennas that the new routes left
+# The flow's cell LEF gives the diode no gate area, as sign-off's LEF does, so the router reads the
+# same ratios and needs the routing stage's margin only. A margin of 80% added about 900 inverters
+# as gate loads and 1,267 diodes, whose load broke the slew and capacitance limits on 16 pins.
 set diode_master sky130_fd_sc_hd__diode_2
 set violations [check_antennas -report_file [file join $report_dir 10_eco_antenna.rpt]]
 puts "eco: $violations nets over the antenna ratio by the router's check"
-repair_antennas $diode_master -ratio_margin 80
+repair_antennas $diode_master -ratio_margin 30
 detailed_placement
 check_placement -verbose
 detailed_route -output_drc [file join $report_dir 10_eco_drc.rpt] -verbose 1

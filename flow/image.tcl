@@ -16,14 +16,16 @@ foreach lef $macro_lefs {
 }
 read_def $image_def
 
-# Show cells, macros, pins and the keep-out, without wires and taps
+# Show cells, macros, pins and the keep-out, without wires and taps, or
+# the clock nets alone
+set clock_only [expr {[info exists ::env(IMAGE_CLOCK)] && $::env(IMAGE_CLOCK)}]
 set options [list \
     "Nets/Signal" false \
-    "Nets/Clock" false \
+    "Nets/Clock" [expr {$clock_only ? "true" : "false"}] \
     "Nets/Power" false \
     "Nets/Ground" false \
     "Instances/Physical/*" false \
-    "Misc/Instances/Names" true]
+    "Misc/Instances/Names" [expr {$clock_only ? "false" : "true"}]]
 set arguments {}
 foreach {control value} $options {
     lappend arguments -display_option [list $control $value]

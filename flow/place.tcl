@@ -59,6 +59,14 @@ global_placement -density $place_density -pad_left $pad_left -pad_right $pad_rig
 # Stitch the chains by location, then go on from there with timing
 source [file join [file dirname [info script]] scan.tcl]
 scan_stitch
+
+# Buffer every switching port. Clock ports and the ports that case analysis
+# holds get none, and the later repairs keep these buffers.
+set instances_before [llength [$block getInsts]]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+puts "place: [expr {[llength [$block getInsts]] - $instances_before}] port buffers added"
+
+# Place again with timing
 global_placement -incremental -timing_driven -density $place_density \
     -pad_left $pad_left -pad_right $pad_right
 
@@ -84,14 +92,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved port buffers moved beside their pins"
 
-# Buffer long and heavily loaded nets, scan enable among them. Keep a tenth
-# of each slew and load limit in hand for what routing adds.
+# Buffer long and heavily loaded nets. Keep a tenth of each slew and load
+# limit in hand for what routing adds.
+# Case analysis holds scan_en and test_mode constant in both modes, and repair
+# leaves such nets alone, so they are freed for this repair and held again
+# before timing.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+read_constraints
 
-# Legalise. A tie cell gets a free site each side, since it breaks npc.2
-# beside some cells.
-set_placement_padding -masters $tie_master -left 1 -right 1
+# Legalise, with a free site each side of the cells that break npc.2 when
+# abutted
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir 6_place_check.rpt]
 puts "place: legal, check_placement found nothing"

@@ -49,7 +49,7 @@ foreach via {mcon via via2 via3} {
 }
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -resistance 1.2e-4 -capacitance 1.9e-4
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Add met3 tracks along the middle of each row
 # The straps' via stacks put a met3 pad on every rail, and a trunk held to double spacing on the

@@ -7,6 +7,11 @@ set design l2c
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
+
+# Cells that get a free site each side in legalisation. The tie cell breaks
+# npc.2 beside some cells, and so does and2_0 with an o21ai abutting its west
+# side (six markers in the sign-off DRC of a routed run).
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set data_master sky130_sram_2kbyte_1rw1r_32x512_8
 set tag_master sky130_sram_1kbyte_1rw1r_32x256_8
 set dont_use {
@@ -118,12 +123,14 @@ set clock_wire_rc {9.0e-5 1.9e-4}
 
 # Routing. Capacity is held back on met1 and met2 for the cells' pin access,
 # and little on met3 and met4, which carry long straight runs. Pin access
-# grows with cell density, and the spine is filled to about 15%, so met1
-# keeps back 0.3 where a block packed to half would keep back about 0.45.
-# At 0.45, two or three edges at macro corners stayed one track over.
+# grows with cell density, and the spine is filled to about 15%, so met1 and
+# met2 keep back 0.3 where a block packed to half would keep back about 0.45.
+# At 0.45, two or three edges at macro corners stayed one track over, and with
+# 0.35 on met2 two edges stayed one track over, one of them in the column of
+# port buffers along the west edge.
 set signal_layers met1-met4
 set clock_layers met3-met4
-set layer_adjustments {met1 0.3 met2 0.35 met3 0.1 met4 0.1}
+set layer_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1}
 
 # Scan
 set flop_pattern {__(e?df)}
@@ -133,6 +140,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk_l2 {0 1 2 3 4 5 6 7} clk_ring {8}}
 set scan_port_buffer sky130_fd_sc_hd__buf_2
+set port_buffer sky130_fd_sc_hd__buf_4
 set port_buffer_masters {
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
