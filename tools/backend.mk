@@ -41,20 +41,21 @@ finish: $(BUILD)/flow/l2c_final.def
 gds: $(BUILD)/flow/l2c.gds
 views: $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.sdc $(VIEWS_DIR)/l2c.gds \
        $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEWS_DIR)/l2c_$(corner).lib)
-backend-images: $(FLOW_DIR)/8_cts.png $(FLOW_DIR)/l2c_final.png
+backend-images: $(FLOW_DIR)/8_cts.png $(FLOW_DIR)/l2c_final.png $(FLOW_DIR)/l2c_final_clock.png
 
 # Clock trees, timing repair and legalisation
-$(FLOW_DIR)/8_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(FLOW_DIR)/6_place.odb
+$(FLOW_DIR)/8_cts.odb: $(call src,flow/cts.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) $(FLOW_DIR)/6_place.odb
 	$(call backend_stage,flow/cts.tcl,8_cts)
 
 # Global route, antenna repair and detailed route
-$(FLOW_DIR)/9_route.odb: flow/route.tcl tools/route_hook.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(FLOW_DIR)/8_cts.odb
+$(FLOW_DIR)/9_route.odb: $(call src,flow/route.tcl tools/route_hook.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) \
+        $(FLOW_DIR)/8_cts.odb
 	$(call backend_stage,flow/route.tcl,9_route)
 
 # Last repairs on extracted wires
 # The trunk check lists the nets off the rule, which the ECO routes again, so its failure is ignored here.
-$(FLOW_DIR)/10_eco.odb: flow/eco.tcl tools/route_hook.tcl scripts/check_trunks.py $(FLOW_COMMON) \
-        $(BACKEND_CONSTRAINTS) $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/10_eco.odb: $(call src,flow/eco.tcl tools/route_hook.tcl scripts/check_trunks.py) $(call src,$(FLOW_COMMON)) \
+        $(call src,$(BACKEND_CONSTRAINTS)) $(FLOW_DIR)/9_route.odb
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@rm -f $(FLOW_DIR)/reports/9_route_trunks.txt
 	-$(PYTHON) scripts/check_trunks.py --def $(FLOW_DIR)/9_route.def $(TRUNK_CHECK_LEFS) \
@@ -63,11 +64,11 @@ $(FLOW_DIR)/10_eco.odb: flow/eco.tcl tools/route_hook.tcl scripts/check_trunks.p
 	$(call backend_stage,flow/eco.tcl,10_eco,TRUNK_FIXES=$(FLOW_DIR)/reports/9_route_trunks.txt)
 
 # Fill and supply connections
-$(BUILD)/flow/l2c_final.def: flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/10_eco.odb
+$(BUILD)/flow/l2c_final.def: $(call src,flow/finish.tcl) $(call src,$(FLOW_COMMON)) $(FLOW_DIR)/10_eco.odb
 	$(call backend_stage,flow/finish.tcl,11_finish)
 
 # GDS with the cell and SRAM layouts
-$(BUILD)/flow/l2c.gds: scripts/merge_gds.py $(BUILD)/flow/l2c_final.def
+$(BUILD)/flow/l2c.gds: $(call src,scripts/merge_gds.py) $(BUILD)/flow/l2c_final.def
 	@echo "flow: merging the GDS"
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/flow/l2c_final.def \
 	    --tech-lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) $(addprefix --lef ,$(FLOW_MACRO_LEFS)) \
@@ -76,13 +77,15 @@ $(BUILD)/flow/l2c.gds: scripts/merge_gds.py $(BUILD)/flow/l2c_final.def
 
 # Hand-off views, one session for each corner
 $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.sdc $(VIEWS_DIR)/l2c_ss_100C_1v60.lib &: \
-        flow/views.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(BUILD)/flow/l2c_final.def
+        $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) $(BUILD)/flow/l2c_final.def
 	$(call backend_stage,flow/views.tcl,12_views_ss_100C_1v60,VIEW_CORNER=ss_100C_1v60 VIEW_SHARED=1)
 
-$(VIEWS_DIR)/l2c_tt_025C_1v80.lib: flow/views.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(BUILD)/flow/l2c_final.def
+$(VIEWS_DIR)/l2c_tt_025C_1v80.lib: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) \
+        $(BUILD)/flow/l2c_final.def
 	$(call backend_stage,flow/views.tcl,12_views_tt_025C_1v80,VIEW_CORNER=tt_025C_1v80)
 
-$(VIEWS_DIR)/l2c_ff_n40C_1v95.lib: flow/views.tcl $(FLOW_COMMON) $(BACKEND_CONSTRAINTS) $(BUILD)/flow/l2c_final.def
+$(VIEWS_DIR)/l2c_ff_n40C_1v95.lib: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) \
+        $(BUILD)/flow/l2c_final.def
 	$(call backend_stage,flow/views.tcl,12_views_ff_n40C_1v95,VIEW_CORNER=ff_n40C_1v95)
 
 $(VIEWS_DIR)/l2c.gds: $(BUILD)/flow/l2c.gds
@@ -90,16 +93,16 @@ $(VIEWS_DIR)/l2c.gds: $(BUILD)/flow/l2c.gds
 	cp $< $@
 
 # Trunk rule on the routed clock tree
-trunk-check: $(BUILD)/flow/l2c_final.def scripts/check_trunks.py
+trunk-check: $(BUILD)/flow/l2c_final.def $(call src,scripts/check_trunks.py)
 	$(PYTHON) scripts/check_trunks.py --def $(BUILD)/flow/l2c_final.def $(TRUNK_CHECK_LEFS)
 
 # Skew and insertion delay of clk_l2 at the slow corner on extracted wires
-clock-check: $(BUILD)/flow/l2c_final.def $(VIEWS_DIR)/l2c.v scripts/check_clock.tcl
+clock-check: $(BUILD)/flow/l2c_final.def $(VIEWS_DIR)/l2c.v $(call src,scripts/check_clock.tcl)
 	$(BACKEND_ENV) CHECK_DEF=$(BUILD)/flow/l2c_final.def CHECK_SPEF=$(VIEWS_DIR)/l2c_ss_100C_1v60.spef \
 	    $(VIEWER) -exit scripts/check_clock.tcl
 
 # Both checks must fail on inputs that break their rules
-trunk-check-fails:
+trunk-check-fails: $(FLOW_CELL_LEF)
 	@echo "trunk-check-fails: checking tests/cases/trunk_bad.def, which must fail"
 	if $(PYTHON) scripts/check_trunks.py --def tests/cases/trunk_bad.def \
 	    --lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF); then \
@@ -120,10 +123,14 @@ clock-check-fails: $(FLOW_DIR)/8_cts.def
 # Pictures
 $(FLOW_DIR)/8_cts.def: $(FLOW_DIR)/8_cts.odb
 
-$(FLOW_DIR)/8_cts.png: flow/image.tcl $(FLOW_DIR)/8_cts.odb
+$(FLOW_DIR)/8_cts.png: $(call src,flow/image.tcl) $(FLOW_DIR)/8_cts.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/8_cts.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 \
 	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(FLOW_DIR)/logs/8_cts_image.log 2>&1
 
-$(FLOW_DIR)/l2c_final.png: flow/image.tcl $(BUILD)/flow/l2c_final.def
+$(FLOW_DIR)/l2c_final.png: $(call src,flow/image.tcl) $(BUILD)/flow/l2c_final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/flow/l2c_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 \
 	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(FLOW_DIR)/logs/final_image.log 2>&1
+
+$(FLOW_DIR)/l2c_final_clock.png: $(call src,flow/image.tcl) $(BUILD)/flow/l2c_final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/flow/l2c_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 IMAGE_CLOCK=1 \
+	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(FLOW_DIR)/logs/final_clock_image.log 2>&1

@@ -8,7 +8,9 @@ VIEWER ?= openroad
 # Views: the graded copy of the kit, and the kit's own technology and cell LEF
 FLOW_CELL_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 FLOW_TECH_LEF := $(FLOW_CELL_VIEWS)/techlef/sky130_fd_sc_hd__nom.tlef
-FLOW_CELL_LEF := $(FLOW_CELL_VIEWS)/lef/sky130_fd_sc_hd.lef
+KIT_CELL_LEF := $(FLOW_CELL_VIEWS)/lef/sky130_fd_sc_hd.lef
+FLOW_CELL_LEF := $(FLOW_DIR)/lef/sky130_fd_sc_hd.lef
+ANTENNA_CELL := sky130_fd_sc_hd__diode_2
 FLOW_MACRO_LEFS := $(BUILD)/kit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                    $(BUILD)/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 FLOW_LIBS := $(BUILD)/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -39,8 +41,21 @@ place: $(FLOW_DIR)/6_place.odb
 groute: $(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/7_congestion.png
 flow-images: $(FLOW_DIR)/6_place.png $(FLOW_DIR)/7_congestion.png
 
+# Cell LEF without a gate area on the diode's pin
+# The kit's cell LEF gives the diode's pin a gate area as well as its diffusion area, and the
+# platform LEF that sign-off reads does not, so the router read antenna ratios up to 4.4 times
+# lower than sign-off on nets with a diode.
+$(FLOW_CELL_LEF): $(KIT_CELL_LEF)
+	@mkdir -p $(@D)
+	awk '/^MACRO /{macro=$$2} !(macro == "$(ANTENNA_CELL)" && $$1 == "ANTENNAGATEAREA")' $< > $@.tmp
+	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.tmp) )); \
+	echo "flow: cell LEF copied, $$removed gate area taken off $(ANTENNA_CELL)"; \
+	if [ $$removed -ne 1 ]; then rm -f $@.tmp; exit 1; fi
+	mv $@.tmp $@
+
 # Floorplan stages
-$(FLOW_DIR)/1_floorplan.odb: $(call src,flow/floorplan.tcl) $(call src,flow/scan.tcl) $(call src,$(FLOW_COMMON)) $(NETLIST) $(call src,$(FLOW_SDC)) $(BUILD)/kit/.done
+$(FLOW_DIR)/1_floorplan.odb: $(call src,flow/floorplan.tcl) $(call src,flow/scan.tcl) $(call src,$(FLOW_COMMON)) $(NETLIST) $(call src,$(FLOW_SDC)) $(BUILD)/kit/.done \
+        $(FLOW_CELL_LEF)
 	$(call flow_stage,flow/floorplan.tcl,1_floorplan)
 
 $(FLOW_DIR)/2_macros.odb: $(call src,flow/macros.tcl) $(call src,$(FLOW_COMMON)) $(FLOW_DIR)/1_floorplan.odb
