@@ -2,24 +2,28 @@ Runs
 ====
 
 One row for each run that decided something. Slacks are setup at the slow corner
-(ss, 1.60 V, 100 C) with the derates and uncertainty of the functional constraints and ideal
-clocks, from the flow's own timing report at that stage. Overflow is the global router's total.
-DRC is the router's count after detailed routing, where a run reached it. Area is the design
+(ss, 1.60 V, 100 C) with the derates and uncertainty of the functional constraints, with ideal clocks before the
+clock tree and propagated clocks after it, from the flow's own timing report at that stage, or
+from the sign-off command's worst over modes and corners in r06 and r07. Hold is the worst over corners. Overflow is the global router's total.
+DRC is the router's marker count after detailed routing, or the kit deck's marker count where
+the sign-off command ran it (r06, r07); the router left no marker in either. Area is the design
 area (standard cells, taps and macros) as the placer reports it. An overflow marked (adj.) is
 over the router's adjusted capacity only, with no edge over the real capacity.
 
-===  ================================  ============  ========  ========  =========  =========  ===  =======================
-Run  Change                            Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC  Area (um2)
-===  ================================  ============  ========  ========  =========  =========  ===  =======================
-r01  first synthesis, 4 and 6 entries  synthesis     n/a       n/a       n/a        n/a        n/a  2,968,352 and 3,007,187
-r02  fitted wire parasitics            placement     -1.060    -10.659   not run    n/a        n/a  3,261,273
-r02                                    global route  -1.392    -24.946   not run    1          n/a
-r03  enable flops kept out             placement     -0.520    -6.371    not run    n/a        n/a  3,278,052
-r03                                    global route  -0.940    -32.484   not run    7          n/a
-r04  trial route, older netlist        routed        +0.816    0         +0.090     29 (adj.)  151  about 3,260,000
-r05  writeback allocation staged       placement     +0.360    0         not run    n/a        n/a  3,021,587 (synthesis)
-r05                                    global route  +0.035    0         not run    0          n/a
-===  ================================  ============  ========  ========  =========  =========  ===  =======================
+===  =====================================  ============  ========  ========  =========  =========  ===  =======================
+Run  Change                                 Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC  Area (um2)
+===  =====================================  ============  ========  ========  =========  =========  ===  =======================
+r01  first synthesis, 4 and 6 entries       synthesis     n/a       n/a       n/a        n/a        n/a  2,968,352 and 3,007,187
+r02  fitted wire parasitics                 placement     -1.060    -10.659   not run    n/a        n/a  3,261,273
+r02                                         global route  -1.392    -24.946   not run    1          n/a
+r03  enable flops kept out                  placement     -0.520    -6.371    not run    n/a        n/a  3,278,052
+r03                                         global route  -0.940    -32.484   not run    7          n/a
+r04  trial route, older netlist             routed        +0.816    0         +0.090     29 (adj.)  151  about 3,260,000
+r05  writeback allocation staged            placement     +0.360    0         not run    n/a        n/a  3,021,587 (synthesis)
+r05                                         global route  +0.035    0         not run    0          n/a
+r06  first route of the current RTL         sign-off      +0.589    0         +0.097     0          6    3,277,953
+r07  port buffers, padding, antenna margin  sign-off      +0.907    0         +0.101     0          0    3,338,000 (after ECO)
+===  =====================================  ============  ========  ========  =========  =========  ===  =======================
 
 Records
 -------
@@ -31,3 +35,5 @@ Records
    r03_enable_flops
    r04_trial_route
    r05_hb_staging
+   r06_first_signoff
+   r07_port_buffers

@@ -7,11 +7,14 @@ AXI4 DMA slave and the fill and writeback path meet at the banks through per-ban
 AXI4 master reaches the external memory controller, and a register ring on its own clock
 configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8 ns.
 
-![Placed design, run r03](runs/placed_r03.png)
+![Routed design, run r07](runs/final_r07.png)
 
-The design is **not signed off**. The RTL and testbench are complete, the block is placed and
-globally routed on the designed floorplan, and the whole sign-off has not yet been run on a
-routed layout of this RTL. Open items stand in `signoff/pending`.
+The design is **not signed off**. The RTL and testbench are complete and the block has been taken
+from RTL to GDS on the designed floorplan. A whole sign-off ran once (run r06) and a partial one
+after the flow's fixes (run r07); the clock insertion delay, the clock-pin slew at typical, three
+trunk nets, the mutant score and the sign-off record are still open. Every open item stands in
+`signoff/pending`. RTL freeze is not declared yet. These figures are from commit 15a5341 of the
+RTL and the flow as committed after run r07.
 
 ## Targets and results
 
@@ -20,21 +23,25 @@ routed layout of this RTL. Open items stand in `signoff/pending`.
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
 | Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 | testbench, `+test=workload` |
-| Cells | about 37,000 (estimate) | 36,203 synthesized, BUFFER_ENTRIES = 6 | r03 |
-| Utilization at RTL freeze | 45% | 44.64% (not frozen yet) | r03 |
-| Setup at ss, 1.60 V, 100 C, clk_l2 12.8 ns | slack at least 0 | -0.520 ns placed, -0.940 ns at global route | r03 |
-| Global-route overflow | 0 | 7 | r03 |
-| Hold at ss and ff | slack at least 0 | not run on this RTL (+0.090 ns on a trial route) | r04 |
-| clk_l2 skew | at most 0.6 ns | not run on this RTL (0.391 ns on a trial route) | r04 |
-| clk_l2 insertion delay | at most 3.5 ns | not run on this RTL (4.141 ns on a trial route) | r04 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | not run on this RTL (0 of 460 nets on a trial route) | r04 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | not run on this RTL | |
-| Static IR drop | 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS | not run whole; CI runs its function and early checks | |
+| Cells | about 37,000 (estimate) | 37,656 synthesized, BUFFER_ENTRIES = 6 | r05 |
+| Utilization at RTL freeze | 45% | 44.66% (not frozen yet) | r07 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.907 ns | r07 |
+| Hold at ss and ff | slack at least 0 | +0.101 ns | r07 |
+| Global-route overflow | 0 | 0 | r05 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r07 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 152.45 ps on 32 pins, **open** | r07 |
+| clk_l2 skew | at most 0.6 ns | 0.288 ns | r07 |
+| clk_l2 insertion delay | at most 3.5 ns | 4.707 ns (best 4.122 ns), **open** | r07 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 3 nets off, **open** | r07 |
+| Static IR drop | 3% per rail | 0.46% on VDD and VSS | r06 |
+| DRC and LVS | clean | DRC clean (r07), LVS clean (r06) | r06, r07 |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30, **open**, and 15 of 20 | sign-off mutants check |
+| Coverage | 90% of lines and branches | 99.5% and 98.5% | sign-off coverage check |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (r06); open items listed | r06 |
 
-Figures marked as trial come from a routed layout of an earlier netlist of the same floorplan and
-flow, recorded in `runs/r04_trial_route.rst`. Timing at the slow corner rests on the typical-only
-SRAM views with their own derate, so every slack is an estimate.
+Timing at every corner rests on the typical-only SRAM views with their own derate, and power
+and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
+flat level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
