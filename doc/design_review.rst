@@ -298,7 +298,8 @@ from the pipeline model.
      - Pipeline model. Run ``workload``: core 0 read hits against core 1
        writes to clean lines, which must keep answering core 0. Run
        ``collide``: case MC-7, which passes on the run list's seed and holds
-       the oldest request about 250 cycles on seeds 1, 5, 7 and 8. That miss
+       the oldest request 240 to 275 cycles on seeds 1, 5, 7 and 8, and on
+       the run list's seed from the coverage build's start state. That miss
        is open.
    * - MC-8
      - Both cache ways of a set are locked. Core 0's read of C allocates an

@@ -36,7 +36,7 @@ RTL and the flow as committed after run r07.
 | Static IR drop | 3% per rail | 0.46% on VDD and VSS | r06 |
 | DRC and LVS | clean | DRC clean (r07), LVS clean (r06) | r06, r07 |
 | Mutants caught | 26 of 30 and 14 of 20 | 25 of 30, **open**, and 15 of 20 | sign-off mutants check |
-| Coverage | 90% of lines and branches | 99.5% and 98.5% | sign-off coverage check |
+| Coverage | 90% of lines and branches | 99.5% and 98.5% before the MC-7 case was added; now not judged, because that case fails in the coverage build, **open** | sign-off coverage check |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL (r06); open items listed | r06 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
