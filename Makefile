@@ -22,8 +22,10 @@ help:
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make model        the protocol and pipeline models (outside CI)"
 	@echo "make reset-x      four-state simulation: no control output unknown after reset"
+	@echo "make scan-sim     scan shift through every chain of a netlist (SCAN_NETLIST)"
+	@echo "make gate-workload bench workload on the routed netlist, with its throughput"
 	@echo "make check        what CI runs"
-	@echo "make signoff      every check of the sign-off command on a clean build"
+	@echo "make signoff      the whole flow, every sign-off check and the own scripts"
 
 # Content stamps of the sources
 # A rule names a source through $(call src,FILE); its stamp moves only when the content changes,
@@ -65,11 +67,16 @@ check: kit
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/l2c_placed.v
 	$(MAKE) signoff-early
 	$(MAKE) reset-x
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/flow/l2c_placed.v
+	$(MAKE) scan-sim-fails SCAN_NETLIST=$(BUILD)/flow/l2c_placed.v
 
 # Whole sign-off from a clean build
 signoff:
 	$(MAKE) views
-	signoff run signoff/l2c.toml
+	status=0; \
+	signoff run signoff/l2c.toml || status=1; \
+	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
