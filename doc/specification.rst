@@ -627,6 +627,16 @@ routes on met3 and met4 at double width and double spacing. The maximum
 transition is 0.5 ns on clock nets. ``clk_ring`` enters at the north gap and
 drives only the ring node.
 
+Synthesis gives one clock gate to each enable, and some of these gates cover up
+to 350 registers spread over 2.7 mm. A tree below such a gate took 1.2 to 1.5 ns
+at the slow corner, and the tree builder delayed every other branch to match. In
+the layout each gate is therefore copied into local gates, one for each group of
+at most 16 registers within 200 um, and each local gate drives its group through
+a single leaf buffer placed beside it. The tree is built from the clock pin down
+to the local gates, the macro clock pins and the registers that no gate covers.
+The copies share the enable and the test enable of their gate, so they change no
+function.
+
 Timing budgets
 ==============
 

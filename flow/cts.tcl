@@ -63,6 +63,86 @@ set_mode func
 estimate_parasitics -placement
 repair_design
 
+# Split each clock gate into local gates
+# Flat synthesis gives one gate to each enable, and some gates reach 350 registers up to 2.7 mm
+# apart, so the tree builder grew a tree of three levels below every gate and delayed every other
+# branch to match. Each gate's registers are halved along the longer side of their box until a
+# group holds at most 16 registers within 200 um, and each group gets its own copy of the gate
+# and one leaf buffer at its centre. The tree is then built down to the gates alone.
+set gate_sinks 16
+set gate_span 200000
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+proc split_sinks {sinks} {
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $::gate_sinks && $width + $height <= $::gate_span)} {
+        return [list $sinks]
+    }
+    set ordered [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]]] [split_sinks [lrange $ordered $half end]]]
+}
+proc place_at {instance x y} {
+    set master [$instance getMaster]
+    $instance setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $instance setPlacementStatus PLACED
+}
+set block [ord::get_db_block]
+set gates {}
+foreach instance [$block getInsts] {
+    if {[string match *sdlclkp* [[$instance getMaster] getName]]} {
+        lappend gates $instance
+    }
+}
+set local_gates 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set index 0
+    foreach group [split_sinks $sinks] {
+        set x [expr {[::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        set name "[$gate getName]_local$index"
+        if {$index == 0} {
+            set copy $gate
+            $copy swapMaster $gate_master
+        } else {
+            set copy [odb::dbInst_create $block $gate_master $name]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "${name}_gclk"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+        }
+        set leaf [odb::dbInst_create $block $leaf_master "${name}_leaf"]
+        set leaf_net [odb::dbNet_create $block "${name}_leaf_clk"]
+        $leaf_net setSigType CLOCK
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $leaf_net
+        }
+        [$leaf findITerm A] connect [[$copy findITerm GCLK] getNet]
+        [$leaf findITerm X] connect $leaf_net
+        place_at $copy $x $y
+        place_at $leaf $x [expr {$y + [$gate_master getHeight]}]
+        incr index
+        incr local_gates
+    }
+}
+global_connect
+detailed_placement
+puts "cts: [llength $gates] clock gates split into $local_gates local gates of at most $gate_sinks registers"
+
 # Show where the clk_l2 tree starts
 set block [ord::get_db_block]
 set clock_pin [$block findBTerm clk_l2]
@@ -73,20 +153,19 @@ puts [format "cts: clk_l2 pin at (%.1f, %.1f) um, die centre line at x %.1f um" 
 
 # Build the trees
 # The data macros' clk0 and both clocks of the tag macros are sinks of the clk_l2 tree, as the
-# flops are, so one skew bound covers them all. Inverters below a buffer at the root reached the
-# farthest sinks about 0.4 ns sooner than clock buffers at the slow corner. Sign-off holds clock
-# pins to 150 ps at the typical corner, and an aim of 0.25 ns at the slow corner gave 146 to 153 ps
-# there, so the aim cannot be eased to shorten the tree. The 32 held data registers of bank 1, which
-# one buffer behind their gate drives, reached 152 ps. An aim of 0.24 ns did not mend them, because
-# the tree builder eased it where rows lacked room, and left 1,248 pins over. The skew aim leaves
-# room for routing under 0.6 ns.
+# flops and the local gates are, so one skew bound covers them all. Only the clock ports' nets are
+# named, so each local gate keeps its single leaf buffer. Inverters below a buffer at the root
+# reached the farthest sinks about 0.4 ns sooner than clock buffers at the slow corner. Sign-off
+# holds clock pins to 150 ps at the typical corner, which an aim of 0.25 ns at the slow corner
+# meets. The skew aim leaves room for routing under 0.6 ns.
 set clock_tree_skew 0.35
 set clock_tree_slew 0.25
 set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set leaf_sinks 32
+set root_nets [lmap port {clk_l2 clk_ring} {[[$block findBTerm $port] getNet] getName}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -max_skew $clock_tree_skew -max_slew $clock_tree_slew -sink_clustering_size $leaf_sinks \
-    -apply_ndr none
+    -apply_ndr none -clk_nets $root_nets
 
 # Time ports against the built tree
 set ::clock_tree_built 1
