@@ -60,7 +60,7 @@ signoff-early: $(BUILD)/flow/l2c_placed.def
 
 # Continuous integration
 check: kit
-	signoff run signoff/l2c.toml --only lock,design,bench,mutants
+	signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) floorplan-check

@@ -297,10 +297,12 @@ from the pipeline model.
        port that hits then answers within 51 cycles.
      - Pipeline model. Run ``workload``: core 0 read hits against core 1
        writes to clean lines, which must keep answering core 0. Run
-       ``collide``: case MC-7, which passes on the run list's seed and holds
-       the oldest request 240 to 275 cycles on seeds 1, 5, 7 and 8, and on
-       the run list's seed from the coverage build's start state. That miss
-       is open.
+       ``collide``: case MC-7, which passes on seeds 1 to 30 with the
+       oldest request answered within 16 cycles. It had held that request
+       for 240 to 275 cycles, because a request's age did not count its TR
+       cycle once it reached HB, so two requests accepted together each
+       looked older than the other and replayed each other until both ages
+       saturated.
    * - MC-8
      - Both cache ways of a set are locked. Core 0's read of C allocates an
        uncached fill in HB while core 1's read of C is in TR. The uncached fill

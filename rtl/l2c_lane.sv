@@ -107,13 +107,15 @@ module l2c_lane
         end
     end
 
-    // Carry the age of the request along for the order between the lanes
-
+    // Carry the age of the request along for the order between the lanes. Each stage adds the
+    // cycle it spent, because HB ages are compared with the other lane's TA and TR ages. One
+    // cycle short, two requests accepted together would each look older than the other and
+    // replay each other until both ages saturate.
     always_ff @(posedge clk) begin
         tr_op <= ta_op;
         tr_age <= (ta_age == '1) ? ta_age : ta_age + 1'b1;
         if (hb_advance) begin
-            hb_age <= tr_age;
+            hb_age <= (tr_age == '1) ? tr_age : tr_age + 1'b1;
         end else if (hb_age != '1) begin
             hb_age <= hb_age + 1'b1;
         end
