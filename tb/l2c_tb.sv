@@ -336,6 +336,7 @@ module l2c_tb;
 
     // Time since the end of each reset, and the first ready after it
     longint cycles_since_l2_reset = 0;
+    int cycles_in_l2_reset = 0;
     int ready_rise_cycles[4];
 
     // Protocol of the channels that the design drives
@@ -365,14 +366,21 @@ module l2c_tb;
     );
 
     // Quiet outputs while the clk_l2 logic is in reset
-    quiet_in_reset: assert property (@(posedge clk_l2) !rst_l2_n |->
+    // Judge them from the second edge in reset on. A simulation that starts the reset synchroniser
+    // at 0 gives the reset flops no falling edge, so they keep their start values until the first
+    // clock edge, which a circuit does not.
+    always @(posedge clk_l2) begin
+        cycles_in_l2_reset <= rst_l2_n ? 0 : cycles_in_l2_reset + 1;
+    end
+
+    quiet_in_reset: assert property (@(posedge clk_l2) (!rst_l2_n && cycles_in_l2_reset >= 1) |->
             !core0_req_ready && !core1_req_ready && !core0_rsp_valid && !core1_rsp_valid && !core_irq &&
             !dma_awready && !dma_wready && !dma_arready && !dma_bvalid && !dma_rvalid &&
             !mem_awvalid && !mem_wvalid && !mem_arvalid)
         else $error("an output of the clk_l2 domain is active in reset");
 
     // Ready for responses whenever out of reset
-    memory_ready: assert property (@(posedge clk_l2) disable iff (!rst_l2_n || cycles_since_l2_reset < 3)
+    memory_ready: assert property (@(posedge clk_l2) (rst_l2_n && cycles_since_l2_reset >= 3) |->
             mem_rready && mem_bready)
         else $error("mem_rready or mem_bready low out of reset");
 
@@ -1349,6 +1357,7 @@ module l2c_tb;
 
         flush_and_check("collide");
         test_models_cases();
+        run_review_cases();
     endtask
 
     // Random traffic with evictions and random memory behaviour
@@ -1681,6 +1690,36 @@ module l2c_tb;
         void'(core1.read(line_address(12'h326, 8'h50)));
         wait_idle("uncached write and read");
         expect_cached({12'h326, 8'h50}, 0, "uncached line");
+
+        // Hits in other sets behind an uncached write wait for its response only, never for its B.
+        // Earlier writes with their B held keep the lower entries busy, so that every entry is used.
+        note("maint: hits right behind an uncached write in each writeback entry, with the B held");
+        memory.latency_min = 200;
+        memory.latency_max = 200;
+        for (int busy = 0; busy < buffer_entries; busy++) begin
+            core_request requests[4];
+            for (int i = 0; i < busy; i++) begin
+                void'(core0.write(line_address(12'h330 + i, 8'h50), 16'hF000, random_line()));
+            end
+            wait_idle("uncached writes ahead");
+            requests[0] = core0.write(line_address(12'h326, 8'h50), 16'h0FF0, random_line());
+            for (int i = 1; i < 4; i++) begin
+                requests[i] = core0.read(line_address(12'h321, 8'h50 + i));
+            end
+            wait_idle("hits behind an uncached write");
+            for (int i = 1; i < 4; i++) begin
+                longint start;
+                start = requests[i].accept_cycle;
+                if (requests[i - 1].response_cycle > start) start = requests[i - 1].response_cycle;
+                if (requests[i].response_cycle - start > 7) begin
+                    fail($sformatf("hit %0d behind an uncached write (%0d entries busy) answered %0d cycles after it could go",
+                                   i, busy, requests[i].response_cycle - start));
+                end
+            end
+            wait_memory_idle();
+        end
+        memory.latency_min = 4;
+        memory.latency_max = 12;
         maintenance(MAINT_INVALIDATE, {12'h321, 8'h00}, {12'h326, 8'hFF}, "unlock");
         for (int tag = 12'h321; tag <= 12'h325; tag++) begin
             for (int set = 8'h50; set < 8'h56; set++) model.settle_from_memory({12'(tag), 8'(set)});
@@ -2308,6 +2347,27 @@ module l2c_tb;
         expect_cached(line, 0, "line after a failed preload");
         maintenance(MAINT_INVALIDATE, line, line, "unlock");
 
+        // A walk parked on another request's failed fill goes on to its next line
+        note("memerr: preload parked on a core's failed fill leaves that line out");
+        line = {12'h658, 8'h58};
+        memory.latency_min = 300;
+        memory.latency_max = 300;
+        memory.read_error_lines[line] = 2;
+        r = core0.read({line[19:0], 4'h0});
+        r.expect_error = 1;
+        cycles(20);
+        if (fetched(line) != 1) fail($sformatf("no AR of line %05h before the preload", line));
+        maintenance(MAINT_PRELOAD_LOCK, line, line + 1, "preload over a failing fill");
+        if (!r.done) fail("preload done before the failed fill that it waited for");
+        wait_idle("preload over a failing fill");
+        if (fetched(line) != 1) fail($sformatf("preload fetched line %05h after its fill failed", line));
+        if (fetched(line + 1) != 1) fail($sformatf("preload fetched line %05h %0d times", line + 1, fetched(line + 1)));
+        expect_memory_error(line, 0, "preload over a failing fill");
+        memory.latency_min = 30;
+        memory.latency_max = 30;
+        expect_cached(line, 0, "line left out by the preload");
+        maintenance(MAINT_INVALIDATE, line, line + 1, "unlock");
+
         note("memerr: error on the third of four concurrent preload fills");
         memory.latency_min = 10;
         memory.latency_max = 40;
@@ -2698,6 +2758,7 @@ module l2c_tb;
 
     // Cases from the protocol and pipeline models
     `include "tb/l2c_tb_models.svh"
+    `include "tb/l2c_tb_review.svh"
 
     // Test selection
     initial begin
