@@ -319,8 +319,8 @@ Changes after the review
 ========================
 
 Changes to the architecture made after the review are listed here with the case
-that called for them. They have not yet had a review of their own by readers who
-had no part in them, which the project requires for such a change.
+that called for them. Their own review, by a reader who had no part in them and
+read only the requirements and the specification, follows in the CR rows below.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +352,65 @@ had no part in them, which the project requires for such a change.
        entry loads one cycle later. An uncached partial-line write reaches the
        memory master one cycle later; nothing else changes at the ports.
      - Every run of the testbench; run r05 (global route +0.035 ns).
+
+The review of CH-1 and CH-2 worked its cases from the specification as it then
+stood, which described both changes in a sentence each. Each finding was then
+checked against the RTL, the specification was completed from the RTL, and a
+case of the ``collide`` run drives each failing case through the ports. A case
+was also run once against a copy of the RTL with the guard in question removed,
+and failed there (CR-1 and CR-2), so it can see the fault it is written for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CR-1
+     - A claim staged in HB at cycle *t* enters the entry table only at
+       *t* + 2. A lookup of the same line in TR at *t* + 1 (two uncached
+       writes of one line, a write hit under a one-line write back, a victim
+       fetched again) would miss it and put out a second AW for the line.
+     - high
+     - None needed in the RTL: the TR compare includes the staged claims, and
+       HB replays any lookup whose set matches a decision of the previous
+       cycle. The specification now describes the stage and both compares.
+     - Run ``collide``: review cases of uncached pairs at offsets 0 to 6,
+       victim refetch and one-line write back with B held. The pairs case
+       fails at offset 2 with the stage left out of the TR compare.
+   * - CR-2
+     - A claimed entry not yet loaded would look free, so two claims one cycle
+       apart could take one entry, and a write back command could finish
+       before its line's AW.
+     - medium
+     - None needed in the RTL: a claim marks its entry busy at the HB edge,
+       lane 0 takes the lowest free entry and lane 1 the highest, a single
+       free entry goes to the older lane, and the set walk and the done
+       condition count staged claims. Written into the specification.
+     - Run ``collide``: double claims at -2 to +2 cycles and a single free
+       entry with B held; these fail 22 and 6 times on a copy with the entry
+       busy only from the stage edge.
+   * - CR-3
+     - The rule that holds core writes out of TA was not written down, and a
+       queue of four entries could not hold the writes of one busy cycle.
+     - medium
+     - The specification now gives the RTL's eight-entry queue, the room of
+       five for a lane decision and the hold-out at more than three. Two
+       points stay open: the fill path's tag write is not held back, and no
+       run or proof has shown whether nine writes can be queued, which would
+       overflow the queue; and with eight entries the latency derivation gives
+       66 cycles for the oldest request, not the interface's 51, and does not
+       cover a write held in Q.
+     - Run ``collide``: tag queue case (clean-write streams while a preload's
+       fills complete). The bench's MC-7 bound is 81 cycles. Overflow: open.
+   * - CR-4
+     - The specification said the tag-write delay falls on both cores
+       equally. The writing core carries all of it.
+     - low
+     - Sentence corrected: the reading core keeps four words per cycle and
+       the writing core gets two.
+     - Run ``collide``: mixed rates case, 4.00 and 2.00 words per cycle
+       (bounds 3.9 and 1.9).

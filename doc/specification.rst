@@ -159,44 +159,75 @@ engine's own age is the higher.
 
 Both ports of both tag macros are used, and a lookup reads the same row of both
 macros to see all four ways. Lane *k* reads through port (*k* + cycle parity)
-mod 2, so the lanes change ports every cycle. A tag write uses port 0. It takes
-port 0 when the lane on port 0 has no lookup (its TA register is empty), or
-after the write has waited four cycles, and that lane then holds in TA for one
-cycle. Because the lanes alternate on port 0, the delay falls on both cores
-equally. A lane held in TA presents no read and makes its read in the cycle it
-advances.
+mod 2, so the lanes change ports every cycle. A tag write uses port 0. The
+write at the head of the tag write queue takes port 0 in a cycle in which the
+lane on port 0 has nothing to issue, or once it has waited four cycles at the
+head, so it is written within five cycles of reaching the head. A lane has
+something to issue when its core has a request that may enter TA, or when the
+maintenance engine offers a step, which counts for both lanes. When the write
+takes the port from a lane, that lane holds in TA for one cycle. A lane held in
+TA presents no read and makes its read in the cycle it advances.
 
 A write hit to a clean line needs one lookup and one tag write. The two tag
 ports carry two operations per cycle, so when both cores stream such writes at
 most one write per cycle completes, four words per cycle against the peak of
-eight. To reach that figure, a lane whose next request is a write does not
-issue it through port 0 while a tag write waits, and leaves the port to the
-write. With the four-cycle wait alone, tag writes would queue behind continuous
+eight. Three rules hold core writes back so that the tag writes keep up:
+
+- A core write does not enter TA through port 0 while a tag write waits in the
+  queue. The lane leaves the port to the write and issues the core write in its
+  next cycle on port 1.
+- A core write does not enter TA through either port while more than three tag
+  writes are queued or staged, because the writes already in TR and HB can add
+  up to four more. It waits in Q, and the younger requests of its port wait
+  behind it.
+- A lane that held in HB issues nothing in the next cycle, which leaves port 0
+  to a waiting tag write.
+
+With the four-cycle wait alone, tag writes would queue behind continuous
 lookups until the queue filled and stalled the lanes, at well under half the
-peak. Reads never yield the port in this way, so read streams keep their full
-rate.
+peak. Reads never yield the port, so read streams keep their full rate, and the
+cost of the tag writes falls on the core that makes them. When one core streams
+writes to clean lines and the other streams read hits in the other bank group,
+the reading core keeps one line per cycle (four words) and the writing core
+completes one write every two cycles (two words), because it issues only when
+its lane is on port 1.
 
 Tag writes and forwarding
 -------------------------
 
-Tag writes come from fills, dirty sets, victim and parity invalidations, locks,
-maintenance and the tag clear after reset. They wait in a small queue in front
-of port 0.
+Tag writes come from fills, dirty sets, victim and parity invalidations, locks
+and maintenance. Each cycle can add three: one from the HB decision of each lane
+and one from the fill path. They are registered for one cycle (staged) and then
+enter the tag write queue, eight entries in front of port 0, in the order lane
+0, lane 1, fill. The tag clear after reset writes port 0 directly.
+
+A lane takes an HB decision that needs a tag write only while five or fewer
+writes are queued or staged, which leaves room for the three writes of one
+cycle. Otherwise the decision is not taken in that cycle. A write hit that must
+set dirty, and a core lookup that found bad parity, hold in HB. A miss waits
+like a lookup with no free entry (rule 8 below), and a maintenance step is
+offered again. The fill path's tag write is not held back by this rule.
 
 Every tag write is forwarded into any lane in TR whose set matches, and also
 into a lane whose TA read falls in the same cycle as the write. A read on one
 port of a row that the other port writes in the same cycle returns the old
 entry, and one cycle later, in TR, that write is no longer current. The write is
-therefore carried one more cycle and forwarded again. A fill's tag write has no
-pending register, so without this a lookup of the filled line could find
-neither the new entry nor the retired fill entry and allocate a second copy.
-Forwarding alone is not enough, because a decision taken in HB reaches the tag
-macros one or two cycles later. Every HB decision that changes a set (an
-allocation, a victim invalidation, a dirty set, a lock or a parity
-invalidation) is therefore kept in a pending register until its tag write is
-done. A lane in HB whose set matches a pending decision, including one made by
-its own lane a cycle earlier, or the other lane's decision in the same cycle,
-is replayed from TA. When both lanes take set-changing decisions on one set in
+therefore carried one more cycle and forwarded again. A write stops being
+pending once it is done, and a fill entry retires when it writes the banks, so
+without this a lookup of the filled line could find neither the new entry nor
+the fill entry and allocate a second copy.
+
+Forwarding alone is not enough, because a decision taken in HB at cycle *t*
+reaches the tag macros at *t* + 2 at the earliest, and later while other writes
+wait in the queue. Every HB decision that changes a set (an allocation, a
+victim invalidation, a dirty set, a lock or a parity invalidation) therefore
+stays pending until its tag write is done. The staged and queued writes are the
+pending registers, so a decision stays pending for the whole of its wait. Every
+set-changing decision is also kept for one cycle after HB, and this includes a
+write hit to a dirty line and an uncached read or write, which write no tag. A
+lane in HB is replayed from TA when its set matches a staged or queued write,
+a decision of either lane in the previous cycle, or the other lane's decision
+in the same cycle. When both lanes take set-changing decisions on one set in
 the same cycle, the older request's decision stands and only the other lane
 replays (on equal age, lane 0 stands). Read hits change no tag, so streams of
 read hits never replay.
@@ -206,19 +237,27 @@ taken, and its lane replays, while the other lane holds an older request of the
 same set in TA, TR or HB. Without this, a younger request of the other core
 could make a new decision on the set just before each pass of an older request
 and replay it without end. With it, only decisions made before the oldest
-request entered TA can replay that request. An allocation always queues a tag
-write for its victim, even a victim that is already invalid, so that its
-pending register has a defined end.
+request entered TA can replay that request. An allocation queues a tag write
+only for a valid victim. An allocation into an invalid way is covered by the
+previous-cycle compare in the next cycle, and from then on the TR compare finds
+its fill entry, whose way stays out of victim choice.
 
 This bounds the latency of the oldest request of a port that hits, when every
 request in flight hits and no maintenance or conversion runs. The decisions
-that can replay it are those in the tag write queue (four entries) and those of
-the at most four older requests of the other port, eight in all. Each write
-takes port 0 within five cycles of reaching the head of the queue, so all eight
-are done within 40 cycles of the request entering TA. The request then needs
-one cycle for a tag write that holds it in TA, two cycles to reach HB, at most
-four cycles for its banks and three cycles to its response. With the cycle from
-Q to TA, the bound is 1 + 40 + 1 + 2 + 4 + 3 = 51 cycles from acceptance.
+that can replay it are the tag writes staged or queued when it enters TA and
+those of the at most four older requests of the other port. In this case tag
+writes come only from write hits to clean lines, and a lane adds one only while
+five or fewer wait, so at most seven are staged or queued, eleven decisions in
+all. Each write takes port 0 within five cycles of reaching the head of the
+queue, so all eleven are done within 55 cycles of the request entering TA. The
+request then needs one cycle for a tag write that holds it in TA, two cycles to
+reach HB, at most four cycles for its banks and three cycles to its response.
+With the cycle from Q to TA, the bound is 1 + 55 + 1 + 2 + 4 + 3 = 66 cycles
+from acceptance. A write that is the oldest request can also wait in Q while
+more than three tag writes wait, and this count does not cover that wait. The
+derivation therefore no longer supports the 51 cycles of *Kinabalu-L2C
+interface*, and that figure stays open until the queue room or the figure
+changes.
 
 Bank arbitration
 ================
@@ -245,10 +284,26 @@ Misses, fills and writebacks
 ============================
 
 ``BUFFER_ENTRIES`` sets the depth of both the fill buffer and the writeback
-buffer. Entries are taken lowest index first. Each fill entry is one outstanding read on the memory master (``ARID`` is
+buffer. Lane 0 takes the lowest free entry of a buffer and lane 1 the highest,
+so two allocations in one cycle never take the same entry. When only one entry
+is free, a lane may take it only while the other lane in HB is younger or may
+not allocate (rule 8), and on equal age lane 0 takes it. Each fill entry is one outstanding read on the memory master (``ARID`` is
 the entry index) and each writeback entry one outstanding write (``AWID`` is the
 entry index). Each core port has at most one outstanding miss. Preloads use any
 free entries.
+
+A writeback entry is claimed in HB, by a dirty victim, an uncached write or a
+maintenance write back, and it loads one cycle later. A claim made at cycle *t*
+marks its entry busy at once, so no later claim can take it. During *t* + 1 the
+claim waits in a stage register of its lane with its line, kind, strobes and
+data, because the lane's HB register may already hold the next request. The
+entry loads at the end of *t* + 1 and is in the entry table from *t* + 2. A
+lookup of the claimed line is therefore caught at every distance. In HB at
+*t* + 1 it is replayed by the previous-cycle compare of *Tag writes and
+forwarding*, and with its TR at *t* + 1 or later it parks on the entry, because
+the TR compare includes both stage registers. The set walk's wait at a set and
+the done condition of a command count a staged claim as a busy entry, and
+``rst_l2_n`` clears the stage.
 
 The following rules govern misses.
 
@@ -263,15 +318,17 @@ The following rules govern misses.
    line under another ID, and memory could take the two in either order.
    HB also compares the target entry with the entries
    retiring in the same cycle or already free, and replays such a lane at once,
-   so no parked request misses its wake-up. HB also compares its line with the
-   fill and writeback entries allocated in the previous cycle, which the TR
-   compare could not see, and replays on a match. An uncached allocation
-   writes no tag, so without this compare a lookup one cycle behind would
-   allocate a second entry for the same line. The TR compare uses the entry
-   table as registered at the start of its cycle. A fill read of a line that is in the
+   so no parked request misses its wake-up. A lookup one cycle behind an
+   allocation ran its TR compare before the entry existed, and the
+   previous-cycle compare of *Tag writes and forwarding*, which matches on the
+   set, replays it. An uncached allocation writes no tag, so without this
+   compare a lookup one cycle behind would allocate a second entry for the
+   same line. The TR compare uses the entry table as registered at the start
+   of its cycle, together with the staged writeback claims. A fill read of a line that is in the
    writeback buffer is not issued before that write's B response. The parking
-   rule already prevents this case, and the check stays in the RTL as a guard
-   and an assertion.
+   rule alone ensures this, because a lookup that matches a writeback entry
+   parks until the entry retires at its B response. The RTL has no separate
+   check of the fill read.
 3. The victim is read from the banks before the fill writes them. The fill
    collects both 64-bit beats, writes the line to the four banks in one cycle,
    writes the tag, updates the pseudo-LRU state and then replays the parked
@@ -533,6 +590,28 @@ holds the chip's process and temperature monitor and its analog routing, and no
 shape of the block is placed in it on any layer. The floorplan recomputes the
 outline from each synthesized netlist in the same way until the outline is
 fixed for the hand-off.
+
+The RTL is frozen at commit 6315062. Synthesis of the frozen RTL gives 38,060
+cells (8,204 of them registers) and, with the repair and tree cells that the
+floorplan allows for, 0.564 mm² of standard cells. At 45% this fixes the outline
+below, and run r09 placed the design at 44.67%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item at RTL freeze
+     - Value
+   * - Die, width x height
+     - 3,373.64 x 2,248.99 um
+   * - Die area
+     - 7,587,283 um² (7.587 mm²)
+   * - Core, width x height (5.44 um margins north and south)
+     - 3,373.64 x 2,235.84 um
+   * - Keep-out at the northeast corner
+     - 449.80 x 449.80 um
+   * - Core less keep-out
+     - 7,340,599 um²
 
 Macro placement
 ---------------
