@@ -105,8 +105,10 @@ Clocks
      - Asynchronous to ``clk_l2``. The ring's other nodes run on it.
 
 The ``clk_l2`` tree inside the block is rooted at the pin in the middle of the
-south edge, with at most 3.5 ns insertion delay and at most 0.6 ns skew. The
-Liberty model gives the insertion delay for your clock balancing. Drive both
+south edge. Its targets are at most 3.5 ns insertion delay and at most 0.6 ns
+skew, and the routed layout of the frozen RTL has 4.53 ns and 0.35 ns at the slow
+corner (run r09), so the insertion delay is still over its target. The Liberty
+model gives the insertion delay for your clock balancing. Drive both
 clock pins with a transition of at most 0.5 ns.
 
 Port timing

@@ -813,7 +813,8 @@ a step, with 30,127 cells at four entries and 32,958 at six, because an entry ho
 its line in flip-flops behind one clock gate and its control is small. Six entries
 come nearest the planned 37,000 cells, so ``BUFFER_ENTRIES`` is 6. With the
 enable flops kept out of synthesis and the writeback allocation staged after HB,
-the design synthesizes to 37,656 cells (run r05).
+the design synthesizes to 37,656 cells (run r05), and the frozen RTL to 38,060
+(run r09).
 
 Verification
 ============

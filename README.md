@@ -7,14 +7,15 @@ AXI4 DMA slave and the fill and writeback path meet at the banks through per-ban
 AXI4 master reaches the external memory controller, and a register ring on its own clock
 configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8 ns.
 
-![Routed design, run r07](runs/final_r07.png)
+![Routed design, run r09](runs/final_r09.png)
 
-The design is **not signed off**. The RTL and testbench are complete and the block has been taken
-from RTL to GDS on the designed floorplan. A whole sign-off ran once (run r06) and a partial one
-after the flow's fixes (run r07); the clock insertion delay, the clock-pin slew at typical, three
-trunk nets, the mutant score and the sign-off record are still open. Every open item stands in
-`signoff/pending`. RTL freeze is not declared yet. These figures are from commit 15a5341 of the
-RTL and the flow as committed after run r07.
+The design is **not signed off**. The RTL is frozen at commit 6315062, and the outline that 45%
+utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²). A whole sign-off of the
+frozen RTL with the committed flow ran as run r09 (see `runs/r09_frozen_signoff.rst`). Three items
+stay open, each listed in `signoff/pending` with its figure: the clk_l2 insertion delay (4.530 ns
+against 3.5 ns), the clock-pin slew at typical (151.48 ps on 30 pins against 150 ps) and the
+mutant score (25 of 30 against 26). The locked limits also give a cell count that the
+specification does not plan (a pending row of its own).
 
 ## Targets and results
 
@@ -22,26 +23,30 @@ RTL and the flow as committed after run r07.
 |---|---|---|---|
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
-| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 | testbench, `+test=workload` |
-| Cells | about 37,000 (estimate) | 37,656 synthesized, BUFFER_ENTRIES = 6 | r05 |
-| Utilization at RTL freeze | 45% | 44.66% (not frozen yet) | r07 |
-| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.907 ns | r07 |
-| Hold at ss and ff | slack at least 0 | +0.101 ns | r07 |
-| Global-route overflow | 0 | 0 | r05 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r07 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 152.45 ps on 32 pins, **open** | r07 |
-| clk_l2 skew | at most 0.6 ns | 0.288 ns | r07 |
-| clk_l2 insertion delay | at most 3.5 ns | 4.707 ns (best 4.122 ns), **open** | r07 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 3 nets off, **open** | r07 |
-| Static IR drop | 3% per rail | 0.46% on VDD and VSS | r06 |
-| DRC and LVS | clean | DRC clean (r07), LVS clean (r06) | r06, r07 |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30, **open**, and 15 of 20 | sign-off mutants check |
-| Coverage | 90% of lines and branches | 99.5% and 98.5% before the MC-7 case was added; now not judged, because that case fails in the coverage build, **open** | sign-off coverage check |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (r06); open items listed | r06 |
+| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r09 |
+| Cells | about 37,000 (estimate) | 38,060 synthesized at freeze, BUFFER_ENTRIES = 6 | r09 |
+| Utilization at RTL freeze | 45% | 44.67% | r09 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.839 ns | r09 |
+| Hold at ss and ff | slack at least 0 | +0.094 ns | r09 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r09 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 151.48 ps on 30 of 8,204 pins, **open** | r09 |
+| clk_l2 skew | at most 0.6 ns | 0.348 ns | r09 |
+| clk_l2 insertion delay | at most 3.5 ns | 4.530 ns, **open** (3.705 ns with the same flow on run r07's placement, r08) | r09 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 nets off | r09 |
+| Static IR drop | 3% per rail | 0.457% on VDD and 0.463% on VSS | r09 |
+| DRC and LVS | clean | DRC clean (0 markers), LVS clean | r09 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r09 |
+| No control output unknown after reset | none | none | `make reset-x` |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30, **open**, and 17 of 20 | r09, testbench of commit c57ce60 |
+| Coverage | 90% of lines and branches | 99.4% and 98.3% | r09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, clocks failed and mutants open; open items listed | r09 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
-flat level, so flat timing across a hierarchy does not apply.
+flat level, so flat timing across a hierarchy does not apply. The project's own checks stand beside
+the sign-off command for what it does not measure: the floorplan and scan rules, the trunk rule,
+skew and insertion delay, the scan shift simulation, the four-state reset check and the workload
+on the routed netlist. `make signoff` runs them all after the command.
 
 ## Using the repository
 
@@ -58,13 +63,16 @@ tools described in `tools/README.rst`. Make `build/` a link to a scratch folder 
 | `make groute` | global route and congestion map |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views` |
 | `make model` | the protocol and pipeline models (outside CI) |
-| `make signoff` | the whole flow and every check of the sign-off command |
+| `make scan-sim` | scan shift through every chain of the routed netlist |
+| `make gate-workload` | the bench's workload on the routed netlist, with its throughput |
+| `make signoff` | the whole flow, every check of the sign-off command and the own checks |
 
-`make check` runs `signoff run signoff/l2c.toml --only lock,design,bench,mutants`, synthesis,
+`make check` runs `signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage`, synthesis,
 the flow through global placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check of the
-placed design, the equivalence check of the placed netlist against the RTL, and
-`signoff run --early` on the placed design.
+placed design, the equivalence check of the placed netlist against the RTL,
+`signoff run --early` on the placed design, the four-state reset check, and the scan shift
+simulation of the placed netlist with its failing case.
 
 ## Where things are
 
