@@ -156,12 +156,13 @@ puts [format "cts: clk_l2 pin at (%.1f, %.1f) um, die centre line at x %.1f um" 
 # flops and the local gates are, so one skew bound covers them all. Only the clock ports' nets are
 # named, so each local gate keeps its single leaf buffer. Inverters below a buffer at the root
 # reached the farthest sinks about 0.4 ns sooner than clock buffers at the slow corner. Sign-off
-# holds clock pins to 150 ps at the typical corner, which an aim of 0.25 ns at the slow corner
-# meets. The skew aim leaves room for routing under 0.6 ns.
+# holds clock pins to 150 ps at the typical corner. Leaves of 32 registers with an aim of 0.25 ns
+# at the slow corner reached 151.5 ps there, and leaves of 24 passed. The skew aim leaves room for
+# routing under 0.6 ns.
 set clock_tree_skew 0.35
 set clock_tree_slew 0.25
 set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set leaf_sinks 32
+set leaf_sinks 24
 set root_nets [lmap port {clk_l2 clk_ring} {[[$block findBTerm $port] getNet] getName}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -max_skew $clock_tree_skew -max_slew $clock_tree_slew -sink_clustering_size $leaf_sinks \
