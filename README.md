@@ -7,15 +7,14 @@ AXI4 DMA slave and the fill and writeback path meet at the banks through per-ban
 AXI4 master reaches the external memory controller, and a register ring on its own clock
 configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8 ns.
 
-![Routed design, run r09](runs/final_r09.png)
+![Routed design, run r10](runs/final_r10.png)
 
 The design is **not signed off**. The RTL is frozen at commit 6315062, and the outline that 45%
 utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²). A whole sign-off of the
-frozen RTL with the committed flow ran as run r09 (see `runs/r09_frozen_signoff.rst`). Three items
-stay open, each listed in `signoff/pending` with its figure: the clk_l2 insertion delay (4.530 ns
-against 3.5 ns), the clock-pin slew at typical (151.48 ps on 30 pins against 150 ps) and the
-mutant score (25 of 30 against 26). The locked limits also give a cell count that the
-specification does not plan (a pending row of its own).
+frozen RTL with the committed flow ran as run r10 (see `runs/r10_leaves_of_24.rst`). Two targets
+stay open, each listed in `signoff/pending` with its figure: the clk_l2 insertion delay (3.991 ns
+against 3.5 ns) and the mutant score (25 of 30 against 26). The locked limits also give a cell
+count that the specification does not plan (a pending row of its own).
 
 ## Targets and results
 
@@ -23,23 +22,23 @@ specification does not plan (a pending row of its own).
 |---|---|---|---|
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
-| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r09 |
-| Cells | about 37,000 (estimate) | 38,060 synthesized at freeze, BUFFER_ENTRIES = 6 | r09 |
-| Utilization at RTL freeze | 45% | 44.67% | r09 |
-| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.839 ns | r09 |
-| Hold at ss and ff | slack at least 0 | +0.094 ns | r09 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r09 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 151.48 ps on 30 of 8,204 pins, **open** | r09 |
-| clk_l2 skew | at most 0.6 ns | 0.348 ns | r09 |
-| clk_l2 insertion delay | at most 3.5 ns | 4.530 ns, **open** (3.705 ns with the same flow on run r07's placement, r08) | r09 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 nets off | r09 |
-| Static IR drop | 3% per rail | 0.457% on VDD and 0.463% on VSS | r09 |
-| DRC and LVS | clean | DRC clean (0 markers), LVS clean | r09 |
-| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r09 |
+| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r10 |
+| Cells | about 37,000 (estimate) | 38,060 synthesized at freeze, BUFFER_ENTRIES = 6 | r09, r10 |
+| Utilization at RTL freeze | 45% | 44.67% | r09, r10 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.762 ns | r10 |
+| Hold at ss and ff | slack at least 0 | +0.098 ns | r10 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r10 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | met (151.48 ps on 30 pins in r09) | r10 |
+| clk_l2 skew | at most 0.6 ns | 0.374 ns | r10 |
+| clk_l2 insertion delay | at most 3.5 ns | 3.991 ns, **open** (3.705 ns at best, on run r07's placement, r08) | r10 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 nets off | r10 |
+| Static IR drop | 3% per rail | 0.459% on VDD and 0.464% on VSS | r10 |
+| DRC and LVS | clean | DRC clean (0 markers), LVS clean | r10 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r10 |
 | No control output unknown after reset | none | none | `make reset-x` |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30, **open**, and 17 of 20 | r09, testbench of commit c57ce60 |
-| Coverage | 90% of lines and branches | 99.4% and 98.3% | r09 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, clocks failed and mutants open; open items listed | r09 |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30, **open**, and 17 of 20 | r10 |
+| Coverage | 90% of lines and branches | 99.4% and 98.3% | r10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, mutants open and listed; the insertion delay, an own check, is open too | r10 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
