@@ -9,7 +9,7 @@ PYTHON ?= python3
 THREADS ?= 8
 BUFFER_ENTRIES ?= 6
 
-.PHONY: all help kit check signoff signoff-early floorplan-check model bench clean
+.PHONY: all help kit check signoff signoff-early floorplan-check model bench clean ir-map ir-map-fails
 
 all: views
 
@@ -75,8 +75,25 @@ signoff:
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/l2c.toml || status=1; \
-	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x || status=1; \
+	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x ir-map || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Static drop map from the sign-off's per-pin voltages
+IR_DIR := $(BUILD)/signoff/l2c/ir
+IR_SUPPLY_V := 1.8
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py --power $(IR_DIR)/VDD.voltage.csv --ground $(IR_DIR)/VSS.voltage.csv \
+	    --supply $(IR_SUPPLY_V) --png $(BUILD)/ir_map.png
+
+# Show that the map fails a supply rail that drops 5.6%
+ir-map-fails:
+	if $(PYTHON) scripts/ir_map.py --power tests/cases/ir_voltage_bad.csv --ground $(IR_DIR)/VSS.voltage.csv \
+	    --supply $(IR_SUPPLY_V) --png $(BUILD)/ir_map_bad.png; then \
+	    echo "ir-map-fails: the map passed a rail over its limit"; exit 1; \
+	else \
+	    echo "ir-map-fails: the map failed the bad rail, as it must"; \
+	fi

@@ -85,3 +85,11 @@ Run beside the sign-off on the same layout: ``make clock-check`` (skew 0.374 ns 
 3.991 ns fails), ``make trunk-check`` (0 nets off), ``make floorplan-check`` (utilization 44.67%),
 ``make scan-sim`` (all nine chains) and ``make gate-workload`` (8.000 words per cycle). The
 insertion delay stays open with the causes given in the record of run r09.
+
+The drop map below comes from the sign-off's per-pin voltages of this run (``make ir-map``, 50 um
+tiles, the supply rail on the left and the ground rail on the right, red at 8.36 mV). The drop is
+highest in the north gap and at bank 6, whose straps north of the keep-out's lower edge are fed
+from the west only, and lowest at the west and east edges, as the feed points of the plan expect.
+``make ir-map-fails`` shows the map failing a rail that drops 5.6%.
+
+.. image:: ir_map_r10.png

@@ -32,7 +32,7 @@ count that the specification does not plan (a pending row of its own).
 | clk_l2 skew | at most 0.6 ns | 0.374 ns | r10 |
 | clk_l2 insertion delay | at most 3.5 ns | 3.991 ns, **open** (3.705 ns at best, on run r07's placement, r08) | r10 |
 | Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 nets off | r10 |
-| Static IR drop | 3% per rail | 0.459% on VDD and 0.464% on VSS | r10 |
+| Static IR drop | 3% per rail | 0.459% on VDD and 0.464% on VSS; map in `runs/ir_map_r10.png` | r10 |
 | DRC and LVS | clean | DRC clean (0 markers), LVS clean | r10 |
 | Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r10 |
 | No control output unknown after reset | none | none | `make reset-x` |
@@ -44,8 +44,8 @@ Timing at every corner rests on the typical-only SRAM views with their own derat
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
 flat level, so flat timing across a hierarchy does not apply. The project's own checks stand beside
 the sign-off command for what it does not measure: the floorplan and scan rules, the trunk rule,
-skew and insertion delay, the scan shift simulation, the four-state reset check and the workload
-on the routed netlist. `make signoff` runs them all after the command.
+skew and insertion delay, the scan shift simulation, the four-state reset check, the workload
+on the routed netlist and the IR drop map. `make signoff` runs them all after the command.
 
 ## Using the repository
 
