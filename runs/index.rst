@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slacks are setup at the slow corner
 (ss, 1.60 V, 100 C) with the derates and uncertainty of the functional constraints, with ideal clocks before the
 clock tree and propagated clocks after it, from the flow's own timing report at that stage, or
-from the sign-off command's worst over modes and corners in r06, r07, r09 and r10. Hold is the worst over corners. Overflow is the global router's total.
+from the sign-off command's worst over modes and corners in r06, r07, r09 and r10. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
 DRC is the router's marker count after detailed routing, or the kit deck's marker count where
 the sign-off command ran it (r06, r07, r09, r10); the router left no marker in either. Area is the design
 area (standard cells, taps and macros) as the placer reports it. An overflow marked (adj.) is
@@ -26,6 +26,7 @@ r07  port buffers, padding, antenna margin  sign-off      +0.907    0         +0
 r08  local clock gates, r07 placement       routed        +0.838    0         +0.103     not read   0    not read
 r09  frozen RTL, whole sign-off             sign-off      +0.839    0         +0.094     19 (adj.)  0    3,355,665
 r10  leaves of 24, whole sign-off           sign-off      +0.762    0         +0.098     12 (adj.)  0    3,355,955
+r11  tree drawn top down, r10 placement     clock tree    +0.102    0         +0.092     n/a        n/a  3,332,399 to 3,352,577
 ===  =====================================  ============  ========  ========  =========  =========  ===  =======================
 
 Records
@@ -43,3 +44,4 @@ Records
    r08_local_gates
    r09_frozen_signoff
    r10_leaves_of_24
+   r11_top_down_tree

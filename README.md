@@ -30,7 +30,7 @@ count that the specification does not plan (a pending row of its own).
 | Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r10 |
 | Clock-pin slew at typical (sign-off) | at most 150 ps | met (151.48 ps on 30 pins in r09) | r10 |
 | clk_l2 skew | at most 0.6 ns | 0.374 ns | r10 |
-| clk_l2 insertion delay | at most 3.5 ns | 3.991 ns, **open** (3.705 ns at best, on run r07's placement, r08) | r10 |
+| clk_l2 insertion delay | at most 3.5 ns | 3.991 ns, **open** (3.705 ns at best, on run r07's placement, r08; trees drawn without the builder reached 4.086 ns at best, r11) | r10, r11 |
 | Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 nets off | r10 |
 | Static IR drop | 3% per rail | 0.459% on VDD and 0.464% on VSS; map in `runs/ir_map_r10.png` | r10 |
 | DRC and LVS | clean | DRC clean (0 markers), LVS clean | r10 |
