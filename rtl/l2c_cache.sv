@@ -297,6 +297,7 @@ module l2c_cache
     logic [1:0][7:0]   hb_set;
     logic [1:0]        tag_pending;
     logic              tag_room;
+    logic              tag_fill_room;
     logic              tag_write_room;
     logic [1:0]        tag_write_waiting;
     logic [2:0]        tag_push;
@@ -324,6 +325,7 @@ module l2c_cache
         .push_entry       (tag_entry),
         .queue_room       (tag_room),
         .write_room       (tag_write_room),
+        .fill_room        (tag_fill_room),
         .write_waiting    (tag_write_waiting),
         .hb_set           (hb_set),
         .hb_pending       (tag_pending),
@@ -425,6 +427,7 @@ module l2c_cache
         .fill_beat_data  (fill_beat_data),
         .fill_beat_last  (fill_beat_last),
         .fill_beat_error (fill_beat_error),
+        .tag_room        (tag_fill_room),
         .bank_request    (fill_bank_request),
         .bank_line       (fill_bank_line),
         .bank_way        (fill_bank_way),

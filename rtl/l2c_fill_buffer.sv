@@ -61,6 +61,7 @@ module l2c_fill_buffer
     input  logic                                  bank_grant,
 
     // Tag write and pseudo-LRU update of that line
+    input  logic                                  tag_room,
     output logic                                  tag_push,
     output logic [7:0]                            tag_set,
     output logic [15:0]                           tag_entry,
@@ -153,7 +154,7 @@ module l2c_fill_buffer
         bank_data = '0;
         lock_bit = 1'b0;
         for (int index = 0; index < BUFFER_ENTRIES; index++) begin
-            bank_pick[index] = (state[index] == FILL_BANK) & ~bank_request;
+            bank_pick[index] = (state[index] == FILL_BANK) & tag_room & ~bank_request;
             if (bank_pick[index]) begin
                 bank_request = 1'b1;
                 bank_line = line[index];

@@ -21,6 +21,7 @@ module l2c_tag_store
     input  logic [2:0][15:0]    push_entry,
     output logic                queue_room,
     output logic                write_room,
+    output logic                fill_room,
     output logic [1:0]          write_waiting,
 
     // Pending decisions seen from HB
@@ -96,6 +97,10 @@ module l2c_tag_store
     // Let new core writes into TA only while the queue is short. A write that hits a clean line
     // needs a tag write, and holding the others back leaves port 0 to the queued writes.
     assign write_room = (count + staged) <= (PTR_BITS+1)'(WRITE_ISSUE_LIMIT);
+
+    // Let a fill write its line only while its tag write fits. Nothing else holds the fill, so
+    // without this it could push a ninth entry behind the lanes' last three.
+    assign fill_room = (count + staged) <= (PTR_BITS+1)'(TAG_QUEUE_DEPTH - 1);
 
     // Give port 0 to a write when its lane is idle or the write has waited long enough
     logic port0_lane;
