@@ -9,7 +9,8 @@ PYTHON ?= python3
 THREADS ?= 8
 BUFFER_ENTRIES ?= 6
 
-.PHONY: all help kit check signoff signoff-early floorplan-check model bench clean ir-map ir-map-fails
+.PHONY: all help kit check signoff signoff-early floorplan-check model bench clean ir-map ir-map-fails \
+        tag-queue-proof tag-queue-proof-fails
 
 all: views
 
@@ -22,6 +23,7 @@ help:
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make model        the protocol and pipeline models (outside CI)"
 	@echo "make reset-x      four-state simulation: no control output unknown after reset"
+	@echo "make tag-queue-proof  proof that the tag write queue never overflows"
 	@echo "make scan-sim     scan shift through every chain of a netlist (SCAN_NETLIST)"
 	@echo "make gate-workload bench workload on the routed netlist, with its throughput"
 	@echo "make check        what CI runs"
@@ -54,6 +56,30 @@ $(shell $(PYTHON) scripts/stamp.py $(STAMPS) $(sort $(STAMPED)))
 floorplan-check: $(BUILD)/flow/l2c_placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
+# Bound of the tag write queue
+# The tag store is proved with its sources held to their rules, and must fail once the fill's
+# hold is taken out.
+PROOF_DIR := $(BUILD)/proof
+PROOF_SOURCES := tests/tag_queue.sby tests/tag_queue_props.sv tests/tag_macro_formal.sv \
+                 rtl/l2c_pkg.sv rtl/l2c_sram_tag.sv rtl/l2c_tag_store.sv
+
+tag-queue-proof: $(PROOF_SOURCES)
+	mkdir -p $(PROOF_DIR)
+	echo "tag-queue-proof: proving at most $$(sed -n 's/.*TAG_QUEUE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/l2c_pkg.sv) queued or staged tag writes"
+	sby -f tests/tag_queue.sby prove -d $(PROOF_DIR)/prove > $(PROOF_DIR)/prove.log 2>&1 || true
+	tail -n 2 $(PROOF_DIR)/prove.log
+	grep -q 'DONE (PASS' $(PROOF_DIR)/prove.log
+
+tag-queue-proof-fails: $(PROOF_SOURCES)
+	mkdir -p $(PROOF_DIR)
+	sby -f tests/tag_queue.sby unheld -d $(PROOF_DIR)/unheld > $(PROOF_DIR)/unheld.log 2>&1 || true
+	grep -h 'Assert failed\|DONE' $(PROOF_DIR)/unheld.log | sed 's/^.*\] *//'
+	if grep -q 'DONE (FAIL' $(PROOF_DIR)/unheld.log && grep -q 'Assert failed' $(PROOF_DIR)/unheld.log; then \
+	    echo "tag-queue-proof-fails: the bound failed without the fill's hold, as it must"; \
+	else \
+	    echo "tag-queue-proof-fails: no counterexample without the fill's hold"; exit 1; \
+	fi
+
 # Sign-off, early checks on the placed design
 signoff-early: $(BUILD)/flow/l2c_placed.def
 	signoff run signoff/l2c.toml --early $<
@@ -67,6 +93,8 @@ check: kit
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/l2c_placed.v
 	$(MAKE) signoff-early
 	$(MAKE) reset-x
+	$(MAKE) tag-queue-proof
+	$(MAKE) tag-queue-proof-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/flow/l2c_placed.v
 	$(MAKE) scan-sim-fails SCAN_NETLIST=$(BUILD)/flow/l2c_placed.v
 

@@ -399,14 +399,16 @@ and failed there (CR-1 and CR-2), so it can see the fault it is written for.
        queue of four entries could not hold the writes of one busy cycle.
      - medium
      - The specification now gives the RTL's eight-entry queue, the room of
-       five for a lane decision and the hold-out at more than three. Two
-       points stay open: the fill path's tag write is not held back, and no
-       run or proof has shown whether nine writes can be queued, which would
-       overflow the queue; and with eight entries the latency derivation gives
-       66 cycles for the oldest request, not the interface's 51, and does not
-       cover a write held in Q.
+       five for a lane decision and the hold-out at more than three. The fill
+       path's tag write was not held back, and a check of the tag store found
+       a ninth queued write, which overwrites the oldest. A fill now writes
+       the banks only while seven or fewer writes wait. Open: with eight
+       entries the latency derivation gives 66 cycles for the oldest request,
+       not the interface's 51, and does not cover a write held in Q.
      - Run ``collide``: tag queue case (clean-write streams while a preload's
-       fills complete). The bench's MC-7 bound is 81 cycles. Overflow: open.
+       fills complete). The bench's MC-7 bound is 81 cycles.
+       ``make tag-queue-proof``: the bound of eight, proved, and a
+       counterexample without the fill's hold.
    * - CR-4
      - The specification said the tag-write delay falls on both cores
        equally. The writing core carries all of it.

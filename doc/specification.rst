@@ -206,7 +206,11 @@ writes are queued or staged, which leaves room for the three writes of one
 cycle. Otherwise the decision is not taken in that cycle. A write hit that must
 set dirty, and a core lookup that found bad parity, hold in HB. A miss waits
 like a lookup with no free entry (rule 8 below), and a maintenance step is
-offered again. The fill path's tag write is not held back by this rule.
+offered again. A fill writes its line to the banks, and its tag write with it,
+only while seven or fewer writes are queued or staged. The queue therefore never
+holds more than eight writes. ``make tag-queue-proof`` proves this bound on the
+tag store by induction, given these two rules of its sources, and shows a ninth
+write four cycles after the clear once the fill's rule is taken out.
 
 Every tag write is forwarded into any lane in TR whose set matches, and also
 into a lane whose TA read falls in the same cycle as the write. A read on one
