@@ -134,6 +134,53 @@ detailed_placement
 check_placement -verbose
 detailed_route -output_drc [file join $report_dir 10_eco_drc.rpt] -verbose 1
 
+# Check the trunks again and route the nets still off the rule around their tapered points
+# The router tapers a trunk where it steps between tracks beside a strap, and routed the same step
+# again with any seed. A small blockage on met3 and met4 at each tapered point, kept only while
+# those nets are routed, makes it take another way.
+set trunk_lefs [concat [list --lef $tech_lef --lef $cell_lef] {*}[lmap lef $macro_lefs {list --lef $lef}]]
+set trunk_def [file join $flow_dir 10_eco_trunks.def]
+set trunk_list [file join $report_dir 10_eco_trunks.txt]
+set tech [ord::get_db_tech]
+foreach round {1 2 3} {
+    write_def $trunk_def
+    file delete $trunk_list
+    catch {exec $::env(PYTHON) scripts/check_trunks.py --def $trunk_def {*}$trunk_lefs --list $trunk_list} result
+    puts "eco: [lindex [lsearch -all -inline [split $result "\n"] {check_trunks: [0-9]*}] end]"
+    set reroute {}
+    if {[file exists $trunk_list]} {
+        set channel [open $trunk_list]
+        set reroute [split [string trim [read $channel]] "\n"]
+        close $channel
+    }
+    if {![llength $reroute]} {
+        break
+    }
+    set blockages {}
+    foreach {match x y} [regexp -all -inline {segment \(([0-9.]+), ([0-9.]+)\)} $result] {
+        set x [expr {round($x * 1000)}]
+        set y [expr {round($y * 1000)}]
+        foreach layer {met3 met4} {
+            lappend blockages [odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+                [expr {$x - 1000}] [expr {$y - 1000}] [expr {$x + 1000}] [expr {$y + 1000}]]
+        }
+    }
+    global_route -start_incremental
+    foreach name $reroute {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $report_dir 10_eco_drc.rpt] -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    puts "eco: [llength $reroute] trunk nets routed again around [expr {[llength $blockages] / 2}] tapered points"
+}
+file delete $trunk_def
+
 # Report after the ECO
 extract_corners 10_eco_after
 report_check_types -max_delay -min_delay -max_slew -max_capacitance
