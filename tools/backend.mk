@@ -61,7 +61,7 @@ $(FLOW_DIR)/10_eco.odb: $(call src,flow/eco.tcl tools/route_hook.tcl scripts/che
 	-$(PYTHON) scripts/check_trunks.py --def $(FLOW_DIR)/9_route.def $(TRUNK_CHECK_LEFS) \
 	    --list $(FLOW_DIR)/reports/9_route_trunks.txt > $(FLOW_DIR)/logs/9_route_trunks.log
 	@tail -1 $(FLOW_DIR)/logs/9_route_trunks.log
-	$(call backend_stage,flow/eco.tcl,10_eco,TRUNK_FIXES=$(FLOW_DIR)/reports/9_route_trunks.txt)
+	$(call backend_stage,flow/eco.tcl,10_eco,TRUNK_FIXES=$(FLOW_DIR)/reports/9_route_trunks.txt PYTHON=$(PYTHON))
 
 # Fill and supply connections
 $(BUILD)/flow/l2c_final.def: $(call src,flow/finish.tcl) $(call src,$(FLOW_COMMON)) $(FLOW_DIR)/10_eco.odb
