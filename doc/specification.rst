@@ -595,10 +595,13 @@ shape of the block is placed in it on any layer. The floorplan recomputes the
 outline from each synthesized netlist in the same way until the outline is
 fixed for the hand-off.
 
-The RTL is frozen at commit 6315062. Synthesis of the frozen RTL gives 38,060
-cells (8,204 of them registers) and, with the repair and tree cells that the
-floorplan allows for, 0.564 mm² of standard cells. At 45% this fixes the outline
-below, and run r09 placed the design at 44.67%.
+The RTL was first frozen at commit 6315062, and frozen again at commit 90af449,
+which holds a fill's bank write while the tag write queue is full (CR-3 in
+*Kinabalu-L2C design review*). Synthesis of the frozen RTL gives 37,167 cells
+(8,204 of them registers) and, with the repair and tree cells that the floorplan
+allows for, 0.557 mm² of standard cells. The outline below was fixed at the
+first freeze, at 45%, and the flow settings now hold it, so later netlists keep
+it. Run r12 placed the second freeze at 44.68%.
 
 .. list-table::
    :header-rows: 1
@@ -817,8 +820,8 @@ a step, with 30,127 cells at four entries and 32,958 at six, because an entry ho
 its line in flip-flops behind one clock gate and its control is small. Six entries
 come nearest the planned 37,000 cells, so ``BUFFER_ENTRIES`` is 6. With the
 enable flops kept out of synthesis and the writeback allocation staged after HB,
-the design synthesizes to 37,656 cells (run r05), and the frozen RTL to 38,060
-(run r09).
+the design synthesizes to 37,656 cells (run r05), and the frozen RTL to 37,167
+(run r12, 38,060 at the first freeze in run r09).
 
 Verification
 ============

@@ -29,7 +29,7 @@ set macro_name_pattern {(\d+)\D*[./]u_macro$}
 set utilization 0.45
 set utilization_tolerance 0.01
 set aspect 1.5
-set frozen_die {}
+set frozen_die {3373.64 2248.99}
 set keepout_share 0.2
 set keepout_space 2.0
 

@@ -9,7 +9,7 @@ configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8
 
 ![Routed design, run r10](runs/final_r10.png)
 
-The design is **not signed off**. The RTL is frozen at commit 6315062, and the outline that 45%
+The design is **not signed off**. The RTL is frozen at commit 90af449 (first frozen at 6315062), and the outline that 45%
 utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²). A whole sign-off of the
 frozen RTL with the committed flow ran as run r10 (see `runs/r10_leaves_of_24.rst`). Two targets
 stay open, each listed in `signoff/pending` with its figure: the clk_l2 insertion delay (3.991 ns
