@@ -176,6 +176,36 @@ foreach {mode file} $modes {
 set_mode func
 estimate_parasitics -placement
 
+# Upsize the builder's leaves whose registers see a slow clock edge
+# Sign-off holds register clock pins to 150 ps at the typical corner, about 0.58 of the slow
+# corner's slew here. The builder sizes leaves for its own aim, and a clkinv_8 leaf at 0.263 ns
+# on extracted wires reached 151.78 ps at the typical corner on run r12. Leaves over 0.22 ns on
+# the estimate take a clkinv_16. Upsizing every leaf instead loaded the nets above them and added
+# 0.14 ns of insertion delay.
+set leaf_slew_limit 0.22
+set strong_leaf sky130_fd_sc_hd__clkinv_16
+set upsized 0
+foreach leaf [get_cells clkbuf_leaf_*] {
+    if {[get_property $leaf ref_name] eq $strong_leaf} {
+        continue
+    }
+    set worst 0.0
+    set leaf_net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
+    foreach pin [get_pins -of_objects $leaf_net -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $pin] is_memory]
+            || [string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $leaf_slew_limit} {
+        replace_cell $leaf $strong_leaf
+        incr upsized
+    }
+}
+puts "cts: $upsized builder leaves over $leaf_slew_limit ns upsized to $strong_leaf"
+estimate_parasitics -placement
+
 # Report the tree before repair
 report_clock_skew
 report_clock_latency
