@@ -1358,6 +1358,7 @@ module l2c_tb;
         flush_and_check("collide");
         test_models_cases();
         run_review_cases();
+        run_plru_cases();
     endtask
 
     // Random traffic with evictions and random memory behaviour
@@ -2759,6 +2760,7 @@ module l2c_tb;
     // Cases from the protocol and pipeline models
     `include "tb/l2c_tb_models.svh"
     `include "tb/l2c_tb_review.svh"
+    `include "tb/l2c_tb_plru.svh"
 
     // Test selection
     initial begin
