@@ -1359,6 +1359,7 @@ module l2c_tb;
         test_models_cases();
         run_review_cases();
         run_plru_cases();
+        tag_queue_burst();
     endtask
 
     // Random traffic with evictions and random memory behaviour
@@ -2760,6 +2761,7 @@ module l2c_tb;
     // Cases from the protocol and pipeline models
     `include "tb/l2c_tb_models.svh"
     `include "tb/l2c_tb_review.svh"
+    `include "tb/l2c_tb_tag_queue.svh"
     `include "tb/l2c_tb_plru.svh"
 
     // Test selection
