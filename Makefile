@@ -103,7 +103,7 @@ signoff:
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/l2c.toml || status=1; \
-	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x ir-map || status=1; \
+	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x ir-map tag-queue-proof || status=1; \
 	exit $$status
 
 clean:

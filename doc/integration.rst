@@ -106,8 +106,8 @@ Clocks
 
 The ``clk_l2`` tree inside the block is rooted at the pin in the middle of the
 south edge. Its targets are at most 3.5 ns insertion delay and at most 0.6 ns
-skew, and the routed layout of the frozen RTL has 3.99 ns and 0.37 ns at the slow
-corner (run r10), so the insertion delay is still over its target. The Liberty
+skew, and the routed layout of the frozen RTL has 4.08 ns and 0.26 ns at the slow
+corner (run r13), so the insertion delay is still over its target. The Liberty
 model gives the insertion delay for your clock balancing. Drive both
 clock pins with a transition of at most 0.5 ns.
 

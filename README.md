@@ -7,14 +7,15 @@ AXI4 DMA slave and the fill and writeback path meet at the banks through per-ban
 AXI4 master reaches the external memory controller, and a register ring on its own clock
 configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8 ns.
 
-![Routed design, run r10](runs/final_r10.png)
+![Routed design, run r13](runs/final_r13.png)
 
-The design is **not signed off**. The RTL is frozen at commit 90af449 (first frozen at 6315062), and the outline that 45%
-utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²). A whole sign-off of the
-frozen RTL with the committed flow ran as run r10 (see `runs/r10_leaves_of_24.rst`). Two targets
-stay open, each listed in `signoff/pending` with its figure: the clk_l2 insertion delay (3.991 ns
-against 3.5 ns) and the mutant score (25 of 30 against 26). The locked limits also give a cell
-count that the specification does not plan (a pending row of its own).
+The design is **not signed off**. The RTL is frozen at commit 90af449 (first frozen at 6315062),
+and the outline that 45% utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²).
+A whole sign-off of the frozen RTL with the committed flow ran as run r13 (see
+`runs/r13_leaf_upsizing.rst`), and the sign-off command gave SIGNOFF PASS. One target of the
+project's own checks stays open and is listed in `signoff/pending` with its figure: the clk_l2
+insertion delay (4.078 ns against 3.5 ns). The locked limits also give a cell count that the
+specification does not plan (a pending row of its own).
 
 ## Targets and results
 
@@ -22,30 +23,31 @@ count that the specification does not plan (a pending row of its own).
 |---|---|---|---|
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
-| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r10 |
-| Cells | about 37,000 (estimate) | 38,060 synthesized at freeze, BUFFER_ENTRIES = 6 | r09, r10 |
-| Utilization at RTL freeze | 45% | 44.67% | r09, r10 |
-| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.762 ns | r10 |
-| Hold at ss and ff | slack at least 0 | +0.098 ns | r10 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r10 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | met (151.48 ps on 30 pins in r09) | r10 |
-| clk_l2 skew | at most 0.6 ns | 0.374 ns | r10 |
-| clk_l2 insertion delay | at most 3.5 ns | 3.991 ns, **open** (3.705 ns at best, on run r07's placement, r08; trees drawn without the builder reached 4.086 ns at best, r11) | r10, r11 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 nets off | r10 |
-| Static IR drop | 3% per rail | 0.459% on VDD and 0.464% on VSS; map in `runs/ir_map_r10.png` | r10 |
-| DRC and LVS | clean | DRC clean (0 markers), LVS clean | r10 |
-| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r10 |
+| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r13 |
+| Cells | about 37,000 (estimate) | 37,167 synthesized at the second freeze, BUFFER_ENTRIES = 6 | r12, r13 |
+| Utilization at RTL freeze | 45% | 44.68% | r12, r13 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.654 ns | r13 |
+| Hold at ss and ff | slack at least 0 | +0.104 ns | r13 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r13 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 149.32 ps (151.78 ps on 31 pins in r12) | r13 |
+| clk_l2 skew | at most 0.6 ns | 0.261 ns | r13 |
+| clk_l2 insertion delay | at most 3.5 ns | 4.078 ns, **open** (3.705 ns at best, on run r07's placement, r08; trees drawn without the builder reached 4.086 ns at best, r11) | r13, r11 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,163 nets off | r13 |
+| Static IR drop | 3% per rail | 0.465% on VDD and 0.471% on VSS; map in `runs/ir_map_r13.png` | r13 |
+| DRC and LVS | clean | DRC clean (0 markers), LVS clean | r13 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r13 |
 | No control output unknown after reset | none | none | `make reset-x` |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30, **open**, and 17 of 20 | r10 |
-| Coverage | 90% of lines and branches | 99.4% and 98.3% | r10 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, mutants open and listed; the insertion delay, an own check, is open too | r10 |
+| Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | r13 |
+| Coverage | 90% of lines and branches | 99.4% and 98.3% | r13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); the insertion delay, an own check, is open | r13 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
 flat level, so flat timing across a hierarchy does not apply. The project's own checks stand beside
 the sign-off command for what it does not measure: the floorplan and scan rules, the trunk rule,
-skew and insertion delay, the scan shift simulation, the four-state reset check, the workload
-on the routed netlist and the IR drop map. `make signoff` runs them all after the command.
+skew and insertion delay, the scan shift simulation, the four-state reset check, the tag write
+queue proof, the workload on the routed netlist and the IR drop map. `make signoff` runs them all after the command.
 
 ## Using the repository
 
@@ -64,14 +66,16 @@ tools described in `tools/README.rst`. Make `build/` a link to a scratch folder 
 | `make model` | the protocol and pipeline models (outside CI) |
 | `make scan-sim` | scan shift through every chain of the routed netlist |
 | `make gate-workload` | the bench's workload on the routed netlist, with its throughput |
+| `make tag-queue-proof` | the proof that the tag write queue never holds more than its entries |
 | `make signoff` | the whole flow, every check of the sign-off command and the own checks |
 
 `make check` runs `signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage`, synthesis,
 the flow through global placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check of the
 placed design, the equivalence check of the placed netlist against the RTL,
-`signoff run --early` on the placed design, the four-state reset check, and the scan shift
-simulation of the placed netlist with its failing case.
+`signoff run --early` on the placed design, the four-state reset check, the proof of the tag
+write queue bound with its failing case, and the scan shift simulation of the placed netlist
+with its failing case.
 
 ## Where things are
 
