@@ -723,6 +723,11 @@ to the local gates, the macro clock pins and the registers that no gate covers.
 The copies share the enable and the test enable of their gate, so they change no
 function.
 
+Sign-off holds register clock pins to 150 ps of slew at the typical corner,
+which is about 0.58 of the slow corner's slew in this layout. Once the tree is
+built, every leaf of the tree builder whose registers see more than 0.22 ns at
+the slow corner therefore takes the largest clock inverter.
+
 Timing budgets
 ==============
 
