@@ -52,7 +52,7 @@ queue proof, the workload on the routed netlist and the IR drop map. `make signo
 ## Using the repository
 
 You need the installed sky130A kit (`$PDK_ROOT`), the sign-off command `signoff`, Python 3,
-Verilator, OpenROAD and KLayout, and the team's synthesis, layout, simulation and equivalence
+Verilator, OpenROAD, KLayout, SymbiYosys with Yices, and the team's synthesis, layout, simulation and equivalence
 tools described in `tools/README.rst`. Make `build/` a link to a scratch folder before you start.
 
 | Command | What it does |
