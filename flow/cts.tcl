@@ -206,6 +206,167 @@ foreach leaf [get_cells clkbuf_leaf_*] {
 puts "cts: $upsized builder leaves over $leaf_slew_limit ns upsized to $strong_leaf"
 estimate_parasitics -placement
 
+# Swap the buffers at the root for inverters, in pairs
+# The builder puts clock buffers at the root, and a clkbuf_16 there took 0.43 to 0.56 ns at the
+# slow corner, about twice a clkinv_16 on the same net. Swapping an even count keeps every
+# register on the rising edge. The first inverter goes beside the pin, because the port's driving
+# cell is weaker than a clkinv_16 on the wire to the builder's place for it.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+set root_chain {}
+set net [$clock_pin getNet]
+while {[llength [set loads [net_loads $net]]] == 1} {
+    set instance [[lindex $loads 0] getInst]
+    if {[[$instance getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+        break
+    }
+    lappend root_chain $instance
+    set net [[$instance findITerm X] getNet]
+}
+if {[llength $root_chain] % 2} {
+    set root_chain [lrange $root_chain 0 end-1]
+}
+set strong_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set root_inverters {}
+foreach instance $root_chain {
+    set name [$instance getName]
+    set input_net [[$instance findITerm A] getNet]
+    set output_net [[$instance findITerm X] getNet]
+    lassign [$instance getLocation] x y
+    odb::dbInst_destroy $instance
+    set inverter [odb::dbInst_create $block $strong_master $name]
+    [$inverter findITerm A] connect $input_net
+    [$inverter findITerm Y] connect $output_net
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    lappend root_inverters $inverter
+}
+if {[llength $root_inverters]} {
+    set root [lindex $root_inverters 0]
+    $root setLocation [expr {[$pin_box xCenter] - [$strong_master getWidth] / 2}] [expr {[$pin_box yMax] + 10000}]
+}
+global_connect
+puts "cts: [llength $root_inverters] root buffers of clk_l2 swapped for clkinv_16"
+estimate_parasitics -placement
+
+# Split the slow stages on the late branches of the clk_l2 tree, from the leaves up
+# The builder leaves some of its inverters with up to 11 loads over a wide box, and their edges
+# reach 0.4 to 0.65 ns at the slow corner, which slows the next stage too. A clkinv_8 over the
+# limit takes a clkinv_16, and a clkinv_16 over it gets a copy on the same input, each driving the
+# loads on its own side of their box. Only stages above a register within the window of the
+# latest arrival are changed, because speeding up the early branches as well left 0.575 ns of
+# skew once routed. The deepest stages go first, so each parent is judged with the inputs that
+# its children finally have.
+set stage_slew_limit 0.20
+set stage_window 0.20
+proc tree_output {instance} {
+    set master [[$instance getMaster] getName]
+    foreach {pattern pin} {*clkinv* Y *clkbuf* X *sdlclkp* GCLK} {
+        if {[string match $pattern $master]} {
+            return [$instance findITerm $pin]
+        }
+    }
+    return NULL
+}
+proc latest_below {iterm} {
+    set instance [$iterm getInst]
+    set name [$instance getName]
+    if {[dict exists $::latest_memo $name]} {
+        return [dict get $::latest_memo $name]
+    }
+    set output [tree_output $instance]
+    if {$output eq "NULL"} {
+        return [get_property [sta::find_pin "$name/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+    set latest 0.0
+    foreach load [net_loads [$output getNet]] {
+        set latest [expr {max($latest, [latest_below $load])}]
+    }
+    dict set ::latest_memo $name $latest
+    return $latest
+}
+set tree_cells {}
+set depth 0
+set frontier [list [$clock_pin getNet]]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [net_loads $net] {
+            set instance [$iterm getInst]
+            set output [tree_output $instance]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            lappend next [$output getNet]
+            if {[string match *sdlclkp* [[$instance getMaster] getName]] || [string match *_local*_leaf [$instance getName]]} {
+                continue
+            }
+            dict lappend tree_cells $depth $instance
+        }
+    }
+    set frontier $next
+    incr depth
+}
+set stage_upsized 0
+set stage_split 0
+for {set level [expr {$depth - 1}]} {$level >= 0} {incr level -1} {
+    if {![dict exists $tree_cells $level]} {
+        continue
+    }
+    set ::latest_memo {}
+    set overall [latest_below [lindex [net_loads [$clock_pin getNet]] 0]]
+    foreach instance [dict get $tree_cells $level] {
+        set master [[$instance getMaster] getName]
+        set output [tree_output $instance]
+        set output_net [$output getNet]
+        set loads [net_loads $output_net]
+        set slew [get_property [sta::find_pin "[$instance getName]/[[$output getMTerm] getName]"] slew_max]
+        if {$slew <= $stage_slew_limit || [llength $loads] < 2 || [latest_below [$instance findITerm A]] < $overall - $stage_window} {
+            continue
+        }
+        if {$master eq "sky130_fd_sc_hd__clkinv_8"} {
+            $instance swapMaster $strong_master
+            incr stage_upsized
+            continue
+        }
+        if {$master ne "sky130_fd_sc_hd__clkinv_16"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+        set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+        set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+        set ordered [lsort -integer -index $axis $sinks]
+        set copy [odb::dbInst_create $block $strong_master "[$instance getName]_split"]
+        [$copy findITerm A] connect [[$instance findITerm A] getNet]
+        set copy_net [odb::dbNet_create $block "[$output_net getName]_split"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm Y] connect $copy_net
+        foreach sink [lrange $ordered [expr {[llength $ordered] / 2}] end] {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+        }
+        lassign [$instance getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr stage_split
+    }
+    global_connect
+    estimate_parasitics -placement
+}
+puts "cts: $stage_upsized tree stages upsized and $stage_split split over $stage_slew_limit ns"
+
 # Report the tree before repair
 report_clock_skew
 report_clock_latency
