@@ -144,7 +144,7 @@ Plan review
      - Those straps are fed from the west and tied through met4 in the D6 to D7
        gap to the straps below, which are fed at both ends.
      - Sign-off static drop check with the real feed points (0.47% on each
-       rail in run r13), and the drop map of run r13, whose worst tile is at
+       rail in run r14), and the drop map of run r14, whose worst tile is at
        bank 6 north of the keep-out's edge.
 
 Second reading

@@ -106,9 +106,10 @@ Clocks
 
 The ``clk_l2`` tree inside the block is rooted at the pin in the middle of the
 south edge. Its targets are at most 3.5 ns insertion delay and at most 0.6 ns
-skew, and the routed layout of the frozen RTL has 4.08 ns and 0.26 ns at the slow
-corner (run r13), so the insertion delay is still over its target. The Liberty
-model gives the insertion delay for your clock balancing. Drive both
+skew, and the routed layout of the frozen RTL has 3.30 ns and 0.49 ns at the slow
+corner (run r14). The mean arrival at the port registers is 2.98 ns at the slow
+corner, 1.71 ns at the typical and 1.18 ns at the fast one. The Liberty model
+gives the insertion delay for your clock balancing. Drive both
 clock pins with a transition of at most 0.5 ns.
 
 Port timing

@@ -728,6 +728,15 @@ which is about 0.58 of the slow corner's slew in this layout. Once the tree is
 built, every leaf of the tree builder whose registers see more than 0.22 ns at
 the slow corner therefore takes the largest clock inverter.
 
+The tree builder puts two clock buffers at the root and leaves some inverters
+with wide, heavy nets, and that tree reached 4.08 ns of insertion delay. Once it
+is built, the two root buffers are therefore swapped for clock inverters, the
+first of them beside the pin. Each inverter of the tree whose output edge
+exceeds 0.20 ns at the slow corner, and that drives toward a register clocked
+within 0.20 ns of the latest arrival, is then upsized, or copied so that each
+copy drives the loads on one side. This is done from the leaves up. The early
+branches keep the builder's stages, so the skew stays within its target.
+
 Timing budgets
 ==============
 

@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. Slacks are setup at the slow corner
 (ss, 1.60 V, 100 C) with the derates and uncertainty of the functional constraints, with ideal clocks before the
 clock tree and propagated clocks after it, from the flow's own timing report at that stage, or
-from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13 and r14. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
+from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13, r14 and r15. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
 DRC is the router's marker count after detailed routing, or the kit deck's marker count where
-the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14); the router left no marker in either. Area is the design
+the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14, r15); the router left no marker in either. Area is the design
 area (standard cells, taps and macros) as the placer reports it. An overflow marked (adj.) is
 over the router's adjusted capacity only, with no edge over the real capacity.
 
@@ -30,6 +30,7 @@ r11  tree drawn top down, r10 placement     clock tree    +0.102    0         +0
 r12  fill tag hold, second freeze           sign-off      +0.885    0         +0.103     not read   0    not read
 r13  leaves upsized by slew, whole run      sign-off      +0.654    0         +0.104     10         0    3,355,809
 r14  tree tuned after the builder          sign-off      +0.985    0         +0.088     8          0    3,358,085
+r15  make signoff, clean checkout          sign-off      +0.985    0         +0.088     8          0    3,358,085
 ===  =====================================  ============  ========  ========  =========  =========  ===  =======================
 
 Records
@@ -51,3 +52,4 @@ Records
    r12_fill_tag_hold
    r13_leaf_upsizing
    r14_tree_tuning
+   r15_clean_signoff

@@ -7,15 +7,14 @@ AXI4 DMA slave and the fill and writeback path meet at the banks through per-ban
 AXI4 master reaches the external memory controller, and a register ring on its own clock
 configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8 ns.
 
-![Routed design, run r13](runs/final_r13.png)
+![Routed design, run r14](runs/final_r14.png)
 
-The design is **not signed off**. The RTL is frozen at commit 90af449 (first frozen at 6315062),
-and the outline that 45% utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²).
-A whole sign-off of the frozen RTL with the committed flow ran as run r13 (see
-`runs/r13_leaf_upsizing.rst`), and the sign-off command gave SIGNOFF PASS. One target of the
-project's own checks stays open and is listed in `signoff/pending` with its figure: the clk_l2
-insertion delay (4.078 ns against 3.5 ns). The locked limits also give a cell count that the
-specification does not plan (a pending row of its own).
+The design is signed off. The RTL is frozen at commit 90af449 (first frozen at 6315062), and the
+outline that 45% utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²). `make signoff`
+on a clean checkout of the frozen RTL and the committed flow ran as run r15 (see
+`runs/r15_clean_signoff.rst`): the sign-off command gave SIGNOFF PASS, every one of the project's
+own checks passed, and the layout and figures are those of run r14 (`runs/r14_tree_tuning.rst`). The locked limits give a cell count that the specification does not
+plan, which stands as a row of its own in `signoff/pending`; no check fails under it.
 
 ## Targets and results
 
@@ -23,24 +22,24 @@ specification does not plan (a pending row of its own).
 |---|---|---|---|
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
-| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r13 |
-| Cells | about 37,000 (estimate) | 37,167 synthesized at the second freeze, BUFFER_ENTRIES = 6 | r12, r13 |
-| Utilization at RTL freeze | 45% | 44.68% | r12, r13 |
-| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.654 ns | r13 |
-| Hold at ss and ff | slack at least 0 | +0.104 ns | r13 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r13 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 149.32 ps (151.78 ps on 31 pins in r12) | r13 |
-| clk_l2 skew | at most 0.6 ns | 0.261 ns | r13 |
-| clk_l2 insertion delay | at most 3.5 ns | 4.078 ns, **open** (3.705 ns at best, on run r07's placement, r08; trees drawn without the builder reached 4.086 ns at best, r11) | r13, r11 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,163 nets off | r13 |
-| Static IR drop | 3% per rail | 0.465% on VDD and 0.471% on VSS; map in `runs/ir_map_r13.png` | r13 |
-| DRC and LVS | clean | DRC clean (0 markers), LVS clean | r13 |
-| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r13 |
+| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r14 |
+| Cells | about 37,000 (estimate) | 37,167 synthesized at the second freeze, BUFFER_ENTRIES = 6 | r12 to r14 |
+| Utilization at RTL freeze | 45% | 44.68% | r12 to r14 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.985 ns | r14 |
+| Hold at ss and ff | slack at least 0 | +0.088 ns | r14 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r14 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 143.27 ps (151.78 ps on 31 pins in r12) | r14 |
+| clk_l2 skew | at most 0.6 ns | 0.493 ns | r14 |
+| clk_l2 insertion delay | at most 3.5 ns | 3.299 ns (4.078 ns with the builder's tree alone, r13) | r14 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,247 nets off | r14 |
+| Static IR drop | 3% per rail | 0.469% on VDD and 0.475% on VSS; map in `runs/ir_map_r14.png` | r14 |
+| DRC and LVS | clean | DRC clean (0 markers), LVS clean | r14 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r14 |
 | No control output unknown after reset | none | none | `make reset-x` |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | r13 |
-| Coverage | 90% of lines and branches | 99.4% and 98.3% | r13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); the insertion delay, an own check, is open | r13 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | r14 |
+| Coverage | 90% of lines and branches | 99.4% and 98.3% | r14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks with the record), and every own check passes | r14, r15 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
