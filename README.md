@@ -10,11 +10,12 @@ configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8
 ![Routed design, run r14](runs/final_r14.png)
 
 The design is signed off. The RTL is frozen at commit 90af449 (first frozen at 6315062), and the
-outline that 45% utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²). `make signoff`
-on a clean checkout of the frozen RTL and the committed flow ran as run r15 (see
+outline that 45% utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²). `make
+signoff` on a clean checkout of the frozen RTL and the committed flow ran as run r15 (see
 `runs/r15_clean_signoff.rst`): the sign-off command gave SIGNOFF PASS, every one of the project's
-own checks passed, and the layout and figures are those of run r14 (`runs/r14_tree_tuning.rst`). The locked limits give a cell count that the specification does not
-plan, which stands as a row of its own in `signoff/pending`; no check fails under it.
+own checks passed, and the layout and figures are those of run r14 (`runs/r14_tree_tuning.rst`).
+The locked limits give a cell count that the specification does not plan, which stands as a row of
+its own in `signoff/pending`; no check fails under it.
 
 ## Targets and results
 
