@@ -1908,6 +1908,7 @@ module l2c_tb;
         note($sformatf("dma: %0d bursts, %0d OKAY, %0d SLVERR, %0d DECERR", dma.bursts_done, dma.okay_count,
                        dma.slverr_count, dma.decerr_count));
         flush_and_check("dma");
+        dma_queue_behind_cores();
     endtask
 
     // Frames through the ring node
@@ -2763,6 +2764,7 @@ module l2c_tb;
     `include "tb/l2c_tb_review.svh"
     `include "tb/l2c_tb_tag_queue.svh"
     `include "tb/l2c_tb_plru.svh"
+    `include "tb/l2c_tb_dma_queue.svh"
 
     // Test selection
     initial begin
