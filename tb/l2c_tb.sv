@@ -1360,6 +1360,7 @@ module l2c_tb;
         run_review_cases();
         run_plru_cases();
         tag_queue_burst();
+        tag_queue_mixed_ways();
     endtask
 
     // Random traffic with evictions and random memory behaviour
@@ -2763,6 +2764,7 @@ module l2c_tb;
     `include "tb/l2c_tb_models.svh"
     `include "tb/l2c_tb_review.svh"
     `include "tb/l2c_tb_tag_queue.svh"
+    `include "tb/l2c_tb_tag_queue_ways.svh"
     `include "tb/l2c_tb_plru.svh"
     `include "tb/l2c_tb_dma_queue.svh"
 
