@@ -31,7 +31,7 @@ r12  fill tag hold, second freeze           sign-off      +0.885    0         +0
 r13  leaves upsized by slew, whole run      sign-off      +0.654    0         +0.104     10         0    3,355,809
 r14  tree tuned after the builder          sign-off      +0.985    0         +0.088     8          0    3,358,085
 r15  make signoff, clean checkout          sign-off      +0.985    0         +0.088     8          0    3,358,085
-r16  DMA queue case, survivors read        testbench     n/a       n/a       n/a        n/a        n/a  n/a
+r16  survivors read, two new cases         testbench     n/a       n/a       n/a        n/a        n/a  n/a
 ===  =====================================  ============  ========  ========  =========  =========  ===  =======================
 
 Records

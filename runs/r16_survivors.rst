@@ -1,5 +1,5 @@
-r16: surviving mutants read again, DMA queue case
-=================================================
+r16: surviving mutants read again, two new cases
+================================================
 
 The mutation check of run r14 left two survivors in the draw of all mutants (15 and 25) and two in
 the control draw (94 and 96). Each was traced to the logic it changes, to find a case that would
@@ -27,6 +27,19 @@ checks ids, order, RLAST and data against the reference model, and the case chec
 bursts and beats and an OKAY on every write. It adds about 450 cycles. In a scratch build the
 entry 0 mutation failed it 29 cycles after it started.
 
+Survivor 94 overwrites the ways of the tag write queue's head entry with lane 0's staged ways
+when the queue is full and a cycle has neither a push nor a take. A count in a scratch build found
+that state four times in the collide run, each time with the staged ways equal to the head's, so
+the mutant survived. A second case was added at the end of the collide run. It first loads every
+set of the case with three neighbour lines and its own line, one line per pass and in an order
+that moves with the set, so that four fills in a row spread the case's lines over the four ways.
+It then fills the queue as the existing tag queue case does, for eight rounds, reads every line of
+the case back through the cores and writes back the whole cache to compare the memory image with
+the reference model. It adds about 13,650 cycles. On a scratch copy of the RTL that overwrites only
+the ways, as the mutant does, the existing case passed and the new one failed at the read-back
+(``core 0 read 6c0c80 ... got 81728f84...aacf, expected 8912366f...f45f``). The case depends on
+cycle timing, and only one seed was run.
+
 The other survivors stay, with these findings:
 
 .. list-table::
@@ -41,12 +54,6 @@ The other survivors stay, with these findings:
        answer of the issue stage can wait one cycle.
      - Read from the RTL only. The delay changes no data or order, only a cycle, and no case was
        written to pin that cycle down.
-   * - 94
-     - With the tag write queue full and neither a push nor a take, the head entry's ways are
-       overwritten by lane 0's staged ways.
-     - A scratch count found that state four times in the collide run, and each time the staged
-       ways equalled the head's. A case needs a full queue whose head ways differ from lane 0's.
-       It is not written.
    * - 96
      - Fill entry 5 treats any tag clear in its way as one for its own set, and drops its hold on
        the fresh way early.
@@ -58,11 +65,14 @@ The other survivors stay, with these findings:
 The sign-off command then ran the testbench checks on the final bench with ``--record``
 (``signoff run --only lock,design,bench,mutants,coverage,gatesim``)::
 
-    PASS  bench        16 of 16 items passed, 89 s
-    PASS  coverage     3 of 3 items passed, 92 s
-    PASS  gatesim      24 of 24 items passed, 254 s
-    PASS  mutants      2 of 2 items passed, 306 s
+    PASS  bench        16 of 16 items passed, 79 s
+    PASS  coverage     3 of 3 items passed, 84 s
+    PASS  gatesim      24 of 24 items passed, 231 s
+    PASS  mutants      2 of 2 items passed, 253 s
+            all: 93.333 % (at least 85), 28 of 30 caught
+            control: 95 % (at least 70), 19 of 20 caught
     SIGNOFF PARTIAL l2c (not signed off): 6 passed; not applicable: record
 
-Coverage stayed at 99.413% of lines and 98.315% of branches, and the mutants caught stayed at 28 of
-30 and 18 of 20, with the same four survivors. Every figure in runs/signoff.csv came out unchanged.
+Coverage stayed at 99.413% of lines and 98.315% of branches. The mutants caught are 28 of 30, as
+before, and 19 of 20 in the control draw, up from 18. The survivors are 15, 25 and 96. Every figure
+in runs/signoff.csv came out unchanged.

@@ -38,7 +38,7 @@ its own in `signoff/pending`; no check fails under it.
 | Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r14 |
 | No control output unknown after reset | none | none | `make reset-x` |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (survivors in `runs/r16_survivors.rst`) | r14, r16 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors in `runs/r16_survivors.rst`) | r16 |
 | Coverage | 90% of lines and branches | 99.4% and 98.3% | r14, r16 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks with the record), and every own check passes | r14, r15 |
 
