@@ -837,6 +837,11 @@ enable flops kept out of synthesis and the writeback allocation staged after HB,
 the design synthesizes to 37,656 cells (run r05), and the frozen RTL to 37,167
 (run r12, 38,060 at the first freeze in run r09).
 
+The limits give a cell count of 74,000. That figure is a ceiling at twice the
+estimate, because synthesis settings alone move the count by about half, so the
+size check cannot fail on a setting. The plan stays at about 37,000 cells, and the
+README's table measures the design against that figure.
+
 Verification
 ============
 

@@ -1,6 +1,7 @@
 # Kinabalu-L2C, level l2c: the specification's limits
 kind = "block"
 kit = "sky130hd"
+# Ceiling at twice the estimate of about 37,000 cells, since synthesis settings alone move the count by half
 cells = 74000
 
 [[corner]]
@@ -106,3 +107,9 @@ max = 7
 [[goal]]
 figure = "bench_ram_hit_latency_cycles"
 max = 5
+
+# Outline fixed at RTL freeze by 45% utilization, 3,373.64 um by 2,248.99 um
+[[goal]]
+figure = "die_area_um2"
+min = 7587200
+max = 7587300
