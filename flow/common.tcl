@@ -115,3 +115,43 @@ proc cut_rows_across {x0 y0 x1 y1} {
     }
 }
 
+# Walk the clk_l2 tree: the input pins on a net, a tree cell's output pin, and
+# the latest register arrival below a pin (memoised in ::latest_memo, which a
+# caller clears after each change)
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc tree_output {instance} {
+    set master [[$instance getMaster] getName]
+    foreach {pattern pin} {*clkinv* Y *clkbuf* X *sdlclkp* GCLK} {
+        if {[string match $pattern $master]} {
+            return [$instance findITerm $pin]
+        }
+    }
+    return NULL
+}
+
+proc latest_below {iterm} {
+    set instance [$iterm getInst]
+    set name [$instance getName]
+    if {[dict exists $::latest_memo $name]} {
+        return [dict get $::latest_memo $name]
+    }
+    set output [tree_output $instance]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return [get_property [sta::find_pin "$name/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+    set latest 0.0
+    foreach load [net_loads [$output getNet]] {
+        set latest [expr {max($latest, [latest_below $load])}]
+    }
+    dict set ::latest_memo $name $latest
+    return $latest
+}

@@ -211,15 +211,6 @@ estimate_parasitics -placement
 # slow corner, about twice a clkinv_16 on the same net. Swapping an even count keeps every
 # register on the rising edge. The first inverter goes beside the pin, because the port's driving
 # cell is weaker than a clkinv_16 on the wire to the builder's place for it.
-proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
 set root_chain {}
 set net [$clock_pin getNet]
 while {[llength [set loads [net_loads $net]]] == 1} {
@@ -266,32 +257,6 @@ estimate_parasitics -placement
 # its children finally have.
 set stage_slew_limit 0.20
 set stage_window 0.20
-proc tree_output {instance} {
-    set master [[$instance getMaster] getName]
-    foreach {pattern pin} {*clkinv* Y *clkbuf* X *sdlclkp* GCLK} {
-        if {[string match $pattern $master]} {
-            return [$instance findITerm $pin]
-        }
-    }
-    return NULL
-}
-proc latest_below {iterm} {
-    set instance [$iterm getInst]
-    set name [$instance getName]
-    if {[dict exists $::latest_memo $name]} {
-        return [dict get $::latest_memo $name]
-    }
-    set output [tree_output $instance]
-    if {$output eq "NULL"} {
-        return [get_property [sta::find_pin "$name/[[$iterm getMTerm] getName]"] arrival_max_rise]
-    }
-    set latest 0.0
-    foreach load [net_loads [$output getNet]] {
-        set latest [expr {max($latest, [latest_below $load])}]
-    }
-    dict set ::latest_memo $name $latest
-    return $latest
-}
 set tree_cells {}
 set depth 0
 set frontier [list [$clock_pin getNet]]

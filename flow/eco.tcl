@@ -84,10 +84,107 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
     source $::env(ROUTE_HOOK)
 }
 
+# Edit inside one incremental route
+global_route -start_incremental
+
+# Speed up the latest branches of the clk_l2 tree on extracted wires
+# The tree stage tunes on estimated wires, which put branches between 0.06 ns late and 0.10 ns
+# early against extraction, so its latest branch was the one that extraction delayed most. Here
+# the same rule runs once more on the extracted wires, on the stages above registers within
+# 0.08 ns of the latest arrival only: a wider window also changed stages that feed early
+# branches, and their parents' extra load made other branches later (0.51 ns of skew with a
+# window of 0.10 ns, 0.55 ns with 0.20 ns). The wires of every net whose pins change are
+# removed, and the incremental route below routes them again.
+set stage_slew_limit 0.20
+set stage_window 0.08
+set strong_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set block [ord::get_db_block]
+set clock_pin [$block findBTerm clk_l2]
+set ::latest_memo {}
+set latest [latest_below [lindex [net_loads [$clock_pin getNet]] 0]]
+set late_stages {}
+set frontier [list [$clock_pin getNet]]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [net_loads $net] {
+            set instance [$iterm getInst]
+            set output [tree_output $instance]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            lappend next [$output getNet]
+            set master [[$instance getMaster] getName]
+            if {$master ni {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+                || [llength [net_loads [$output getNet]]] < 2} {
+                continue
+            }
+            set slew [get_property [sta::find_pin "[$instance getName]/Y"] slew_max]
+            if {$slew > $stage_slew_limit && [latest_below $iterm] >= $latest - $stage_window} {
+                lappend late_stages $instance
+            }
+        }
+    }
+    set frontier $next
+}
+
+# Upsize a clkinv_8, or give a clkinv_16 a copy that drives the loads on the far half of its box
+set clock_upsized 0
+set clock_split 0
+set new_trunks {}
+foreach instance $late_stages {
+    set input_net [[$instance findITerm A] getNet]
+    set output_net [[$instance findITerm Y] getNet]
+    foreach net [list $input_net $output_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    if {[[$instance getMaster] getName] eq "sky130_fd_sc_hd__clkinv_8"} {
+        $instance swapMaster $strong_master
+        incr clock_upsized
+        continue
+    }
+    set sinks {}
+    foreach iterm [net_loads $output_net] {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $sinks]
+    set copy [odb::dbInst_create $block $strong_master "[$instance getName]_eco"]
+    [$copy findITerm A] connect $input_net
+    set copy_net [odb::dbNet_create $block "[$output_net getName]_eco"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach sink [lrange $ordered [expr {[llength $ordered] / 2}] end] {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $copy_net
+    }
+    if {[$output_net getNonDefaultRule] ne "NULL"} {
+        $copy_net setNonDefaultRule [$output_net getNonDefaultRule]
+        lappend new_trunks [$copy_net getName]
+    }
+    lassign [$instance getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr clock_split
+}
+global_connect
+
+# Hold the new trunk nets to met3 and met4 as well
+if {[llength $new_trunks] && [info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+    set trunk_nets $new_trunks
+    source $::env(ROUTE_HOOK)
+}
+puts [format "eco: latest clk_l2 arrival %.3f ns, %d late tree stages upsized and %d split" \
+    $latest $clock_upsized $clock_split]
+
 # Case analysis holds scan_en and test_mode constant, so they are freed for the slew repair and
 # constrained again for the timing repair. The slew margin covers the diodes added below and the
 # sign-off extraction, which read up to 7% more slew at SRAM inputs than the router.
-global_route -start_incremental
 foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en test_mode}]
