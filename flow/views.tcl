@@ -47,11 +47,8 @@ report_check_types -max_delay -min_delay
 write_timing_model -library_name $design\_$corner [file join $views_dir $design\_$corner.lib]
 puts "views: timing model and parasitics of $corner written"
 
-# Write the netlist, the abstract and the constraints once
+# Write the netlist once, without fill
 if {[info exists ::env(VIEW_SHARED)] && $::env(VIEW_SHARED)} {
-    read_sdc $sdc_file
-    write_sdc [file join $views_dir $design.sdc]
     write_verilog -remove_cells [get_lib_cells {*/sky130_fd_sc_hd__fill_*}] [file join $views_dir $design.v]
-    write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
-    puts "views: netlist, LEF abstract and SDC written"
+    puts "views: netlist written"
 }
