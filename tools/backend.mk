@@ -39,8 +39,11 @@ route: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
 finish: $(BUILD)/flow/l2c_final.def
 gds: $(BUILD)/flow/l2c.gds
-views: $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.sdc $(VIEWS_DIR)/l2c.gds \
-       $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEWS_DIR)/l2c_$(corner).lib)
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+views: $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.gds \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/l2c_$(mode).sdc) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/l2c_$(corner).lib $(VIEWS_DIR)/l2c_$(corner).spef)
 backend-images: $(FLOW_DIR)/8_cts.png $(FLOW_DIR)/l2c_final.png $(FLOW_DIR)/l2c_final_clock.png
 
 # Clock trees, timing repair and legalisation
@@ -76,21 +79,36 @@ $(BUILD)/flow/l2c.gds: $(call src,scripts/merge_gds.py) $(BUILD)/flow/l2c_final.
 	    --work $(BUILD)/gds --out $@
 
 # Hand-off views, one session for each corner
-$(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.sdc $(VIEWS_DIR)/l2c_ss_100C_1v60.lib &: \
+$(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c_ss_100C_1v60.lib $(VIEWS_DIR)/l2c_ss_100C_1v60.spef &: \
         $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) $(BUILD)/flow/l2c_final.def
 	$(call backend_stage,flow/views.tcl,12_views_ss_100C_1v60,VIEW_CORNER=ss_100C_1v60 VIEW_SHARED=1)
 
-$(VIEWS_DIR)/l2c_tt_025C_1v80.lib: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) \
-        $(BUILD)/flow/l2c_final.def
+$(VIEWS_DIR)/l2c_tt_025C_1v80.lib $(VIEWS_DIR)/l2c_tt_025C_1v80.spef &: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) \
+        $(call src,$(BACKEND_CONSTRAINTS)) $(BUILD)/flow/l2c_final.def
 	$(call backend_stage,flow/views.tcl,12_views_tt_025C_1v80,VIEW_CORNER=tt_025C_1v80)
 
-$(VIEWS_DIR)/l2c_ff_n40C_1v95.lib: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) \
-        $(BUILD)/flow/l2c_final.def
+$(VIEWS_DIR)/l2c_ff_n40C_1v95.lib $(VIEWS_DIR)/l2c_ff_n40C_1v95.spef &: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) \
+        $(call src,$(BACKEND_CONSTRAINTS)) $(BUILD)/flow/l2c_final.def
 	$(call backend_stage,flow/views.tcl,12_views_ff_n40C_1v95,VIEW_CORNER=ff_n40C_1v95)
 
+# Constraints of each mode, written on the routed layout at the slow corner
+$(VIEWS_DIR)/l2c_%.sdc: $(call src,flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc) $(call src,$(FLOW_COMMON)) \
+        $(VIEWS_DIR)/l2c_ss_100C_1v60.spef
+	$(call backend_stage,flow/views_sdc.tcl,12_views_$*_sdc,VIEW_MODE=$* SDC=constraints/$*.sdc)
+
+# Abstract from the final layout
+$(VIEWS_DIR)/l2c.lef: $(call src,scripts/write_lef.py) $(BUILD)/flow/l2c_final.def
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/write_lef.py --def $(BUILD)/flow/l2c_final.def --tech-lef $(FLOW_TECH_LEF) \
+	    --lef $(FLOW_CELL_LEF) $(addprefix --lef ,$(FLOW_MACRO_LEFS)) --out $@
+
+# The GDS that sign-off reads, copied and compared byte for byte, with its digest beside it
 $(VIEWS_DIR)/l2c.gds: $(BUILD)/flow/l2c.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+	cmp $< $@
+	sha256sum $@ | sed 's| .*|  l2c.gds|' > $(VIEWS_DIR)/l2c.gds.sha256
+	@echo "views: l2c.gds equals $<, sha256 $$(cut -c1-16 $(VIEWS_DIR)/l2c.gds.sha256)..."
 
 # Trunk rule on the routed clock tree
 trunk-check: $(BUILD)/flow/l2c_final.def $(call src,scripts/check_trunks.py)
