@@ -48,7 +48,16 @@ write_timing_model -library_name $design\_$corner [file join $views_dir $design\
 puts "views: timing model and parasitics of $corner written"
 
 # Write the netlist once, without fill
+# Fill cells have no timing view, so they are found among the layout's masters.
 if {[info exists ::env(VIEW_SHARED)] && $::env(VIEW_SHARED)} {
-    write_verilog -remove_cells [get_lib_cells {*/sky130_fd_sc_hd__fill_*}] [file join $views_dir $design.v]
-    puts "views: netlist written"
+    set fill_masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+                lappend fill_masters [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $fill_masters [file join $views_dir $design.v]
+    puts "views: netlist written without [llength $fill_masters] fill masters"
 }
