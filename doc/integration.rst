@@ -46,6 +46,12 @@ the three corners, named ``ss_100C_1v60``, ``tt_025C_1v80`` and
      - ``l2c.sdc``
      - The block's constraints in the ``func`` mode
 
+``l2c.gds`` is a byte-for-byte copy of the GDS that the sign-off command judged.
+The views rule compares the copy with the original and writes its SHA-256
+digest to ``l2c.gds.sha256`` beside it, and ``make view-checks`` compares it
+again with the GDS that the sign-off configuration names. You can check a
+delivered copy with ``sha256sum -c l2c.gds.sha256`` in its folder.
+
 Outline and keep-out
 ====================
 
@@ -83,6 +89,10 @@ Pins
    * - North
      - ``ring_*``, ``clk_ring``, ``rst_ring_n``
      - The gap in the middle of the north edge
+
+The tables below are generated from the abstract by ``make pin-table``.
+
+.. include:: pin_table.rst
 
 Clocks
 ======
