@@ -10,7 +10,9 @@ THREADS ?= 8
 BUFFER_ENTRIES ?= 6
 
 .PHONY: all help kit check signoff signoff-early floorplan-check model bench clean ir-map ir-map-fails \
-        tag-queue-proof tag-queue-proof-fails
+        tag-queue-proof tag-queue-proof-fails view-checks view-checks-fails gds-check gds-check-fails \
+        lef-check lef-check-fails netlist-check netlist-check-fails spef-check spef-check-fails \
+        liberty-check liberty-model-check liberty-check-fails pin-table
 
 all: views
 
@@ -20,6 +22,7 @@ help:
 	@echo "make place        floorplan, grid, scan and global placement"
 	@echo "make groute       global route and congestion map"
 	@echo "make views        GDS, LEF, Liberty, netlist, SPEF and SDC under build/views"
+	@echo "make view-checks  checks of the hand-off views, and view-checks-fails on bad inputs"
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make model        the protocol and pipeline models (outside CI)"
 	@echo "make reset-x      four-state simulation: no control output unknown after reset"
@@ -48,6 +51,114 @@ include tools/backend.mk
 include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
+
+# Checks of the hand-off views
+VIEW_CHECK_DIR := $(BUILD)/view-checks
+STA ?= sta
+
+view-checks: gds-check lef-check netlist-check spef-check liberty-check
+	$(MAKE) equiv EQUIV_NETLIST=$(VIEWS_DIR)/l2c.v
+
+view-checks-fails: gds-check-fails lef-check-fails netlist-check-fails spef-check-fails liberty-check-fails
+
+# Run a check on a bad input, which must fail with exit 1 and name its faults
+# (1: check name, 2: command, 3: lines that the output must hold, one per fault)
+define must_fail
+	@echo "$(1)-fails: checking a bad input, which must fail"
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; $(2) > $(VIEW_CHECK_DIR)/$(1)_bad.log 2>&1 || status=$$?; \
+	cat $(VIEW_CHECK_DIR)/$(1)_bad.log; \
+	if [ $$status -ne 1 ]; then echo "$(1)-fails: exit $$status, expected 1"; exit 1; fi; \
+	for fault in $(3); do \
+	    grep -q "FAIL  $$fault" $(VIEW_CHECK_DIR)/$(1)_bad.log \
+	        || { echo "$(1)-fails: the fault '$$fault' was not reported"; exit 1; }; \
+	done; \
+	echo "$(1)-fails: failed as it must"
+endef
+
+# GDS equal to the one that sign-off judged
+gds-check: $(VIEWS_DIR)/l2c.gds
+	$(PYTHON) scripts/check_gds.py --view $< --digest $<.sha256 --config signoff/l2c.toml
+
+gds-check-fails:
+	$(call must_fail,gds-check,$(PYTHON) scripts/check_gds.py --view tests/cases/gds_bad.bin \
+	    --digest tests/cases/gds_bad.sha256 --config tests/cases/gds_config.toml,"tests/cases/gds_bad.bin.differs")
+
+# Abstract against the frozen outline, the keep-out and the pin edges
+lef-check: $(VIEWS_DIR)/l2c.lef
+	$(PYTHON) scripts/check_lef.py --lef $< --settings flow/settings.tcl --tech-lef $(FLOW_TECH_LEF)
+
+lef-check-fails:
+	$(call must_fail,lef-check,$(PYTHON) scripts/check_lef.py --lef tests/cases/lef_bad.lef --settings flow/settings.tcl,\
+	    "size" "every.signal.pin.on.the.edge" "no.obstruction.in.the.keep-out")
+
+# Pin table of the integration notes, from the abstract
+pin-table: $(VIEWS_DIR)/l2c.lef
+	$(PYTHON) scripts/pin_table.py --lef $< --out doc/pin_table.rst
+
+# Netlist with the macros and without fill
+netlist-check: $(VIEWS_DIR)/l2c.v $(BUILD)/flow/l2c_final.def
+	$(PYTHON) scripts/check_netlist.py --netlist $< --settings flow/settings.tcl --def $(BUILD)/flow/l2c_final.def
+
+netlist-check-fails:
+	$(call must_fail,netlist-check,$(PYTHON) scripts/check_netlist.py --netlist tests/cases/netlist_bad.v \
+	    --settings flow/settings.tcl,"no.fill.cells" "8.data.and.2.tag.macros")
+
+# Parasitics of every corner, which come from the largest capacitance to the smallest
+spef-check: $(VIEWS_DIR)/l2c.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/l2c_$(corner).spef)
+	$(PYTHON) scripts/check_spef.py --netlist $< $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS_DIR)/l2c_$(corner).spef)
+
+spef-check-fails:
+	$(call must_fail,spef-check,$(PYTHON) scripts/check_spef.py --netlist tests/cases/netlist_bad.v \
+	    --spef max=tests/cases/spef_bad.spef --spef nom=tests/cases/spef_bad.spef,"max.design" "capacitance.falls")
+
+# Timing models against flat timing of the routed block
+# A model slack may lie above the flat slack by LIBERTY_OPTIMISM, the interpolation of the model's
+# tables, and below it by LIBERTY_PESSIMISM. The model folds the wire delays of an output path
+# into its clock-to-output arc, which then takes the late cell derate of 1.113 in place of the
+# nets' 1.05, so the model reads about 6% of up to 0.5 ns of output wiring, some 30 ps, later
+# than the block, plus the same interpolation.
+LIBERTY_OPTIMISM ?= 0.010
+LIBERTY_PESSIMISM ?= 0.050
+CORNER_LIBS_ss_100C_1v60 = $(FLOW_LIBS)
+CORNER_LIBS_tt_025C_1v80 = $(TYPICAL_LIBS)
+CORNER_LIBS_ff_n40C_1v95 = $(FAST_LIBS)
+
+# Run the Liberty check in one of its sessions (1: flat or model, 2: corner, 3: model file)
+define liberty_session
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_MODEL=$(3) CHECK_TOLERANCE="$(LIBERTY_OPTIMISM) $(LIBERTY_PESSIMISM)" \
+	    CHECK_LIBS="$(CORNER_LIBS_$(2))" CHECK_NETLIST=$(VIEWS_DIR)/l2c.v CHECK_SPEF=$(VIEWS_DIR)/l2c_$(2).spef \
+	    CHECK_SDC=$(FLOW_DIR)/l2c_model_$(2).sdc CHECK_FIGURES=$(VIEW_CHECK_DIR)/flat_$(2).tcl \
+	    $(STA) -no_init -no_splash -exit scripts/check_liberty.tcl
+endef
+
+$(VIEW_CHECK_DIR)/flat_%.tcl: $(call src,scripts/check_liberty.tcl) $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c_%.spef $(VIEWS_DIR)/l2c_%.lib
+	@mkdir -p $(@D)
+	@echo "liberty-check: flat timing of $* started"
+	start=$$(date +%s); \
+	$(call liberty_session,flat,$*,none) > $(VIEW_CHECK_DIR)/flat_$*.log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/flat_$*.log; exit 1; }; \
+	grep '^check_liberty' $(VIEW_CHECK_DIR)/flat_$*.log; \
+	echo "liberty-check: flat timing of $* done in $$(( $$(date +%s) - start )) s"
+
+liberty-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).tcl)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(MAKE) --no-print-directory liberty-model-check CORNER=$$corner || status=1; \
+	done; \
+	exit $$status
+
+liberty-model-check: $(VIEW_CHECK_DIR)/flat_$(CORNER).tcl
+	$(call liberty_session,model,$(CORNER),$(VIEWS_DIR)/l2c_$(CORNER).lib) 2>&1 | tee $(VIEW_CHECK_DIR)/model_$(CORNER).log
+
+# Scale one arc of the slow model and take out one pin with tests/cases/liberty_scaled.sed
+liberty-check-fails: $(VIEW_CHECK_DIR)/flat_ss_100C_1v60.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)/bad
+	sed -f tests/cases/liberty_scaled.sed $(VIEWS_DIR)/l2c_ss_100C_1v60.lib > $(VIEW_CHECK_DIR)/bad/l2c_ss_100C_1v60.lib
+	if cmp -s $(VIEWS_DIR)/l2c_ss_100C_1v60.lib $(VIEW_CHECK_DIR)/bad/l2c_ss_100C_1v60.lib; then \
+	    echo "liberty-check-fails: the sed script changed nothing"; exit 1; \
+	fi
+	$(call must_fail,liberty-check,$(call liberty_session,model,ss_100C_1v60,$(VIEW_CHECK_DIR)/bad/l2c_ss_100C_1v60.lib),\
+	    "core0_req_valid.setup.slack.differs" "core_irq.of.the.block.is.missing")
 
 # Refresh the stamps before any rule runs
 $(shell $(PYTHON) scripts/stamp.py $(STAMPS) $(sort $(STAMPED)))
@@ -103,7 +214,8 @@ signoff:
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/l2c.toml || status=1; \
-	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x ir-map tag-queue-proof || status=1; \
+	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x ir-map tag-queue-proof \
+	    view-checks || status=1; \
 	exit $$status
 
 clean:
