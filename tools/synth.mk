@@ -5,6 +5,12 @@ EQUIV_DIR := $(BUILD)/equiv
 NETLIST ?= $(SYNTH_DIR)/l2c.v
 EQUIV_NETLIST ?= $(NETLIST)
 
+# Registers are free by default, or paired one to one by name for a routed netlist. The layout
+# copies each clock gate into local gates, which free registers leave without partner (the check
+# ends with no answer), while paired registers may take the copies. A paired claim is strict, so
+# it takes no freedom on the reference's x values.
+EQUIV_REGISTERS ?= free
+
 # Take the RTL files in order from design.json once it exists
 ifneq ($(wildcard design.json),)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -49,9 +55,12 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/l2c.v
 	    -e 's/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m;' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp $(GRADED_LIBS) $(EQUIV_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt; then \
-	    golden_x=dont_care; \
+	claim=("golden_x: free"); \
+	if [ "$(EQUIV_REGISTERS)" = paired ]; then \
+	    claim=("registers: paired" "cloned_gates: allow"); \
+	    echo "equiv: registers paired by name, copies of clock gates allowed"; \
+	elif grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt; then \
+	    claim=("golden_x: dont_care"); \
 	    echo "equiv: the RTL leaves values open, so an x of the reference may take any value:"; \
 	    grep -E '^(x|undriven|full_case|parallel_case|warning) ' $(EQUIV_DIR)/in/findings.txt; \
 	fi; \
@@ -63,7 +72,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/l2c.v
 	    "verilog_design2_top: 'l2c'" \
 	    "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(GRADED_LIBS),'in/$(notdir $(lib))'))]" \
 	    "mode: replace" \
-	    "golden_x: $$golden_x" \
+	    "$${claim[@]}" \
 	    "coarse_cells: true" \
 	    "clock: ['clk_l2', 'clk_ring']" \
 	    "control_rule: off" \
