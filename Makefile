@@ -57,7 +57,7 @@ VIEW_CHECK_DIR := $(BUILD)/view-checks
 STA ?= sta
 
 view-checks: gds-check lef-check netlist-check spef-check liberty-check
-	$(MAKE) equiv EQUIV_NETLIST=$(VIEWS_DIR)/l2c.v
+	$(MAKE) equiv EQUIV_NETLIST=$(VIEWS_DIR)/l2c.v EQUIV_REGISTERS=paired
 
 view-checks-fails: gds-check-fails lef-check-fails netlist-check-fails spef-check-fails liberty-check-fails
 
