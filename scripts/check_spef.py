@@ -29,10 +29,12 @@ def read_spef(path):
             words = line.split()
             if len(words) == 2:
                 spef["names"][words[0]] = words[1]
-        elif section == "ports" and line.startswith("*"):
+        elif section == "ports" and line.strip():
             words = line.split()
             if len(words) >= 2 and words[1] in ("I", "O", "B"):
                 spef["ports"].add(spef["names"].get(words[0], words[0]))
+            else:
+                section = None
     return spef
 
 
