@@ -1,8 +1,7 @@
 # Port timing of the l2c timing model against the routed block
 
-# The check runs in two sessions for each corner. The flat session times sample ports of the
-# routed netlist with the corner's parasitics and writes their slacks. The model session reads
-# the timing model as the one cell of a wrapper, times the same ports and compares.
+# Each corner takes two sessions, because the model and the block share the name l2c: the flat
+# session writes its slacks to the figures file, and the model session compares with them.
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set figures_file $::env(CHECK_FIGURES)
@@ -129,7 +128,7 @@ read_sdc $::env(CHECK_SDC)
 zero_port_delays
 set model_slacks [port_slacks]
 
-# Every port of the block in the model
+# Find every port of the block in the model
 set channel [open $figures_file]
 set flat [read $channel]
 close $channel
@@ -144,7 +143,7 @@ foreach port $flat_ports {
 }
 puts "check_liberty: [llength $flat_ports] ports of the block, [llength $model_pins] pins of the model"
 
-# Clock insertion delay in the model, as clock tree arcs on each clock pin
+# Find the clock insertion delay, as clock tree arcs on each clock pin
 set channel [open $::env(CHECK_MODEL)]
 set text [read $channel]
 close $channel
