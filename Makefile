@@ -12,7 +12,7 @@ BUFFER_ENTRIES ?= 6
 .PHONY: all help kit check signoff signoff-early floorplan-check model bench clean ir-map ir-map-fails \
         tag-queue-proof tag-queue-proof-fails view-checks view-checks-fails gds-check gds-check-fails \
         lef-check lef-check-fails netlist-check netlist-check-fails spef-check spef-check-fails \
-        liberty-check liberty-model-check liberty-check-fails pin-table
+        liberty-check liberty-model-check liberty-check-fails pin-table dma-queue-equiv dma-queue-equiv-fails
 
 all: views
 
@@ -27,6 +27,7 @@ help:
 	@echo "make model        the protocol and pipeline models (outside CI)"
 	@echo "make reset-x      four-state simulation: no control output unknown after reset"
 	@echo "make tag-queue-proof  proof that the tag write queue never overflows"
+	@echo "make dma-queue-equiv  proof that a change to a free DMA queue entry is not seen at the ports"
 	@echo "make scan-sim     scan shift through every chain of a netlist (SCAN_NETLIST)"
 	@echo "make gate-workload bench workload on the routed netlist, with its throughput"
 	@echo "make check        what CI runs"
@@ -191,6 +192,36 @@ tag-queue-proof-fails: $(PROOF_SOURCES)
 	    echo "tag-queue-proof-fails: no counterexample without the fill's hold"; exit 1; \
 	fi
 
+# Free entries of the DMA bank queue
+# A copy of the DMA slave whose push to entry 0 inverts the write flag of entry 1 is proved equal
+# to the design at its ports. The same check must fail on the copy that inverts entry 0 instead.
+DMA_PROOF_DIR := $(PROOF_DIR)/dma_queue
+DMA_PROOF_SOURCES := tests/dma_queue_equiv.sby tests/dma_queue_miter.sv tests/clock_gate_formal.sv \
+                     rtl/l2c_dma_slave.sv
+
+$(DMA_PROOF_DIR)/l2c_dma_slave_%.sv: rtl/l2c_dma_slave.sv tests/cases/dma_queue_%.patch
+	rm -rf $(DMA_PROOF_DIR)/$*
+	mkdir -p $(DMA_PROOF_DIR)/$*/rtl
+	cp rtl/l2c_dma_slave.sv $(DMA_PROOF_DIR)/$*/rtl/
+	patch -s -p1 -d $(DMA_PROOF_DIR)/$* < tests/cases/dma_queue_$*.patch
+	sed 's/^module l2c_dma_slave (/module l2c_dma_slave_changed (/' $(DMA_PROOF_DIR)/$*/rtl/l2c_dma_slave.sv > $@
+
+dma-queue-equiv: $(DMA_PROOF_SOURCES) $(DMA_PROOF_DIR)/l2c_dma_slave_entry1.sv
+	echo "dma-queue-equiv: proving the copy that inverts free entry 1 equal at the ports"
+	sby -f tests/dma_queue_equiv.sby equiv -d $(DMA_PROOF_DIR)/equiv > $(DMA_PROOF_DIR)/equiv.log 2>&1 || true
+	grep -h 'DONE' $(DMA_PROOF_DIR)/equiv.log | sed 's/^.*\] *//'
+	grep -q 'DONE (PASS' $(DMA_PROOF_DIR)/equiv.log
+
+dma-queue-equiv-fails: $(DMA_PROOF_SOURCES) $(DMA_PROOF_DIR)/l2c_dma_slave_entry0.sv
+	echo "dma-queue-equiv-fails: searching for a difference on the copy that inverts entry 0"
+	sby -f tests/dma_queue_equiv.sby fails -d $(DMA_PROOF_DIR)/fails > $(DMA_PROOF_DIR)/fails.log 2>&1 || true
+	grep -h 'Assert failed\|DONE' $(DMA_PROOF_DIR)/fails.log | sed 's/^.*\] *//'
+	if grep -q 'DONE (FAIL' $(DMA_PROOF_DIR)/fails.log && grep -q 'Assert failed' $(DMA_PROOF_DIR)/fails.log; then \
+	    echo "dma-queue-equiv-fails: the copy that inverts entry 0 differs at the ports, as it must"; \
+	else \
+	    echo "dma-queue-equiv-fails: no counterexample on the copy that inverts entry 0"; exit 1; \
+	fi
+
 # Sign-off, early checks on the placed design
 signoff-early: $(BUILD)/flow/l2c_placed.def
 	signoff run signoff/l2c.toml --early $<
@@ -206,6 +237,8 @@ check: kit
 	$(MAKE) reset-x
 	$(MAKE) tag-queue-proof
 	$(MAKE) tag-queue-proof-fails
+	$(MAKE) dma-queue-equiv
+	$(MAKE) dma-queue-equiv-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/flow/l2c_placed.v
 	$(MAKE) scan-sim-fails SCAN_NETLIST=$(BUILD)/flow/l2c_placed.v
 
