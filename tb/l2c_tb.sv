@@ -1360,7 +1360,7 @@ module l2c_tb;
         run_review_cases();
         run_plru_cases();
         tag_queue_burst();
-        tag_queue_mixed_ways();
+        tag_queue_ways_seeds();
     endtask
 
     // Random traffic with evictions and random memory behaviour

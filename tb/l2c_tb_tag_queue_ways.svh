@@ -5,6 +5,11 @@
     localparam int TAG_WAYS_WRITES = 4;
     localparam int TAG_WAYS_READS = 28;
     localparam int TAG_WAYS_PRELOAD = 12;
+    localparam int TAG_WAYS_SEEDS = 5;
+
+    // Turn of the load order and of the start parity, which each seed of the case sets
+    int tag_ways_rotate = 0;
+    int tag_ways_flip = 0;
 
     // Lines of the case: writes of each round, shared read hits, set neighbours and preloads
     function automatic bit [23:0] tag_ways_write_line(int round, int port, int index);
@@ -30,7 +35,7 @@
         int set;
         int place;
         set = line[11:4];
-        place = (set + set / 8) % 4;
+        place = (set + set / 8 + tag_ways_rotate) % 4;
         if (pass == place) begin
             return line;
         end
@@ -114,7 +119,8 @@
         int saved_min;
         int saved_max;
         int saved_ready[3];
-        note("tag write queue ways: the fill burst with the lines of both cores in different ways");
+        note($sformatf("tag write queue ways: the fill burst with the lines of both cores in different ways, %s %0d, %s %0d",
+                       "load order turned by", tag_ways_rotate, "parity flipped", tag_ways_flip));
         saved_in_order = memory.in_order;
         saved_min = memory.latency_min;
         saved_max = memory.latency_max;
@@ -152,7 +158,7 @@
 
         // Run the rounds on both cycle parities
         for (int round = 0; round < TAG_WAYS_ROUNDS; round++) begin
-            tag_ways_round(round, round % 2);
+            tag_ways_round(round, (round + tag_ways_flip) % 2);
         end
 
         // Unlock the preloaded lines
@@ -176,4 +182,26 @@
         memory.ar_ready_percent = saved_ready[0];
         memory.aw_ready_percent = saved_ready[1];
         memory.w_ready_percent = saved_ready[2];
+    endtask
+
+    // Run the case on the run's own seed, then on four seeds derived from it. Each derived seed
+    // draws new data and turns the load order and the start parity, so that the lines meet the
+    // burst in other ways and on other cycles.
+    task automatic tag_queue_ways_seeds();
+        int unsigned derived;
+        for (int pass = 0; pass < TAG_WAYS_SEEDS; pass++) begin
+            longint start;
+            start = cycle_now();
+            if (pass > 0) begin
+                derived = hash32(pass, 32'h7A6B);
+                void'($urandom(derived));
+                tag_ways_rotate = pass % 4;
+                tag_ways_flip = derived % 2;
+                note($sformatf("tag write queue ways: pass %0d on derived seed %0d", pass, derived));
+            end
+            tag_queue_mixed_ways();
+            note($sformatf("tag write queue ways: pass %0d took %0d cycles", pass, cycle_now() - start));
+        end
+        tag_ways_rotate = 0;
+        tag_ways_flip = 0;
     endtask
