@@ -1843,6 +1843,7 @@ module l2c_tb;
         if (memory.write_errors_sent != 0) fail("bench: unexpected write errors");
         set_ram_ways(0, "no RAM ways");
         flush_and_check("maint");
+        answer_latency_cases();
     endtask
 
     // DMA bursts of every kind, with responses by address and way state
@@ -2767,6 +2768,7 @@ module l2c_tb;
     `include "tb/l2c_tb_tag_queue_ways.svh"
     `include "tb/l2c_tb_plru.svh"
     `include "tb/l2c_tb_dma_queue.svh"
+    `include "tb/l2c_tb_answer_latency.svh"
 
     // Test selection
     initial begin
