@@ -25,7 +25,7 @@ BENCH_RUNS := \
 	"+test=reset +seed=12"
 
 $(BENCH_DIR)/l2c_tb_sim: $(call src,$(BENCH_PKG) $(BENCH_RTL) $(BENCH_TB) tb/l2c_tb_models.svh tb/l2c_tb_review.svh tb/l2c_tb_plru.svh tb/l2c_tb_tag_queue.svh tb/l2c_tb_tag_queue_ways.svh tb/l2c_tb_dma_queue.svh \
-		tb/l2c_tb_answer_latency.svh)
+		tb/l2c_tb_answer_latency.svh tb/l2c_tb_fresh_clear.svh)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 		--top-module l2c_tb -Mdir $(BENCH_DIR) -o l2c_tb_sim -j 4 \

@@ -1844,6 +1844,7 @@ module l2c_tb;
         set_ram_ways(0, "no RAM ways");
         flush_and_check("maint");
         answer_latency_cases();
+        fresh_clear_cases();
     endtask
 
     // DMA bursts of every kind, with responses by address and way state
@@ -2769,6 +2770,7 @@ module l2c_tb;
     `include "tb/l2c_tb_plru.svh"
     `include "tb/l2c_tb_dma_queue.svh"
     `include "tb/l2c_tb_answer_latency.svh"
+    `include "tb/l2c_tb_fresh_clear.svh"
 
     // Test selection
     initial begin
