@@ -24,10 +24,11 @@ BENCH_RUNS := \
 	"+test=aging +seed=11" \
 	"+test=reset +seed=12"
 
+# Build with the internal probes of tb/l2c_tb_tag_room.svh, which sign-off's own build leaves out
 $(BENCH_DIR)/l2c_tb_sim: $(call src,$(BENCH_PKG) $(BENCH_RTL) $(BENCH_TB) tb/l2c_tb_models.svh tb/l2c_tb_review.svh tb/l2c_tb_plru.svh tb/l2c_tb_tag_queue.svh tb/l2c_tb_tag_queue_ways.svh tb/l2c_tb_dma_queue.svh \
-		tb/l2c_tb_answer_latency.svh tb/l2c_tb_fresh_clear.svh)
+		tb/l2c_tb_answer_latency.svh tb/l2c_tb_fresh_clear.svh tb/l2c_tb_tag_room.svh)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= -DL2C_TB_PROBES \
 		--top-module l2c_tb -Mdir $(BENCH_DIR) -o l2c_tb_sim -j 4 \
 		$(BENCH_PKG) $(BENCH_RTL) $(BENCH_TB) \
 		$(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v

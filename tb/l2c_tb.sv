@@ -2771,6 +2771,9 @@ module l2c_tb;
     `include "tb/l2c_tb_dma_queue.svh"
     `include "tb/l2c_tb_answer_latency.svh"
     `include "tb/l2c_tb_fresh_clear.svh"
+`ifdef L2C_TB_PROBES
+    `include "tb/l2c_tb_tag_room.svh"
+`endif
 
     // Test selection
     initial begin
