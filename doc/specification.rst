@@ -210,7 +210,9 @@ offered again. A fill writes its line to the banks, and its tag write with it,
 only while seven or fewer writes are queued or staged. The queue therefore never
 holds more than eight writes. ``make tag-queue-proof`` proves this bound on the
 tag store by induction, given these two rules of its sources, and shows a ninth
-write four cycles after the clear once the fill's rule is taken out.
+write four cycles after the clear once the fill's rule is taken out. The
+project's own build of the testbench asserts both rules at every push in every
+run.
 
 Every tag write is forwarded into any lane in TR whose set matches, and also
 into a lane whose TA read falls in the same cycle as the write. A read on one
@@ -890,7 +892,8 @@ comparing the memory image with the model. ``make bench`` runs them all.
    * - ``collide``
      - The same line and the same set from both cores at small offsets,
        secondary misses at every offset from a fill, both cores changing one
-       set in one cycle, fresh fills
+       set in one cycle, fresh fills, the tag write queue under bursts of fills
+       (the case with lines spread over the ways on five seeds)
    * - ``random``
      - Random core, DMA and memory behaviour with maintenance on a small
        footprint
@@ -900,7 +903,9 @@ comparing the memory image with the model. ``make bench`` runs them all.
    * - ``maint``
      - Address and set walks with their range edges, preload and lock,
        refused and queued commands, the done interrupt, a set walk under
-       traffic, commands in the first cycles after reset
+       traffic, commands in the first cycles after reset, uncached answers
+       beside a writeback walk on their own lane, fresh fills against a preload
+       walk that clears their way in other sets
    * - ``dma``
      - Every burst type and size, narrow and unaligned transfers, DECERR and
        SLVERR, random bursts against core traffic
@@ -926,6 +931,10 @@ line reads to opposite groups, and ``FIGURE hit_latency_cycles`` and
 
 The project's own scripts add a scan shift simulation through every chain and a
 short four-state simulation in which no control output is unknown after reset.
+``make dma-queue-equiv`` proves that inverting the write flag of the free entry
+of the DMA bank queue changes nothing at the DMA slave's ports, and
+``make dma-queue-equiv-fails`` shows that inverting the entry that holds a beat
+does.
 Sign-off covers the testbench on RTL and netlists, equivalence, clock-domain
 crossings, timing in both modes at the slow and fast corners, the power grid,
 static drop, DRC and LVS.

@@ -67,6 +67,7 @@ tools described in `tools/README.rst`. Make `build/` a link to a scratch folder 
 | `make scan-sim` | scan shift through every chain of the routed netlist |
 | `make gate-workload` | the bench's workload on the routed netlist, with its throughput |
 | `make tag-queue-proof` | the proof that the tag write queue never holds more than its entries |
+| `make dma-queue-equiv` | the proof that a change to the free entry of the DMA bank queue is not seen at the ports |
 | `make signoff` | the whole flow, every check of the sign-off command and the own checks |
 
 `make check` runs `signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage`, synthesis,
@@ -74,7 +75,7 @@ the flow through global placement (which stops on an unconstrained endpoint, a c
 matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check of the
 placed design, the equivalence check of the placed netlist against the RTL,
 `signoff run --early` on the placed design, the four-state reset check, the proof of the tag
-write queue bound with its failing case, and the scan shift simulation of the placed netlist
+write queue bound with its failing case, the DMA bank queue proof with its failing case, and the scan shift simulation of the placed netlist
 with its failing case.
 
 ## Where things are
