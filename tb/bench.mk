@@ -22,9 +22,10 @@ BENCH_RUNS := \
 	"+test=parity +seed=9" \
 	"+test=memerr +seed=10" \
 	"+test=aging +seed=11" \
-	"+test=reset +seed=12"
+	"+test=reset +seed=12" \
+	"+test=bandwidth +seed=13"
 
-$(BENCH_DIR)/l2c_tb_sim: $(call src,$(BENCH_PKG) $(BENCH_RTL) $(BENCH_TB) tb/l2c_tb_models.svh tb/l2c_tb_review.svh tb/l2c_tb_plru.svh tb/l2c_tb_tag_queue.svh tb/l2c_tb_tag_queue_ways.svh tb/l2c_tb_dma_queue.svh)
+$(BENCH_DIR)/l2c_tb_sim: $(call src,$(BENCH_PKG) $(BENCH_RTL) $(BENCH_TB) tb/l2c_tb_models.svh tb/l2c_tb_review.svh tb/l2c_tb_plru.svh tb/l2c_tb_tag_queue.svh tb/l2c_tb_tag_queue_ways.svh tb/l2c_tb_dma_queue.svh tb/l2c_tb_bandwidth.svh)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 		--top-module l2c_tb -Mdir $(BENCH_DIR) -o l2c_tb_sim -j 4 \

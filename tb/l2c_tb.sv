@@ -2767,6 +2767,7 @@ module l2c_tb;
     `include "tb/l2c_tb_tag_queue_ways.svh"
     `include "tb/l2c_tb_plru.svh"
     `include "tb/l2c_tb_dma_queue.svh"
+    `include "tb/l2c_tb_bandwidth.svh"
 
     // Test selection
     initial begin
@@ -2806,6 +2807,7 @@ module l2c_tb;
             "memerr": test_memerr();
             "aging": test_aging();
             "reset": test_reset();
+            "bandwidth": test_bandwidth();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
