@@ -394,6 +394,75 @@ rate, four words per cycle together.
 A requester never waits more than four cycles for the banks it needs once it has
 asked for them.
 
+Misses are paced by the cores, not by the memory master. The master can issue
+one read every two cycles and one writeback every three, but each core port has
+at most one miss outstanding, and the younger requests of the port wait until
+the miss has been answered. Let *L* be the cycles that memory waits after
+accepting an AR before it offers the first R beat, with beats on consecutive
+cycles. A read miss then holds its port for 11 + *L* cycles: two from HB to the
+AR handshake, 1 + *L* to the first beat and one to the second, one in the read
+data register at the pins, one for the bank write, one for the staged tag write,
+one to wake the request into TA, two from TA to HB, and one because the next
+request of the port follows the replay by a cycle. Both cores together reach
+2 / (11 + *L*) lines per cycle. A miss with a valid victim also queues the
+victim's invalidation, and at small *L* the fill's own tag write is then still
+queued when the woken request reaches HB, so the request passes TA to HB once
+more, four cycles. The bound for misses that evict dirty lines is therefore
+2 / (15 + *L*), and it holds for their writebacks too, one per miss.
+
+The ``bandwidth`` run of the testbench streams 256 misses from each core over
+64 sets of its own bank group and measures from the 32nd to the 480th response
+of both cores together. It fails when a figure falls below its bound by more
+than one line per core in that window. Memory accepts every address and data
+beat at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 18 18 20
+
+   * - Stream
+     - *L*
+     - Lines per cycle
+     - Bound
+     - Window (cycles)
+   * - Read misses
+     - 0
+     - 0.1818
+     - 0.1818
+     - 2,464
+   * - Misses that evict dirty lines (fills and writebacks each)
+     - 0
+     - 0.1333
+     - 0.1333
+     - 3,360
+   * - Read misses
+     - 12
+     - 0.0870
+     - 0.0870
+     - 5,152
+   * - Misses that evict dirty lines (fills and writebacks each)
+     - 12
+     - 0.0870
+     - 0.0741
+     - 5,152
+
+At 12 cycles of latency the extra pass of an evicting miss is hidden, because
+the tag writes have drained by the time the fill arrives. The DMA slave reaches
+only the RAM window and makes no misses. A core miss holds one fill entry, and
+its dirty victim one writeback entry until the B response, so
+``BUFFER_ENTRIES`` does not limit these streams. The other entries serve
+preloads, maintenance walks and uncached writes, which can reach the master's
+own limits of 0.5 reads and 0.33 writebacks per cycle. Those rates were not
+measured.
+
+At 78.125 MHz one line per cycle is 1.25 GB/s. With a memory that answers at
+once, the cores need 227 MB/s of 16-byte reads, or 167 MB/s of reads together
+with 167 MB/s of writes when every miss evicts a dirty line. The chip's memory
+controller must accept an AR every two cycles and a writeback every three
+without stalling the master, and every cycle of its read latency lengthens each
+core's miss by one cycle. At 12 cycles (154 ns) the cores get 109 MB/s of
+reads and, when they evict dirty lines, 109 MB/s of writes.
+
 Parity errors
 -------------
 

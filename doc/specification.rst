@@ -919,6 +919,13 @@ comparing the memory image with the model. ``make bench`` runs them all.
    * - ``reset``
      - Each reset alone and both together in mid-traffic at the minimum
        length, and in every cycle of a ring transfer
+   * - ``bandwidth``
+     - Read misses, and misses that evict dirty lines, streamed from both
+       cores with the memory at its minimum latency and at 12 cycles. Prints
+       ``FIGURE miss_lines_per_cycle`` and ``FIGURE writeback_lines_per_cycle``
+       and fails below the bound of *Kinabalu-L2C interface* (Throughput).
+       ``make bench`` runs it, but sign-off does not, because sign-off takes
+       at most twelve runs.
 
 The workload run prints ``FIGURE bank_words_per_cycle`` while both cores stream
 line reads to opposite groups, and ``FIGURE hit_latency_cycles`` and
