@@ -216,6 +216,28 @@ reset pins drive the flops directly, so control them from the tester.
 
 The chains are not stitched yet, and ``scan_out`` is tied low until they are.
 
+Gate-level simulation
+=====================
+
+The netlist simulates with the kit's Verilog cell models (``primitives.v`` and
+``sky130_fd_sc_hd.v`` with ``FUNCTIONAL`` defined) in an event-driven
+four-state simulator, with zero delay or with ``UNIT_DELAY`` set to ``#1``.
+``make gate-workload`` runs the testbench's workload run in this way.
+
+Do not use these models in Verilator. Verilator 5.046 turns the kit's flip-flop
+primitives into level-sensitive blocking assignments that run in its own order
+when the clock changes, and a unit delay on them does not help. A flip-flop can
+then take the value that another flip-flop took at the same edge, so a chain of
+flops on one clock may shift through several stages at once. In the testbench
+both stages of the ring request synchroniser (``u_ring_target.u_request_sync``)
+and the acknowledge flag behind them change at one ``clk_l2`` edge. The register
+access is then never started, its held response is never loaded, and the first
+register read over the ring after reset returns a frame with zero data. If you
+need Verilator, replace the kit's flip-flop cells with models that update on the
+clock edge through nonblocking assignments. The sign-off's own gate-level runs
+do this with models built from the Liberty files, and the testbench passes on
+them.
+
 Limits assumed of neighbours
 ============================
 
