@@ -2774,6 +2774,7 @@ module l2c_tb;
 `ifdef L2C_TB_PROBES
     `include "tb/l2c_tb_tag_room.svh"
 `endif
+    `include "tb/l2c_tb_bandwidth.svh"
 
     // Test selection
     initial begin
@@ -2813,6 +2814,7 @@ module l2c_tb;
             "memerr": test_memerr();
             "aging": test_aging();
             "reset": test_reset();
+            "bandwidth": test_bandwidth();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
