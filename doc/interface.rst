@@ -410,7 +410,7 @@ queued when the woken request reaches HB, so the request passes TA to HB once
 more, four cycles. The bound for misses that evict dirty lines is therefore
 2 / (15 + *L*), and it holds for their writebacks too, one per miss.
 
-The ``bandwidth`` run of the testbench streams 256 misses from each core over
+The ``memerr`` run of the testbench ends with these streams. It sends 256 misses from each core over
 64 sets of its own bank group and measures from the 32nd to the 480th response
 of both cores together. It fails when a figure falls below its bound by more
 than one line per core in that window. Memory accepts every address and data

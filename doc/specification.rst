@@ -917,20 +917,17 @@ comparing the memory image with the model. ``make bench`` runs them all.
        cores on a bad set, a walk over a bad entry
    * - ``memerr``
      - Error responses on fills and writebacks, with requests parked on the
-       failed fill
+       failed fill, then the miss and writeback rates: read misses, and misses
+       that evict dirty lines, streamed from both cores with the memory at its
+       minimum latency and at 12 cycles. Prints ``FIGURE miss_lines_per_cycle``
+       and ``FIGURE writeback_lines_per_cycle`` and fails below the bound of
+       *Kinabalu-L2C interface* (Throughput)
    * - ``aging``
      - Hit latency and DMA beat gaps under bank contention, against the
        four-cycle wait bound
    * - ``reset``
      - Each reset alone and both together in mid-traffic at the minimum
        length, and in every cycle of a ring transfer
-   * - ``bandwidth``
-     - Read misses, and misses that evict dirty lines, streamed from both
-       cores with the memory at its minimum latency and at 12 cycles. Prints
-       ``FIGURE miss_lines_per_cycle`` and ``FIGURE writeback_lines_per_cycle``
-       and fails below the bound of *Kinabalu-L2C interface* (Throughput).
-       ``make bench`` runs it, but sign-off does not, because sign-off takes
-       at most twelve runs.
 
 The workload run prints ``FIGURE bank_words_per_cycle`` while both cores stream
 line reads to opposite groups, and ``FIGURE hit_latency_cycles`` and

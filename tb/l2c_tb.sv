@@ -2398,6 +2398,9 @@ module l2c_tb;
         memory.read_error_lines.delete();
         reg_write(REG_IRQ_STATUS, 32'hF);
         flush_and_check("memerr");
+
+        // Measure the miss and writeback rates on the cleaned cache
+        test_bandwidth();
     endtask
 
     // Waits for the banks under contention from both cores, the DMA and fills
