@@ -41,7 +41,7 @@ finish: $(BUILD)/flow/l2c_final.def
 gds: $(BUILD)/flow/l2c.gds
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
-views: $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.gds \
+views: $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.gds $(VIEWS_DIR)/l2c.gds.sha256 \
        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/l2c_$(mode).sdc) \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/l2c_$(corner).lib $(VIEWS_DIR)/l2c_$(corner).spef)
 backend-images: $(FLOW_DIR)/8_cts.png $(FLOW_DIR)/l2c_final.png $(FLOW_DIR)/l2c_final_clock.png
@@ -103,7 +103,7 @@ $(VIEWS_DIR)/l2c.lef: $(call src,scripts/write_lef.py) $(BUILD)/flow/l2c_final.d
 	    --lef $(FLOW_CELL_LEF) $(addprefix --lef ,$(FLOW_MACRO_LEFS)) --out $@
 
 # The GDS that sign-off reads, copied and compared byte for byte, with its digest beside it
-$(VIEWS_DIR)/l2c.gds: $(BUILD)/flow/l2c.gds
+$(VIEWS_DIR)/l2c.gds $(VIEWS_DIR)/l2c.gds.sha256 &: $(BUILD)/flow/l2c.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 	cmp $< $@
