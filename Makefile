@@ -241,6 +241,7 @@ check: kit
 	$(MAKE) dma-queue-equiv-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/flow/l2c_placed.v
 	$(MAKE) scan-sim-fails SCAN_NETLIST=$(BUILD)/flow/l2c_placed.v
+	$(MAKE) lef-check-fails gds-check-fails netlist-check-fails spef-check-fails
 
 # Whole sign-off from a clean build
 signoff:
