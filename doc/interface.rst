@@ -959,6 +959,15 @@ beat.
    * - A fill and a write to the line being filled
      - The write waits for the fill and is applied after it, so the fill never
        overwrites written bytes.
+   * - Two uncached writes to one line (every cache way of its set locked or
+       in RAM mode)
+     - Never merged. Each goes to memory as its own AW with its own byte
+       enables. The later write is answered and sent only after the earlier
+       write's B response, so the AWs of the line follow the order of the
+       responses. Which port goes first is free.
+   * - Two uncached reads of one line
+     - Each read is fetched by its own AR. The later one waits until the
+       earlier one's data has arrived, and both return memory's line.
    * - A read or write to a line that is being written back
      - The request waits for the write's B response. A line that was evicted
        then misses and is fetched again. A line that maintenance wrote back

@@ -354,7 +354,11 @@ The following rules govern misses.
    entry as a partial line with strobes. The uncached write is answered when it
    is in its writeback entry. An uncached read's fill entry keeps the data until
    its own request replays and takes it. Other requests parked on that entry
-   then replay and fetch the line again.
+   then replay and fetch the line again. Two uncached writes to one line are
+   never merged. The later one parks on the earlier one's writeback entry
+   (rule 2), so it is claimed, answered and sent only after that write's B
+   response, as its own AW with its own strobes. The AWs of one line therefore
+   follow the order of the write responses.
 6. When both lanes are in HB on the same set and one of them misses, its victim
    is never the way that the other lane hits. When both miss on one set, the
    younger lane is replayed.
