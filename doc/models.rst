@@ -521,10 +521,14 @@ Treating every allocation as a pending decision for one cycle is equivalent.
 
 Testbench case MC-8: ``RAM_WAYS`` = 2, lock A, then lock B, so both cache ways
 of set 0x23 are locked. Core 0 reads C. Core 1 reads C *n* cycles later, for
-every *n* from 0 to 6, one run each. Repeat with core 0 and core 1 writing C
-with different data and byte enables. At most one AR or one AW of C may be
-outstanding at a time, and the reads and the final memory image must match
-the reference model.
+every *n* from 0 to 6, one run each. Each read must be fetched by its own AR,
+so there are exactly two ARs of C and no AW, and both reads must return
+memory's C. Repeat with core 0 and core 1 writing C with different data and
+disjoint byte enables. The writes are never merged. There must be exactly two
+AWs of C and no AR, the strobes of the first AW must be the byte enables of the
+write answered first and those of the second AW the other write's, at most one
+transaction of C may be outstanding, and memory must then hold the bytes of
+both writes.
 
 Plan mechanisms confirmed
 -------------------------

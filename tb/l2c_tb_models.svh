@@ -524,7 +524,23 @@
                        models_time(start)));
     endtask
 
-    // MC-8: two uncached accesses to one line a few cycles apart
+    // Writes on the memory master, in AW order, with the strobes of their two W beats
+    bit models_write_logging = 0;
+    int models_aw_lines[$];
+    bit [7:0] models_w_strobes[$];
+
+    always @(posedge clk_l2) begin
+        if (models_write_logging && mem_awvalid && mem_awready) begin
+            models_aw_lines.push_back(int'(mem_awaddr[23:4]));
+        end
+        if (models_write_logging && mem_wvalid && mem_wready) begin
+            models_w_strobes.push_back(mem_wstrb);
+        end
+    end
+
+    // MC-8: two uncached accesses to one line a few cycles apart. Reads are fetched once each, the
+    // later one after the earlier one's data. Writes are never merged: each goes out as its own AW
+    // with its own strobes, the later one after the earlier one's B, in the order of the responses.
     task automatic models_mc8();
         realtime start;
         bit hung;
@@ -536,34 +552,92 @@
         for (int write = 0; write < 2; write++) begin
             for (int offset = 0; offset <= 6; offset++) begin
                 bit [23:0] addr;
-                int reads_before;
-                int writes_before;
+                int reads;
+                int writes;
+                core_request r0;
+                core_request r1;
+                core_request first;
+                core_request second;
+                bit [127:0] expected;
+                bit [127:0] actual;
+                bit [15:0] strobes[$];
                 addr = line_address(12'h500 + write * 8 + offset, MODEL_SET);
-                reads_before = fetched(addr[23:4]);
-                writes_before = written_back(addr[23:4]);
+                reads = fetched(addr[23:4]);
+                writes = written_back(addr[23:4]);
+                expected = model.memory_read(model.memory_line(addr[23:4]));
+                models_aw_lines.delete();
+                models_w_strobes.delete();
+                models_write_logging = 1;
                 @(posedge clk_l2);
                 if (write != 0) begin
-                    void'(core0.write(addr, 16'h00F0, random_line()));
-                    void'(core1.write(addr, 16'h0F00, random_line(), offset));
+                    r0 = core0.write(addr, 16'h00F0, random_line());
+                    r1 = core1.write(addr, 16'h0F00, random_line(), offset);
                 end else begin
-                    void'(core0.read(addr));
-                    void'(core1.read(addr, offset));
+                    r0 = core0.read(addr);
+                    r1 = core1.read(addr, offset);
                 end
+                r0.expect_error = 0;
+                r1.expect_error = 0;
                 models_wait($sformatf("MC-8 %s offset %0d", write ? "write" : "read", offset), 3000, hung);
                 if (hung) begin
+                    models_write_logging = 0;
                     return;
                 end
+
+                // Let the second write reach memory: it is answered before its AW is sent
+                for (int waited = 0; waited < 200 && write != 0 && written_back(addr[23:4]) - writes < 2; waited++) begin
+                    @(posedge clk_l2);
+                end
+                cycles(20);
                 wait_memory_idle();
-                // Accept the two partial writes merged into one writeback; the memory image checks the bytes
-                if (write != 0 && (written_back(addr[23:4]) - writes_before == 0 || written_back(addr[23:4]) - writes_before > 2 ||
-                                   fetched(addr[23:4]) != reads_before)) begin
-                    fail($sformatf("MC-8 write offset %0d: %0d AWs and %0d ARs of %06h, expected 1 or 2 and 0", offset,
-                                   written_back(addr[23:4]) - writes_before, fetched(addr[23:4]) - reads_before, addr));
+                models_write_logging = 0;
+                reads = fetched(addr[23:4]) - reads;
+                writes = written_back(addr[23:4]) - writes;
+
+                // Reads: one fetch each
+                if (write == 0) begin
+                    if (reads != 2 || writes != 0) begin
+                        fail($sformatf("MC-8 read offset %0d: %0d ARs and %0d AWs of %06h, expected 2 and 0", offset,
+                                       reads, writes, addr));
+                    end
+                    continue;
                 end
-                if (write == 0 && (fetched(addr[23:4]) - reads_before < 1 || fetched(addr[23:4]) - reads_before > 2)) begin
-                    fail($sformatf("MC-8 read offset %0d: %0d ARs of %06h", offset, fetched(addr[23:4]) - reads_before,
-                                   addr));
+
+                // Writes: two AWs carrying the byte enables of the responses in order
+                if (reads != 0 || writes != 2 || models_w_strobes.size() != 2 * models_aw_lines.size()) begin
+                    fail($sformatf("MC-8 write offset %0d: %0d ARs and %0d AWs of %06h, expected 0 and 2", offset,
+                                   reads, writes, addr));
+                    continue;
                 end
+                foreach (models_aw_lines[i]) begin
+                    if (models_aw_lines[i] == int'(addr[23:4])) begin
+                        strobes.push_back({models_w_strobes[2 * i + 1], models_w_strobes[2 * i]});
+                    end
+                end
+                first = (r0.response_cycle < r1.response_cycle) ? r0 : r1;
+                second = (r0.response_cycle < r1.response_cycle) ? r1 : r0;
+                if (r0.response_cycle == r1.response_cycle || strobes.size() != 2 || strobes[0] != first.be ||
+                    strobes[1] != second.be) begin
+                    fail($sformatf("MC-8 write offset %0d: AW strobes %p, responses of %04h at %0d and %04h at %0d",
+                                   offset, strobes, r0.be, r0.response_cycle, r1.be, r1.response_cycle));
+                end
+
+                // Memory holds both writes
+                for (int b = 0; b < 16; b++) begin
+                    if (first.be[b]) begin
+                        expected[b*8 +: 8] = first.wdata[b*8 +: 8];
+                    end
+                    if (second.be[b]) begin
+                        expected[b*8 +: 8] = second.wdata[b*8 +: 8];
+                    end
+                end
+                actual = model.memory_read(model.memory_line(addr[23:4]));
+                if (actual != expected) begin
+                    fail($sformatf("MC-8 write offset %0d: memory holds %032h for %06h, expected %032h", offset,
+                                   actual, addr, expected));
+                end
+                note($sformatf("MC-8 write offset %0d: AWs with strobes %04h then %04h, core %0d answered first",
+                               offset, strobes[0], strobes[1], (first == r0) ? 0 : 1));
             end
         end
         models_unlock(MODEL_LINE_A);
