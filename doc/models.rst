@@ -374,14 +374,27 @@ Y waits as well. Both commands of the model are used, and no rule can fire.
 Fix: the mark belongs to the tag entry, and every tag write that invalidates
 the way clears it (rule 7 of the miss rules).
 
-Testbench case MC-1: ``RAM_WAYS`` = 2, lock A. Hold ``mem_r`` for the next
-read. Core 1 reads B. Write ``MAINT_START`` = 0x002000, ``MAINT_END`` =
-0x006FF0 (1,280 lines, so a set walk that covers B and not A) and ``MAINT_CMD``
-= 1. Release the R beats of B at each of the 16 cycles after the command is
-accepted, one run each. Core 0 reads B after core 1's response. Both reads must
-be answered with memory's B. Repeat with a parity upset injected into B's tag
-entry in place of the command, which invalidates the fresh line in the same
-way.
+Testbench case MC-1: ``RAM_WAYS`` = 2 and lock A, so set 0x23 has one unlocked
+way. In each run, Y is a new line of set 0x23. Hold ``mem_r``. Core 1 writes Y,
+which misses, and its fill goes to the unlocked way. Core 0 streams window
+reads, so the engine can issue only through lane 1. Write ``MAINT_START`` =
+``MAINT_END`` = Y and ``MAINT_CMD`` = 1, and the invalidate parks on Y's fill.
+Release the R beats 16 to 23 cycles after the command, one run each. The
+invalidate and core 1's write are woken by the same fill. A core write does not
+enter TA while a tag write waits for port 0 on its lane, and the fill's tag
+write is such a write, so the invalidate can clear Y before core 1 looks it up
+again. Core 1 then misses again and Y is fetched a second time. The case counts
+the runs with two fetches of Y and fails if there is none. In every run core 1
+must be answered without error, and after a write back of Y memory must hold
+core 1's bytes where Y was fetched twice and the old line otherwise (the
+invalidate then came after the write and dropped it). Core 0 then reads Y.
+Without the fix, core 1 finds no eligible way in the first run that reaches the
+race and never gets its response.
+
+The case repeats in set 0 with a parity upset injected into the fresh entry in
+place of the command. There core 1 is answered from its fresh line first, and
+the upset is found by core 0's later read, which gets ``corek_rsp_error``. These
+rounds check the parity path but do not reach the race.
 
 MC-2 A lookup waiting for a way is passed without bound
 -------------------------------------------------------

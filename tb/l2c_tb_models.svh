@@ -139,69 +139,128 @@
         return $sformatf("%.1f us", ($realtime - start) / 1000.0);
     endfunction
 
-    // MC-1: a set walk invalidates a line while its fill is out. The lines are in set 0,
-    // the first set that the walk visits, so that the walk waits for the held fill.
+    // Window reads that keep lane 0 busy, on even lines so that they use only the group A banks
+    bit models_window_stream = 0;
+
+    task automatic models_window_reads();
+        int count;
+        count = 0;
+        while (models_window_stream) begin
+            if (core_queued(0) < 2) begin
+                core_request r;
+                r = core0.read(24'hFFC000 + 24'((count % 128) * 32));
+                r.check_data = 0;
+                count++;
+            end
+            @(posedge clk_l2);
+        end
+    endtask
+
+    // MC-1: an invalidate of a fresh line before its request replays. Core 1 writes Y, which
+    // misses, and its fill goes to the only unlocked way. An invalidate of Y parks on that fill and
+    // is woken with core 1. Core 0 streams window reads meanwhile, so the engine can issue only
+    // through lane 1. A core write does not enter TA while a tag write waits for port 0 on its
+    // lane, which leaves the invalidate room to clear Y before core 1 looks it up again. Core 1
+    // then misses again and Y is fetched a second time. The case counts the release offsets that
+    // reach this and fails if there is none.
     task automatic models_mc1();
         realtime start;
-        int offsets[$];
         bit hung;
         bit finished;
-        bit [23:0] line_locked;
         core_request r0;
         core_request r1;
-        longint walk_start;
-        int walk_cycles;
         int earlier;
-        int refetched;
+        int reached;
+        int offsets;
+        bit [23:0] line_locked;
         bit [15:0] upsets[3];
         start = $realtime;
-        note("MC-1 fresh-fill mark cleared when a set walk invalidates the fresh line");
+        note("MC-1 fresh-fill mark cleared when an invalidate of the fresh line goes ahead of its request");
         models_memory(8);
-        line_locked = line_address(1, 0);
-        models_lock(line_locked);
-        offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 24, 40, 64, 96, 128};
-        walk_cycles = 0;
-        refetched = 0;
-        foreach (offsets[k]) begin
-            bit [23:0] line_b;
-            line_b = line_address(2 + k % 5, 0);
+        models_lock(MODEL_LINE_A);
+        reached = 0;
+        offsets = 8;
+        for (int offset = 0; offset < offsets; offset++) begin
+            bit [23:0] line_y;
+            bit [127:0] previous;
+            bit [127:0] expected;
+            bit [127:0] actual;
+            int fetches;
+            line_y = line_address(12'h100 + offset, MODEL_SET);
+            previous = model.memory_read(model.memory_line(line_y[23:4]));
 
-            // Miss on B with its R beats held
+            // Miss on Y from core 1 with its R beats held
             models_hold(1, 0);
-            earlier = fetched(line_b[23:4]);
-            r1 = core1.read(line_b);
+            earlier = fetched(line_y[23:4]);
+            r1 = core1.write(line_y, 16'h0FF0, random_line());
             r1.expect_error = 0;
-            models_fetch_wait(line_b, earlier);
+            models_fetch_wait(line_y, earlier);
 
-            // Invalidate by set over tags 2 to 6, then release B's data
-            walk_start = cycle_now();
-            models_command(MAINT_INVALIDATE, 24'h002000, 24'h006FF0);
-            cycles(offsets[k]);
+            // Park an invalidate of Y on the fill, then let the fill go
+            models_window_stream = 1;
+            fork
+                models_window_reads();
+            join_none
+            models_command(MAINT_INVALIDATE, line_y, line_y);
+            cycles(16 + offset);
             models_release();
-            models_wait($sformatf("MC-1 release at %0d", offsets[k]), 3000, hung);
+            for (int waited = 0; waited < 2000 && !r1.done; waited++) begin
+                @(posedge clk_l2);
+            end
+            models_window_stream = 0;
+            models_wait($sformatf("MC-1 offset %0d", offset), 3000, hung);
             if (hung) begin
                 return;
             end
-            if (fetched(line_b[23:4]) - earlier > 1) begin
-                refetched++;
-            end
-            models_wait_command("MC-1 invalidate", 20000, finished);
-            if (int'(cycle_now() - walk_start) > walk_cycles) begin
-                walk_cycles = int'(cycle_now() - walk_start);
+            models_wait_command("MC-1 invalidate", 4000, finished);
+
+            // Two fetches of Y mean that core 1 missed again after its fill
+            fetches = fetched(line_y[23:4]) - earlier;
+            if (fetches == 2) begin
+                reached++;
+            end else if (fetches != 1) begin
+                fail($sformatf("MC-1 offset %0d: %0d fetches of %06h", offset, fetches, line_y));
             end
 
-            // Read B again from the other core
-            r0 = core0.read(line_b);
+            // Write Y back and compare memory. Without the race the invalidate dropped core 1's write.
+            models_command(MAINT_CLEAN_INVALIDATE, line_y, line_y);
+            models_wait_command("MC-1 write back", 4000, finished);
+            wait_memory_idle();
+            expected = previous;
+            if (fetches == 2) begin
+                for (int b = 0; b < 16; b++) begin
+                    if (r1.be[b]) begin
+                        expected[b*8 +: 8] = r1.wdata[b*8 +: 8];
+                    end
+                end
+            end
+            actual = model.memory_read(model.memory_line(line_y[23:4]));
+            if (actual != expected) begin
+                fail($sformatf("MC-1 offset %0d: memory holds %032h for %06h, expected %032h", offset, actual,
+                               line_y, expected));
+            end
+            model.settle_from_memory(line_y[23:4]);
+
+            // Read Y from the other core
+            r0 = core0.read(line_y);
             r0.expect_error = 0;
             models_wait("MC-1 second read", 3000, hung);
             if (hung) begin
                 return;
             end
+            note($sformatf("MC-1 offset %0d: %0d fetches of Y, core 1 answered after %0d cycles", offset, fetches,
+                           r1.response_cycle - r1.accept_cycle));
         end
-        note($sformatf("MC-1: %0d release offsets, %0d with B fetched again for core 1, commands done within %0d cycles",
-                       offsets.size(), refetched, walk_cycles));
+        if (reached == 0) begin
+            fail($sformatf("MC-1: the invalidate went ahead of core 1 in none of %0d offsets", offsets));
+        end
+        note($sformatf("MC-1: race reached in %0d of %0d offsets", reached, offsets));
+        models_unlock(MODEL_LINE_A);
 
-        // Repeat with a parity upset on B's fresh entry in place of the command (valid, tag and parity bits)
+        // Repeat in set 0 with a parity upset on B's fresh entry in place of the command (valid, tag and
+        // parity bits)
+        line_locked = line_address(1, 0);
+        models_lock(line_locked);
         upsets = '{16'h1000, 16'h0008, 16'h8000};
         for (int round = 0; round < 3; round++) begin
             bit [23:0] line_b;
