@@ -242,8 +242,12 @@ from the pipeline model.
      - high
      - The fresh-fill mark belongs to the tag entry, and every tag write that
        invalidates a way clears it.
-     - Protocol model. Run ``collide``: case MC-1, which did not reach the
-       race in any of its 21 offsets, so the bench does not yet show this fix.
+     - Protocol model. Run ``collide``: case MC-1, in which an invalidate
+       parked on core 1's fill clears the fresh line before core 1 replays, in
+       all 8 release offsets, so core 1 misses again, fetches the line a second
+       time and is answered. The run fails if no offset does this. With the
+       clear taken out (a deliberate test bug kept in the test cases), core 1
+       hangs in the first offset.
    * - MC-2
      - With one unlocked way in a set, core 0 waits for a way while core 1's
        newer misses take it each time it frees up, so core 0 waits without
@@ -314,7 +318,10 @@ from the pipeline model.
      - high
      - HB also compares its line with the fill and writeback entries allocated
        in the previous cycle and replays on a match.
-     - Pipeline model. Run ``collide``: case MC-8.
+     - Pipeline model. Run ``collide``: case MC-8, in which two uncached
+       reads of one line at offsets 0 to 6 give exactly two ARs, and two
+       uncached writes give exactly two AWs, never merged, each with its own
+       byte enables in the order of the responses, with memory holding both.
 
 Changes after the review
 ========================
