@@ -479,6 +479,7 @@ module l2c_tb;
 
     // Print the verdict and stop
     task automatic finish_run();
+        wait_report();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -2765,6 +2766,8 @@ module l2c_tb;
     endtask
 
 
+    `include "tb/l2c_tb_wait.svh"
+
     // Cases from the protocol and pipeline models
     `include "tb/l2c_tb_models.svh"
     `include "tb/l2c_tb_review.svh"
@@ -2818,6 +2821,7 @@ module l2c_tb;
             "aging": test_aging();
             "reset": test_reset();
             "bandwidth": test_bandwidth();
+            "wait": test_wait();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -518,7 +518,7 @@
         models_memory(2);
 
         // Allow the hit bound under contention plus two fills at this memory latency
-        bound = 51 + 30;
+        bound = WAIT_BOUND_WRITE + 30;
         worst = 0;
         for (int offset = 0; offset <= 12; offset++) begin
             bit [23:0] line_a;
