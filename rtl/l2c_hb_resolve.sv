@@ -431,11 +431,13 @@ module l2c_hb_resolve
 
     assign window_go = window_try & (~window_allowed | bank_grant);
 
-    // Request banks from registered state only
+    // Request banks from registered state only. A write asks only while the tag write queue has
+    // room, because a write hit that must set dirty holds in HB without it, and a granted lane that
+    // holds would keep the banks from every younger requester for as long as it waits.
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
             if (hb_valid[lane]) begin
-                bank_request[lane] = 1'b1;
+                bank_request[lane] = ~hb_op[lane].write | tag_room;
                 bank_group[lane] = set[lane][0];
             end else begin
                 bank_request[lane] = window_try[lane] & window_allowed[lane];
