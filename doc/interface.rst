@@ -369,11 +369,42 @@ flight, because a window access waits until every earlier cacheable request of
 its port has taken its banks. A miss takes the fill time of the external memory
 on top, and every later request of the same port waits for it.
 
-Under contention, while every request in flight hits and no maintenance command
-or conversion runs, the oldest outstanding request of a port gets its response
-within 51 cycles of acceptance, whatever the other core and the DMA do. A
-window access that is the only request of its port in flight gets its response
-within 8 cycles.
+Under contention, while every request in flight hits, no fill or writeback is
+in flight and no maintenance command or conversion runs, the oldest outstanding
+request of a port gets its response within the bounds below, whatever the other
+core and the DMA do. The wait counts from the later of the request's acceptance
+and the response to the previous request of its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Oldest request of a port
+     - Bound (cycles)
+   * - Read
+     - 207
+   * - Write, including its wait in the port queue while more than three tag
+       writes are queued
+     - 205
+
+A window access that is the only request of its port in flight gets its
+response within 8 cycles.
+
+The banks are shared by age. In any traffic, a requester waits for its banks at
+most the cycles below, counted from the cycle in which it asks for them. The
+exception is a lookup that has found a parity error, which keeps the banks it
+was granted while it waits to report the error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Requester
+     - Bound (cycles)
+   * - Core request after its tag lookup, DMA beat
+     - 3, and 2 while no fill is in flight
+   * - Fill write of a line (the lowest fill entry whose line is complete)
+     - 3
 
 Throughput
 ----------
@@ -390,9 +421,6 @@ A write that hits a clean line must set the line's dirty bit through a tag
 write. Each such write needs one lookup and one tag write from the same tag
 ports, so when both cores stream writes to clean lines they reach half the peak
 rate, four words per cycle together.
-
-A requester never waits more than four cycles for the banks it needs once it has
-asked for them.
 
 Misses are paced by the cores, not by the memory master. The master can issue
 one read every two cycles and one writeback every three, but each core port has

@@ -242,49 +242,81 @@ Age also orders decisions across cycles. A set-changing decision in HB is not
 taken, and its lane replays, while the other lane holds an older request of the
 same set in TA, TR or HB. Without this, a younger request of the other core
 could make a new decision on the set just before each pass of an older request
-and replay it without end. With it, only decisions made before the oldest
-request entered TA can replay that request. An allocation queues a tag write
-only for a valid victim. An allocation into an invalid way is covered by the
+and replay it without end. With it, a younger decision can replay the oldest
+request only in the one or two cycles after a replay, while that request is
+back in Q and in no stage, which the bound below counts. An allocation queues a
+tag write only for a valid victim. An allocation into an invalid way is covered by the
 previous-cycle compare in the next cycle, and from then on the TR compare finds
 its fill entry, whose way stays out of victim choice.
 
-This bounds the latency of the oldest request of a port that hits, when every
-request in flight hits and no maintenance or conversion runs. The decisions
-that can replay it are the tag writes staged or queued when it enters TA and
-those of the at most four older requests of the other port. In this case tag
-writes come only from write hits to clean lines, and a lane adds one only while
-five or fewer wait, so at most seven are staged or queued, eleven decisions in
-all. Each write takes port 0 within five cycles of reaching the head of the
-queue, so all eleven are done within 55 cycles of the request entering TA. The
-request then needs one cycle for a tag write that holds it in TA, two cycles to
-reach HB, at most four cycles for its banks and three cycles to its response.
-With the cycle from Q to TA, the bound is 1 + 55 + 1 + 2 + 4 + 3 = 66 cycles
-from acceptance. A write that is the oldest request can also wait in Q while
-more than three tag writes wait, and this count does not cover that wait. The
-derivation therefore no longer supports the 51 cycles of *Kinabalu-L2C
-interface*, and that figure stays open until the queue room or the figure
-changes.
+This bounds the wait of the oldest request R of a port while every request in
+flight hits and no fill, writeback, maintenance step or conversion is in
+flight. The wait counts from the later of R's acceptance and the response to
+the previous request of its port. Tag writes then come only from write hits to
+clean lines, so at most seven are staged or queued, and the head of the queue
+is written within five cycles. R is replayed only by a write to its set that is
+staged or queued when R enters TA, by the decision of one of the at most four
+older requests of the other port, or by a younger request of the other port
+that sets dirty on R's set in the one or two cycles after a replay of R, before
+R enters TA again. The age rule does not see R in those cycles. A line can be
+set dirty only once, so at most four writes to R's set, one for each way, occur
+in all.
+
+A read enters TA after at most one cycle, in which a tag write may take its
+port. The writes queued at that point are written within 7 x 5 = 35 cycles. The
+older requests of the other port decide in order, and nothing else stands before
+their writes in the queue, so each needs at most 13 more cycles: five to come
+round to HB, two for its banks, one in the stage register and five at the head
+of the queue. A write added by a younger request after a replay can stand
+behind six others and is written within 1 + 7 x 5 = 36 cycles, and at most
+three of them follow the write that first replayed R. R passes HB within five
+cycles of the last write, waits at most two cycles for its banks and is
+answered four cycles after that HB cycle. A read is therefore answered within
+1 + 35 + 4 x 13 + 3 x 36 + 5 + 2 + 4 = 207 cycles.
+
+A write can also wait in Q while more than three tag writes are staged or
+queued. Its lane then asks for no tag read, so the head of the queue takes port
+0 at least every second cycle. At most seven writes are staged or queued and at
+most three more are in flight in the other lane, so at most seven writes bring
+the count down to three, within 14 cycles, and R enters TA in the next cycle. At
+most three writes are queued at that point, written within 15 cycles. At its
+last pass R may wait four cycles for room for its own dirty-set write before it
+asks for banks. A write is therefore answered within
+15 + 15 + 4 x 13 + 3 x 36 + 5 + 4 + 2 + 4 = 205 cycles.
 
 Bank arbitration
 ================
 
-Each bank has an arbiter among the two lanes, the DMA slave, the fill path (fill
-writes and victim reads) and the writeback path (victim and maintenance reads).
-Every requester has an age counter that starts when its request first asks for
-banks and counts every cycle it waits. A request that is replayed keeps its
+Each bank has an arbiter among the two lanes, the DMA slave and the fill path.
+A lane makes its own victim and maintenance reads, and the fill path writes
+filled lines. Every requester has an age counter that starts when its request
+first asks for banks and counts every cycle it waits. A request that is replayed keeps its
 count. All banks rank the requesters by age, with a fixed tie-break, and grant
 in that order. A request that needs several banks gets all of them or none, so
 the oldest waiting requester always gets every bank it needs. A lane that loses
 holds in HB, its tag data kept current by forwarding, and the younger requests
 of its port hold behind it.
 
+A lane asks for banks only for an operation that either uses them when granted
+or leaves HB in that cycle. In particular a write asks only while the tag write
+queue has room for a dirty-set write, because without room a write hit to a
+clean line holds in HB, and a granted lane that holds would keep the banks from
+every younger requester for as long as it waits.
+
 The wait of a requester R is bounded as follows. If R is not granted in a cycle,
 one of its banks went to a requester X ranked above R. X's next request starts
-with age 0, below R, which has already waited, so X cannot rank above R again
-while R waits. Each of the other requesters can therefore pass R at most once.
-With *N* requesters, R waits at most *N* - 1 cycles. The five requesters above
-give a bound of four cycles. If the implementation serves fill and writeback
-through one requester, the bound is three.
+with age 0, below R, which has already waited. A lane that was sent back to TA
+keeps its age but leaves HB for at least three cycles, and by then R has been
+granted. Each of the other requesters can therefore pass R at most once while
+R waits, so with *N* requesters R waits at most *N* - 1 cycles. The four
+requesters give a bound of three cycles, and two while no fill is in flight.
+
+A fill asks for banks only while seven or fewer tag writes are queued or
+staged. When eight wait, no lane can add one, so the fill asks within five
+cycles. With several lines collected, the fill path writes the lowest entry
+first, so the bound holds for the line that it asks for and not for every
+waiting line. A lookup that found a parity error holds in HB until the queue
+and the report slot have room, and keeps the banks it was granted meanwhile.
 
 Misses, fills and writebacks
 ============================
@@ -876,7 +908,13 @@ specification and the interface document, independently of the RTL. Every run
 checks each core and DMA response against the reference model, the per-port
 order, every memory master transaction, the AXI handshakes and the quiet
 outputs in reset, and most runs end by writing back the whole cache and
-comparing the memory image with the model. ``make bench`` runs them all.
+comparing the memory image with the model. Every run also holds the oldest
+request of each port to the wait bound of `Tag writes and forwarding`_. It
+applies the bound only to a wait with no memory master traffic, error response
+or maintenance or mode command from 40 cycles before it to 16 cycles after it,
+because a fill that ended just before can still replay requests and a miss
+reaches the memory master some cycles after its decision. ``make bench`` runs
+them all.
 
 .. list-table::
    :header-rows: 1
@@ -927,8 +965,14 @@ comparing the memory image with the model. ``make bench`` runs them all.
        and ``FIGURE writeback_lines_per_cycle`` and fails below the bound of
        *Kinabalu-L2C interface* (Throughput)
    * - ``aging``
-     - Hit latency and DMA beat gaps under bank contention, against the
-       four-cycle wait bound
+     - Hit latency and DMA beat gaps under bank contention, against the bank
+       wait bound
+   * - ``wait``
+     - Both cores and the DMA on one bank group, clean writes that fill the tag
+       write queue, an oldest request of core 0 on a set that core 1 writes,
+       and a burst of fills under clean writes. Prints
+       ``FIGURE worst_wait_cycles`` and the worst wait of each requester
+       against its bound
    * - ``reset``
      - Each reset alone and both together in mid-traffic at the minimum
        length, and in every cycle of a ring transfer
