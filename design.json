@@ -81,8 +81,7 @@
       "+test=parity +seed=9",
       "+test=memerr +seed=10",
       "+test=aging +seed=11",
-      "+test=reset +seed=12",
-      "+test=wait +seed=13"
+      "+test=reset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

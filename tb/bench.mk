@@ -22,8 +22,7 @@ BENCH_RUNS := \
 	"+test=parity +seed=9" \
 	"+test=memerr +seed=10" \
 	"+test=aging +seed=11" \
-	"+test=reset +seed=12" \
-	"+test=wait +seed=13"
+	"+test=reset +seed=12"
 
 # Build with the internal probes of tb/l2c_tb_tag_room.svh, which sign-off's own build leaves out
 $(BENCH_DIR)/l2c_tb_sim: $(call src,$(BENCH_PKG) $(BENCH_RTL) $(BENCH_TB) tb/l2c_tb_models.svh tb/l2c_tb_review.svh tb/l2c_tb_plru.svh tb/l2c_tb_tag_queue.svh tb/l2c_tb_tag_queue_ways.svh tb/l2c_tb_dma_queue.svh \

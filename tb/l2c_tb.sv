@@ -2818,7 +2818,10 @@ module l2c_tb;
             "ring": test_ring();
             "parity": test_parity();
             "memerr": test_memerr();
-            "aging": test_aging();
+            "aging": begin
+                test_aging();
+                test_wait();
+            end
             "reset": test_reset();
             "bandwidth": test_bandwidth();
             "wait": test_wait();
