@@ -390,10 +390,10 @@ and the response to the previous request of its port.
 A window access that is the only request of its port in flight gets its
 response within 8 cycles.
 
-The banks are shared by age. In any traffic, a requester waits for its banks at
-most the cycles below, counted from the cycle in which it asks for them. The
-exception is a lookup that has found a parity error, which keeps the banks it
-was granted while it waits to report the error.
+The banks are shared by age. While no maintenance command runs, a requester
+waits for its banks at most the cycles below, counted from the cycle in which it
+asks for them. The exception is a lookup that has found a parity error, which
+keeps the banks it was granted while it waits to report the error.
 
 .. list-table::
    :header-rows: 1

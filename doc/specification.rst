@@ -317,6 +317,9 @@ cycles. With several lines collected, the fill path writes the lowest entry
 first, so the bound holds for the line that it asks for and not for every
 waiting line. A lookup that found a parity error holds in HB until the queue
 and the report slot have room, and keeps the banks it was granted meanwhile.
+The bound is not derived for maintenance steps, which the engine offers again
+straight into TA. With three groups of preload fills in place of one, the
+wait case of the testbench measured a DMA beat that waited four cycles.
 
 Misses, fills and writebacks
 ============================
