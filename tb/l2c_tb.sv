@@ -479,6 +479,7 @@ module l2c_tb;
 
     // Print the verdict and stop
     task automatic finish_run();
+        wait_report();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -2765,6 +2766,8 @@ module l2c_tb;
     endtask
 
 
+    `include "tb/l2c_tb_wait.svh"
+
     // Cases from the protocol and pipeline models
     `include "tb/l2c_tb_models.svh"
     `include "tb/l2c_tb_review.svh"
@@ -2815,9 +2818,13 @@ module l2c_tb;
             "ring": test_ring();
             "parity": test_parity();
             "memerr": test_memerr();
-            "aging": test_aging();
+            "aging": begin
+                test_aging();
+                test_wait();
+            end
             "reset": test_reset();
             "bandwidth": test_bandwidth();
+            "wait": test_wait();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
