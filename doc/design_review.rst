@@ -299,7 +299,8 @@ from the pipeline model.
      - high
      - A set-changing decision is not taken while the other lane holds an
        older request of the same set in TA, TR or HB. The oldest request of a
-       port that hits then answers within 51 cycles.
+       port that hits then answers within the bounds of *Kinabalu-L2C
+       interface* (207 cycles for a read, 205 for a write).
      - Pipeline model. Run ``workload``: core 0 read hits against core 1
        writes to clean lines, which must keep answering core 0. Run
        ``collide``: case MC-7, which passes on seeds 1 to 30 with the
@@ -403,19 +404,25 @@ and failed there (CR-1 and CR-2), so it can see the fault it is written for.
        busy only from the stage edge.
    * - CR-3
      - The rule that holds core writes out of TA was not written down, and a
-       queue of four entries could not hold the writes of one busy cycle.
+       queue of four entries could not hold the writes of one busy cycle. The
+       wait bound of the oldest request did not cover a write held in Q. A
+       write hit that held in HB for tag queue room kept the banks it was
+       granted, so a DMA beat beside a burst of fills waited 5 cycles against
+       the three of the age rule.
      - medium
-     - The specification now gives the RTL's eight-entry queue, the room of
-       five for a lane decision and the hold-out at more than three. The fill
-       path's tag write was not held back, and a check of the tag store found
-       a ninth queued write, which overwrites the oldest. A fill now writes
-       the banks only while seven or fewer writes wait. Open: with eight
-       entries the latency derivation gives 66 cycles for the oldest request,
-       not the interface's 51, and does not cover a write held in Q.
-     - Run ``collide``: tag queue case (clean-write streams while a preload's
-       fills complete). The bench's MC-7 bound is 81 cycles.
-       ``make tag-queue-proof``: the bound of eight, proved, and a
-       counterexample without the fill's hold.
+     - The specification gives the eight-entry queue, the room of five for a
+       lane decision and the hold-out at more than three. A fill writes the
+       banks only while seven or fewer writes wait, and a write asks for banks
+       only while the queue has room. The specification derives 207 cycles for
+       the oldest read and 205 for the oldest write, and the interface states
+       them. Open: a younger decision in the cycle or two after a replay of the
+       oldest request accounts for 108 of those cycles. Keeping the replayed
+       request visible to the age check took placement slack from +0.33 to
+       -0.74 ns and was not taken.
+     - Every run: the wait check of each port's oldest request. Run
+       ``aging``: the wait case, ``FIGURE worst_wait_cycles`` (13), and the DMA
+       beat checks, which fail without the write's room rule. Run ``collide``:
+       the tag queue case. ``make tag-queue-proof``.
    * - CR-4
      - The specification said the tag-write delay falls on both cores
        equally. The writing core carries all of it.
@@ -424,3 +431,138 @@ and failed there (CR-1 and CR-2), so it can see the fault it is written for.
        the writing core gets two.
      - Run ``collide``: mixed rates case, 4.00 and 2.00 words per cycle
        (bounds 3.9 and 1.9).
+
+Closure reading
+===============
+
+A reading of the runs, the run records, this table, the interface, the
+integration notes, the constraints and the flow after the first whole sign-off
+pass found the cases below. Each was then worked at its cause. Those still open
+also stand in the pending list of the sign-off configuration, with their figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CL-1
+     - The interface promised an answer to the oldest request of a port within
+       51 cycles under contention, the derivation gave 66, the testbench
+       asserted 81, and a write held in Q was not covered.
+     - medium
+     - See CR-3: the bound is derived for each requester and stated once in
+       the interface, and a write now asks for banks only while the tag write
+       queue has room. The bounds are hand derivations, with no model or proof.
+     - Every run: the wait check. Run ``aging``: the wait case.
+   * - CL-2
+     - Case MC-1 of the ``collide`` run never reached its race in any of its
+       21 offsets.
+     - medium
+     - None needed in the RTL. The case was reworked (see MC-1), and a copy of
+       the RTL without the fix hangs in it.
+     - Run ``collide``: case MC-1, 8 of 8 offsets reach the race.
+   * - CL-3
+     - Three mutants of the sign-off draw survived: 15 (port 1 counts a
+       writeback read of its lane as its own answer, one cycle late), 25 (an
+       empty DMA queue entry inverted) and 96 (fill entry 5 releases the fresh
+       way on a clear of that way in another set).
+     - low
+     - None in the RTL. 15 is caught. 25 is proved equal at the ports.
+       96 survives: the case catches the change on lane 1's clears, and the
+       drawn mutant changes lane 0's compare, which needs a lane 0 clear in
+       the cycle after the fill's bank write.
+     - Run ``maint``: answer latency on both ports beside a writeback walk
+       (15), fresh fills against a preload walk's clears (96, lane 1 form).
+       ``make dma-queue-equiv`` and ``make dma-queue-equiv-fails`` (25).
+   * - CL-4
+     - The tag write queue proof assumes that lanes push only with room, and
+       that was read from the RTL, not checked.
+     - low
+     - Assertions on every push, in the project's own build of the
+       testbench. Sign-off's builds of the bench cannot see internal signals,
+       so its runs do not check them. The rule that nothing is pushed during
+       the tag clear is not asserted.
+     - ``make bench``: every run. It failed at cycle 222,320 of ``collide`` on
+       a copy of the RTL without the lane's room check.
+   * - CL-5
+     - A gate-level run of the testbench in Verilator with the kit's cell
+       models stopped at the first ring read after reset.
+     - low
+     - None needed in the RTL. Verilator compiles the kit's flip-flop
+       primitives into blocking, level-sensitive code, so flops of one clock
+       can pass a value through several stages at one edge; a unit delay does
+       not change this. The same netlist passes every run with edge-triggered
+       flop models, in the four-state simulator with the kit's models, and in
+       sign-off's gate-level runs. *Kinabalu-L2C integration notes* say so.
+     - Sign-off's ``gatesim`` check.
+   * - CL-6
+     - Global route of the routing stage left a few gcell edges one track over
+       the router's adjusted capacity in runs r14 and r15, not checked against
+       the real capacity.
+     - low
+     - Open. See run r17. The global route of the placed design, before the
+       clock tree, has no overflow. After the tree and its repairs, 5 to 31
+       edges stay one track over the capacity left once 30% of met1 and met2
+       is held back for pin access, and the router reports free tracks on
+       every one. They lie round the tag macros' ring, at the mouth of the
+       channel between the tags and beside the west pins. Other layer
+       adjustments, routing without timing weights and pins spread over their
+       whole edge moved them without removing them, and lower adjustments
+       removed them at the first route only, with the tightest area over the
+       capacity that detailed routing can fill. Detailed routing leaves no
+       marker.
+     - Run r17: router reports and the congestion map.
+   * - CL-7
+     - Routed skew was 0.493 of 0.6 ns and insertion delay 3.299 of 3.5 ns,
+       both resting on a tree-stage estimate that came out 0.09 ns early on the
+       branch south of the tags, where a clkinv_16 drove 0.46 pF.
+     - medium
+     - The ECO stage tunes the latest branches again on extracted wires, which
+       fixed that branch (0.418 and 3.224 ns on run r14's route). The write's
+       bank request rule of CL-1 changed the placement, and the tree builder
+       then put its upper stages off the middle, so the tree stage now moves
+       the two stages below the root pair to the middle of their loads.
+       Margins at the closing run: see run r17.
+     - ``make clock-check`` on the closing run.
+   * - CL-8
+     - The tag queue ways case of ``collide`` ran on one seed.
+     - low
+     - The case runs on the run's seed and four seeds derived from it.
+       ``collide`` now ends at cycle 342,277 against a watchdog of 400,000.
+     - Run ``collide``.
+   * - CL-9
+     - The miss and writeback bandwidth under streaming misses was not
+       measured or stated, so the chip could not size its memory controller.
+     - low
+     - None needed in the RTL: misses are paced by the cores' one outstanding
+       miss each, not by the memory master. The interface derives and states
+       the rates.
+     - Run ``memerr``: ``FIGURE miss_lines_per_cycle`` and
+       ``FIGURE writeback_lines_per_cycle`` against their bounds.
+   * - CL-10
+     - The specification did not say whether two uncached partial writes to
+       one line may merge, and the testbench accepted one or two AWs.
+     - low
+     - None needed in the RTL, which never merges them. The specification and
+       the interface now say so (see MC-8).
+     - Run ``collide``: case MC-8.
+   * - CL-11
+     - Both lanes in HB on one set in one cycle find the same bad entry, and
+       both take the parity error: two errored answers, two invalidations and
+       two reports for one upset, where the interface gives the error to the
+       older request only. The older lane counted as waiting because it was
+       still queued for allocation from an earlier miss. ``collide`` fails
+       with seeds 9 and 13 (and 11 more of seeds 1 to 20) at gap 8 of the
+       fresh-line parity case, and passes with its sign-off seed.
+     - medium
+     - Open. The fix is to let the older lane hold the younger one back
+       whenever it takes a set-changing decision in that cycle, in the rule
+       that finds an older request ahead. It was found after the closing
+       RTL and was not made, because every netlist change so far moved the
+       clock tree's result by up to 0.3 ns.
+     - None in sign-off, whose ``collide`` run uses seed 3. Listed in the
+       pending list with the failing seeds.

@@ -247,6 +247,50 @@ global_connect
 puts "cts: [llength $root_inverters] root buffers of clk_l2 swapped for clkinv_16"
 estimate_parasitics -placement
 
+# Move the upper stages of the clk_l2 tree to the middle of their loads
+# On the netlist with the write's bank request held for tag room, the builder put the stage
+# below the root pair 640 um west of the pin's column, and its eastern child 860 um east of it,
+# so half the registers took a detour of some 1,700 um and the routed insertion delay reached
+# 3.69 ns. The two stages below the root pair are moved, the lower first, to the middle of the
+# box of their loads, so each level's wires split evenly between its branches.
+set moved_levels 2
+set levels {}
+set frontier [list [$clock_pin getNet]]
+for {set level 0} {$level <= $moved_levels} {incr level} {
+    set next {}
+    set cells {}
+    foreach net $frontier {
+        foreach iterm [net_loads $net] {
+            set instance [$iterm getInst]
+            set output [tree_output $instance]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            lappend next [$output getNet]
+            lappend cells $instance
+        }
+    }
+    lappend levels $cells
+    set frontier $next
+}
+for {set level $moved_levels} {$level >= 1} {incr level -1} {
+    foreach instance [lindex $levels $level] {
+        set xs {}
+        set ys {}
+        foreach load [net_loads [[tree_output $instance] getNet]] {
+            lassign [$load getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        place_at $instance [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: [llength [concat {*}[lrange $levels 1 end]]] upper tree stages moved to the middle of their loads"
+
 # Split the slow stages on the late branches of the clk_l2 tree, from the leaves up
 # The builder leaves some of its inverters with up to 11 loads over a wide box, and their edges
 # reach 0.4 to 0.65 ns at the slow corner, which slows the next stage too. A clkinv_8 over the
@@ -254,7 +298,8 @@ estimate_parasitics -placement
 # loads on its own side of their box. Only stages above a register within the window of the
 # latest arrival are changed, because speeding up the early branches as well left 0.575 ns of
 # skew once routed. The deepest stages go first, so each parent is judged with the inputs that
-# its children finally have.
+# its children finally have. The root pair and the stage below it stay single: a split there
+# put both copies beside the pin with twice the wire, and every branch came 0.25 ns later.
 set stage_slew_limit 0.20
 set stage_window 0.20
 set tree_cells {}
@@ -293,7 +338,8 @@ for {set level [expr {$depth - 1}]} {$level >= 0} {incr level -1} {
         set output_net [$output getNet]
         set loads [net_loads $output_net]
         set slew [get_property [sta::find_pin "[$instance getName]/[[$output getMTerm] getName]"] slew_max]
-        if {$slew <= $stage_slew_limit || [llength $loads] < 2 || [latest_below [$instance findITerm A]] < $overall - $stage_window} {
+        if {$level < 2 || $slew <= $stage_slew_limit || [llength $loads] < 2
+            || [latest_below [$instance findITerm A]] < $overall - $stage_window} {
             continue
         }
         if {$master eq "sky130_fd_sc_hd__clkinv_8"} {

@@ -234,12 +234,13 @@ detailed_route -output_drc [file join $report_dir 10_eco_drc.rpt] -verbose 1
 # Check the trunks again and route the nets still off the rule around their tapered points
 # The router tapers a trunk where it steps between tracks beside a strap, and routed the same step
 # again with any seed. A small blockage on met3 and met4 at each tapered point, kept only while
-# those nets are routed, makes it take another way.
+# those nets are routed, makes it take another way. The blockage grows by 1 um a side each round,
+# because one trunk was still tapered after three rounds of 2 um squares and passed in the fourth.
 set trunk_lefs [concat [list --lef $tech_lef --lef $cell_lef] {*}[lmap lef $macro_lefs {list --lef $lef}]]
 set trunk_def [file join $flow_dir 10_eco_trunks.def]
 set trunk_list [file join $report_dir 10_eco_trunks.txt]
 set tech [ord::get_db_tech]
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5} {
     write_def $trunk_def
     file delete $trunk_list
     catch {exec $::env(PYTHON) scripts/check_trunks.py --def $trunk_def {*}$trunk_lefs --list $trunk_list} result
@@ -257,9 +258,10 @@ foreach round {1 2 3} {
     foreach {match x y} [regexp -all -inline {segment \(([0-9.]+), ([0-9.]+)\)} $result] {
         set x [expr {round($x * 1000)}]
         set y [expr {round($y * 1000)}]
+        set half [expr {1000 * $round}]
         foreach layer {met3 met4} {
             lappend blockages [odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
-                [expr {$x - 1000}] [expr {$y - 1000}] [expr {$x + 1000}] [expr {$y + 1000}]]
+                [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
         }
     }
     global_route -start_incremental
