@@ -551,18 +551,16 @@ also stand in the pending list of the sign-off configuration, with their figure.
        the interface now say so (see MC-8).
      - Run ``collide``: case MC-8.
    * - CL-11
-     - Both lanes in HB on one set in one cycle find the same bad entry, and
-       both take the parity error: two errored answers, two invalidations and
+     - Both lanes in HB on one set in one cycle found the same bad entry, and
+       both took the parity error: two errored answers, two invalidations and
        two reports for one upset, where the interface gives the error to the
        older request only. The older lane counted as waiting because it was
-       still queued for allocation from an earlier miss. ``collide`` fails
+       still queued for allocation from an earlier miss. ``collide`` failed
        with seeds 9 and 13 (and 11 more of seeds 1 to 20) at gap 8 of the
-       fresh-line parity case, and passes with its sign-off seed.
+       fresh-line parity case, and passed with its sign-off seed.
      - medium
-     - Open. The fix is to let the older lane hold the younger one back
-       whenever it takes a set-changing decision in that cycle, in the rule
-       that finds an older request ahead. It was found after the closing
-       RTL and was not made, because every netlist change so far moved the
-       clock tree's result by up to 0.3 ns.
-     - None in sign-off, whose ``collide`` run uses seed 3. Listed in the
-       pending list with the failing seeds.
+     - An older lane in HB that takes a set-changing decision in that cycle
+       now holds the younger lane back even while it waits, so the younger
+       one replays and finds the entry invalid.
+     - Run ``collide``: the fresh-line parity case; seeds 1 to 20 of
+       ``collide`` in run r18.

@@ -344,6 +344,8 @@ module l2c_hb_resolve
     // allocate now or that gives way because its victim is this lane's hit: each of them may be
     // waiting for this lane to go on. Only a strictly older request in TA or TR counts, because
     // ages saturate and a tie there could block both lanes for good; in HB a tie goes to lane 0.
+    // An older lane in HB that takes a set-changing decision in this cycle counts even while it
+    // waits, or both lanes could take the parity error of one bad entry.
     logic [1:0] older_ahead;
 
     always_comb begin
@@ -362,7 +364,7 @@ module l2c_hb_resolve
                                  ~ta_waits) |
                                 (tr_valid[1-lane] & (tr_op[1-lane].line[7:0] == set[lane]) & tr_older &
                                  ~tr_waits) |
-                                (same_set & older[1-lane] & ~hb_waits);
+                                (same_set & older[1-lane] & (~hb_waits | (touch[1-lane] & ready[1-lane])));
         end
     end
 
