@@ -244,10 +244,12 @@ check: kit
 	$(MAKE) lef-check-fails gds-check-fails netlist-check-fails spef-check-fails
 
 # Whole sign-off from a clean build
+# SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release to the command.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/l2c.toml || status=1; \
+	signoff run signoff/l2c.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x ir-map tag-queue-proof \
 	    view-checks || status=1; \
 	exit $$status
