@@ -8,9 +8,9 @@ and connect its pins, clocks, resets, supply and scan chains. What the ports do
 is specified in *Kinabalu-L2C interface*, and the budgets behind the figures
 here are derived in *Kinabalu-L2C specification*.
 
-The hand-off views have not yet been built from a database that passes
-sign-off, so the sizes and timings below are planned figures and will be
-replaced by measured ones.
+Every figure below is measured on the routed database of run r18, the closing
+sign-off run, unless it names another run. Figures that rest on the typical-only
+SRAM timing views or on the assumed 6 mW for each SRAM are estimates.
 
 Views
 =====
@@ -43,8 +43,9 @@ the three corners, named ``ss_100C_1v60``, ``tt_025C_1v80`` and
      - ``l2c_<corner>.spef``
      - Extracted parasitics of the routed block, one for each corner
    * - SDC
-     - ``l2c.sdc``
-     - The block's constraints in the ``func`` mode
+     - ``l2c_func.sdc``, ``l2c_shift.sdc``
+     - The block's constraints in each mode, written by the timing tool on the
+       routed layout, with the port budgets resolved to their reference pins
 
 ``l2c.gds`` is a byte-for-byte copy of the GDS that the sign-off command judged.
 The views rule compares the copy with the original and writes its SHA-256
@@ -55,12 +56,12 @@ delivered copy with ``sha256sum -c l2c.gds.sha256`` in its folder.
 Outline and keep-out
 ====================
 
-The block is a rectangle of about 3,236 um by 2,157 um (3:2, wider east-west).
-A square of about 431 um at its northeast corner is a keep-out for the chip's
-process and temperature monitor and its analog routing. The block places no
-shape there on any layer, and you may route the monitor's signals through it.
-The outline follows from 45% utilization of the synthesized design and can
-still change until it is fixed for the hand-off.
+The block is a rectangle of 3,373.64 um by 2,248.99 um (7,587,283 um2), fixed at
+RTL freeze by 45% utilization. The keep-out for the chip's process and
+temperature monitor and its analog routing is the square from (2,923.84,
+1,799.19) um to (3,373.64, 2,248.99) um at the northeast corner, 449.80 um on a
+side. The block places no shape there on any layer, and the abstract has no
+obstruction there, so you may route the monitor's signals through it.
 
 Signals route on met1 to met4 inside the block. Met5 carries only the block's
 power straps. Do not route chip signals over the block.
@@ -77,15 +78,14 @@ Pins
      - Placement
    * - West
      - ``core0_*``, ``core1_*``, ``core_irq``
-     - Within the middle band, about 1,320 um
+     - Within the band between the macro rows
    * - South
      - ``dma_*``, ``clk_l2``, ``rst_l2_n``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - The gap of about 360 um in the middle of the south edge
    * - East
      - ``mem_*``
-     - The lower part of the edge, below the north row of macros, about
-       870 um
+     - The part of the edge below the northeast macro
    * - North
      - ``ring_*``, ``clk_ring``, ``rst_ring_n``
      - The gap in the middle of the north edge
@@ -115,12 +115,40 @@ Clocks
      - Asynchronous to ``clk_l2``. The ring's other nodes run on it.
 
 The ``clk_l2`` tree inside the block is rooted at the pin in the middle of the
-south edge. Its targets are at most 3.5 ns insertion delay and at most 0.6 ns
-skew, and the routed layout of the frozen RTL has 3.30 ns and 0.49 ns at the slow
-corner (run r14). The mean arrival at the port registers is 2.98 ns at the slow
-corner, 1.71 ns at the typical and 1.18 ns at the fast one. The Liberty model
-gives the insertion delay for your clock balancing. Drive both
-clock pins with a transition of at most 0.5 ns.
+south edge. Its targets are at most 3.5 ns of insertion delay and at most 0.6 ns
+of skew at the slow corner, over the flops and the macro clock pins together.
+The table gives the routed tree with extracted parasitics (``make clock-check``,
+and the same script with each corner's views), and the mean arrival at the port
+registers as the sign-off command measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - Corner
+     - Insertion delay (ns)
+     - Skew (ns)
+     - Mean arrival at port registers (ns)
+     - Port register skew (ns)
+   * - ``ss_100C_1v60``
+     - 3.470
+     - 0.463
+     - 3.198
+     - 0.255
+   * - ``tt_025C_1v80``
+     - 1.921
+     - 0.214
+     - 1.823
+     - 0.115
+   * - ``ff_n40C_1v95``
+     - 1.324
+     - 0.150
+     - 1.254
+     - 0.068
+
+The Liberty models give the clock insertion delay for your clock balancing.
+Drive both clock pins with a transition of at most 0.5 ns. ``clk_ring`` reaches
+its port registers at 2.02 ns at the slow corner, with 0.04 ns of skew.
 
 Port timing
 ===========
@@ -158,6 +186,15 @@ Inputs are assumed to be driven by the equivalent of a
 ``sky130_fd_sc_hd__buf_4``, and every output to see a load of 20 fF. If your
 wiring to a neighbour is longer than that load allows, add a repeater outside
 the block and take its delay from the neighbour's side of the budget.
+
+With these budgets the routed block has +0.786 ns of setup slack at the slow
+corner and +0.093 ns of hold slack at the fast corner in the ``func`` mode, and
+its worst output paths leave +1.572 ns of setup and +1.017 ns of hold. The
+timing models agree with the block's own timing on 60 sample ports of every
+interface within 10 ps where they are optimistic and 50 ps where they are
+pessimistic (``make view-checks``). The models derate their setup and hold
+checks but not their clock-to-output arcs, so apply the block's late cell derate
+of 1.113 to those arcs when you time the chip.
 
 Resets
 ======
@@ -199,22 +236,48 @@ followpins and met4 straps beside the macros. Connect every met5 strap at both
 its west and its east end. The straps north of the keep-out's lower edge
 end at the keep-out and take their supply from the west end only.
 
-The block draws about 75 mW (estimate), of which the ten SRAM macros take 60 mW
-at 6 mW each. Its own static drop is held to 3% on each rail. The drops of the
-chip grid and of the block add, so the chip grid must deliver the supply at the
-strap ends within the chip's own share of the drop budget.
+Each rail has 41 met5 straps in the abstract, which marks them as the ports of
+``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``). Met5 is obstructed only
+between the straps, so you can join the straps and route nothing else on met5
+over the block.
+
+On the testbench's workload the block draws [[POWER]] mW (an estimate, with 6 mW
+for each SRAM macro), and its own static drop is [[IR_VDD]]% on ``VDD`` and
+[[IR_VSS]]% on ``VSS``, with the supply at the strap ends as above,
+against the 3% of each rail. The drops of the chip grid and of the block add, so
+the chip grid must deliver the supply at the strap ends within the chip's own
+share of the drop budget.
 
 Test
 ====
 
 In functional operation tie ``test_mode`` and ``scan_en`` low. For scan, drive
 ``test_mode`` high, both clocks at 50 ns, and ``scan_en`` high while shifting.
-The block has nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk_l2``
-and chain 8 on ``clk_ring``. Each ``clk_l2`` chain holds about 800 flops. The
-SRAM chip selects are held inactive during shift. With ``test_mode`` high the
-reset pins drive the flops directly, so control them from the tester.
+The SRAM chip selects are held inactive during shift. With ``test_mode`` high
+the reset pins drive the flops directly, so control them from the tester.
 
-The chains are not stitched yet, and ``scan_out`` is tied low until they are.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 7
+     - ``clk_l2``
+     - 1,009 or 1,010 each, 8,075 in all
+     - ``scan_in[k]`` to ``scan_out[k]``
+   * - 8
+     - ``clk_ring``
+     - 129
+     - ``scan_in[8]`` to ``scan_out[8]``
+
+Each clock's flops are ordered along a Hilbert curve over the die and cut into
+equal chains, so neighbouring flops in a chain are placed near each other. Each
+synchroniser's first stage is followed at once by its second stage, and no
+chain ends on a first stage. ``make scan-sim`` shifts every chain of the routed
+netlist and checks every flop's position in it.
 
 Gate-level simulation
 =====================
@@ -250,3 +313,20 @@ Limits assumed of neighbours
   IDs. The block's ``rready`` and ``bready`` are always high out of reset.
 - The ring master sends one request at a time to the block's node and waits for
   the response, and keeps the three flits of a frame on consecutive cycles.
+
+Known limits
+============
+
+- Timing at every corner rests on the SRAMs' typical-only views with their own
+  derate, and power and drop on 6 mW for each SRAM, so those figures are
+  estimates.
+- The timing models were compared with the block's own timing only at the
+  conditions they were written for (ideal input transition, 20 fF on outputs),
+  on 60 of the 1,171 ports.
+- The abstract gives each pin the gate and diffusion antenna areas of the cells
+  on its net, but no partial metal areas. ``clk_l2`` keeps ``USE SIGNAL``.
+- Under contention the wait of a port's oldest request is bounded by the
+  derivation in *Kinabalu-L2C specification* (207 cycles for a read, 205 for a
+  write), which no model or proof checks. The testbench measured 13 at most.
+- Do not run the netlist in Verilator with the kit's cell models (see
+  Gate-level simulation).

@@ -390,9 +390,8 @@ and the response to the previous request of its port.
 A window access that is the only request of its port in flight gets its
 response within 8 cycles.
 
-The banks are shared by age. While no maintenance command runs, a requester
-waits for its banks at most the cycles below, counted from the cycle in which it
-asks for them. The exception is a lookup that has found a parity error, which
+The banks are shared by age. A requester waits for its banks at most the cycles
+below, counted from the cycle in which it asks for them. The exception is a lookup that has found a parity error, which
 keeps the banks it was granted while it waits to report the error.
 
 .. list-table::
@@ -401,7 +400,10 @@ keeps the banks it was granted while it waits to report the error.
 
    * - Requester
      - Bound (cycles)
-   * - Core request after its tag lookup, DMA beat
+   * - Core request after its tag lookup, DMA beat, while a maintenance command
+       runs
+     - 4
+   * - Core request after its tag lookup, DMA beat, otherwise
      - 3, and 2 while no fill is in flight
    * - Fill write of a line (the lowest fill entry whose line is complete)
      - 3

@@ -317,9 +317,11 @@ cycles. With several lines collected, the fill path writes the lowest entry
 first, so the bound holds for the line that it asks for and not for every
 waiting line. A lookup that found a parity error holds in HB until the queue
 and the report slot have room, and keeps the banks it was granted meanwhile.
-The bound is not derived for maintenance steps, which the engine offers again
-straight into TA. With three groups of preload fills in place of one, the
-wait case of the testbench measured a DMA beat that waited four cycles.
+A maintenance step that is sent back is offered again straight into TA, so it
+reaches HB again two cycles later with its age kept and can pass R a second
+time. While a maintenance command runs the bound is therefore four cycles. This
+is a hand derivation. The wait case of the testbench measured four cycles
+beside preload fills.
 
 Misses, fills and writebacks
 ============================
@@ -772,11 +774,21 @@ the slow corner therefore takes the largest clock inverter.
 The tree builder puts two clock buffers at the root and leaves some inverters
 with wide, heavy nets, and that tree reached 4.08 ns of insertion delay. Once it
 is built, the two root buffers are therefore swapped for clock inverters, the
-first of them beside the pin. Each inverter of the tree whose output edge
-exceeds 0.20 ns at the slow corner, and that drives toward a register clocked
-within 0.20 ns of the latest arrival, is then upsized, or copied so that each
-copy drives the loads on one side. This is done from the leaves up. The early
-branches keep the builder's stages, so the skew stays within its target.
+first of them beside the pin. The builder can also place the stages just below
+the root far off the middle of their loads, and one placement sent half the
+registers on a detour of some 1,700 um. The two stages below the root pair are
+therefore moved, the lower first, to the middle of the box of their loads. Each
+inverter of the tree below them whose output edge exceeds 0.20 ns at the slow
+corner, and that drives toward a register clocked within 0.20 ns of the latest
+arrival, is then upsized, or copied so that each copy drives the loads on one
+side. This is done from the leaves up. The early branches keep the builder's
+stages, so the skew stays within its target.
+
+These steps read wires estimated from the placement, which put branches of the
+tree from 0.06 ns late to 0.10 ns early against extraction. After routing, the
+ECO stage applies the same rule once more on extracted wires, to the stages
+above registers within 0.08 ns of the latest arrival, and routes the changed
+nets again. Run r17 gives the figures.
 
 Timing budgets
 ==============

@@ -185,7 +185,9 @@
     localparam int WAIT_FILLERS = 6;
     localparam int WAIT_OWN_FILLERS = 2;
     localparam int WAIT_DMA_BOUND = 2;
-    localparam int WAIT_DMA_FILL_BOUND = 3;
+    // The fill rounds release preload fills, so a lane can carry a maintenance step, which comes
+    // back to HB two cycles after it is sent back and can pass a DMA beat a second time
+    localparam int WAIT_DMA_FILL_BOUND = 4;
 
     // Clean lines written to fill the queue, each used once in a phase
     function automatic bit [23:0] wait_filler_line(int round, int index);
