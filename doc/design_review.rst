@@ -474,7 +474,9 @@ also stand in the pending list of the sign-off configuration, with their figure.
      - None in the RTL. 15 is caught. 25 is proved equal at the ports.
        96 survives: the case catches the change on lane 1's clears, and the
        drawn mutant changes lane 0's compare, which needs a lane 0 clear in
-       the cycle after the fill's bank write.
+       the cycle after the fill's bank write. In run r18's new draw the same change
+       is control survivor 95, and control survivor 90 (the fill's bank
+       request held off in its age count) was not analysed.
      - Run ``maint``: answer latency on both ports beside a writeback walk
        (15), fresh fills against a preload walk's clears (96, lane 1 form).
        ``make dma-queue-equiv`` and ``make dma-queue-equiv-fails`` (25).
@@ -504,8 +506,9 @@ also stand in the pending list of the sign-off configuration, with their figure.
        the router's adjusted capacity in runs r14 and r15, not checked against
        the real capacity.
      - low
-     - Open. See run r17. The global route of the placed design, before the
-       clock tree, has no overflow. After the tree and its repairs, 5 to 31
+     - Open. See runs r17 and r18. The global route of the placed design,
+       before the clock tree, had no overflow on r14's placement and has 2
+       edges over on the closing one. After the tree and its repairs, 1 to 31
        edges stay one track over the capacity left once 30% of met1 and met2
        is held back for pin access, and the router reports free tracks on
        every one. They lie round the tag macros' ring, at the mouth of the
@@ -515,7 +518,7 @@ also stand in the pending list of the sign-off configuration, with their figure.
        removed them at the first route only, with the tightest area over the
        capacity that detailed routing can fill. Detailed routing leaves no
        marker.
-     - Run r17: router reports and the congestion map.
+     - Runs r17 and r18: router reports and the congestion map.
    * - CL-7
      - Routed skew was 0.493 of 0.6 ns and insertion delay 3.299 of 3.5 ns,
        both resting on a tree-stage estimate that came out 0.09 ns early on the
@@ -526,8 +529,9 @@ also stand in the pending list of the sign-off configuration, with their figure.
        bank request rule of CL-1 changed the placement, and the tree builder
        then put its upper stages off the middle, so the tree stage now moves
        the two stages below the root pair to the middle of their loads.
-       Margins at the closing run: see run r17.
-     - ``make clock-check`` on the closing run.
+       The closing layout has 0.463 ns of skew and 3.470 ns of insertion
+       delay, margins of 0.137 and 0.030 ns, narrower than run r14's.
+     - ``make clock-check`` in run r18; run r17.
    * - CL-8
      - The tag queue ways case of ``collide`` ran on one seed.
      - low

@@ -241,9 +241,9 @@ Each rail has 41 met5 straps in the abstract, which marks them as the ports of
 between the straps, so you can join the straps and route nothing else on met5
 over the block.
 
-On the testbench's workload the block draws [[POWER]] mW (an estimate, with 6 mW
-for each SRAM macro), and its own static drop is [[IR_VDD]]% on ``VDD`` and
-[[IR_VSS]]% on ``VSS``, with the supply at the strap ends as above,
+On the testbench's workload the block draws 132.6 mW (an estimate, with 6 mW
+for each SRAM macro), and its own static drop is 0.472% on ``VDD`` and
+0.478% on ``VSS``, with the supply at the strap ends as above,
 against the 3% of each rail. The drops of the chip grid and of the block add, so
 the chip grid must deliver the supply at the strap ends within the chip's own
 share of the drop budget.

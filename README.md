@@ -7,15 +7,15 @@ AXI4 DMA slave and the fill and writeback path meet at the banks through per-ban
 AXI4 master reaches the external memory controller, and a register ring on its own clock
 configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8 ns.
 
-![Routed design, run r14](runs/final_r14.png)
+![Routed design, run r18](runs/final_r18.png)
 
-The design is signed off. The RTL is frozen at commit 90af449 (first frozen at 6315062), and the
-outline that 45% utilization gives at freeze is 3,373.64 x 2,248.99 um (7,587,283 um²). `make
-signoff` on a clean checkout of the frozen RTL and the committed flow ran as run r15 (see
-`runs/r15_clean_signoff.rst`): the sign-off command gave SIGNOFF PASS, every one of the project's
-own checks passed, and the layout and figures are those of run r14 (`runs/r14_tree_tuning.rst`).
-The locked limits give a cell count that the specification does not plan, which stands as a row of
-its own in `signoff/pending`; no check fails under it.
+The design is signed off. The closing run r18 was `make signoff` on a clean checkout of commit
+108c761, with an empty home folder: the sign-off command gave SIGNOFF PASS with the die-area
+goal and an empty pending list, and every one of the project's own checks passed (see
+`runs/r18_closing_signoff.rst`). The outline, fixed at RTL freeze by 45% utilization, is
+3,373.64 x 2,248.99 um (7,587,283 um²). Since the first freeze the RTL changed twice, each time for
+a failing case of the closure reading in `doc/design_review.rst` (CL-1 and CL-11), and the outline
+stayed as it was.
 
 ## Targets and results
 
@@ -23,36 +23,70 @@ its own in `signoff/pending`; no check fails under it.
 |---|---|---|---|
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
-| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r14 |
-| Cells | about 37,000 (estimate) | 37,167 synthesized at the second freeze, BUFFER_ENTRIES = 6 | r12 to r14 |
-| Utilization at RTL freeze | 45% | 44.68% | r12 to r14 |
-| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.985 ns | r14 |
-| Hold at ss and ff | slack at least 0 | +0.088 ns | r14 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r14 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 143.27 ps (151.78 ps on 31 pins in r12) | r14 |
-| clk_l2 skew | at most 0.6 ns | 0.493 ns | r14 |
-| clk_l2 insertion delay | at most 3.5 ns | 3.299 ns (4.078 ns with the builder's tree alone, r13) | r14 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,247 nets off | r14 |
-| Static IR drop | 3% per rail | 0.469% on VDD and 0.475% on VSS; map in `runs/ir_map_r14.png` | r14 |
-| DRC and LVS | clean | DRC clean (0 markers), LVS clean | r14 |
-| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r14 |
+| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r18 |
+| Oldest request's wait under contention | the interface's 207 (read) and 205 (write) cycles | 13 at most in the wait case | testbench `+test=aging` |
+| Miss and writeback rates, memory at its fastest | the interface's bounds | 0.1818 and 0.1333 lines per cycle | testbench `+test=memerr` |
+| Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 37,685 synthesized, BUFFER_ENTRIES = 6 | r18 |
+| Utilization at RTL freeze | 45% | 44.62% | r18 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.786 ns | r18 |
+| Hold at ss and ff | slack at least 0 | +0.093 ns | r18 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r18 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 113.10 ps | r18 |
+| Port register skew (sign-off) | at most 0.5 ns | 0.255 ns | r18 |
+| clk_l2 skew | at most 0.6 ns | 0.463 ns | r18 |
+| clk_l2 insertion delay | at most 3.5 ns | 3.470 ns | r18 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,280 nets off | r18 |
+| Static IR drop | 3% per rail | 0.472% on VDD and 0.478% on VSS; map in `runs/ir_map_r18.png` | r18 |
+| DRC and LVS | clean | DRC clean, LVS clean | r18 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r18 |
 | No control output unknown after reset | none | none | `make reset-x` |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors in `runs/r16_survivors.rst`) | r16 |
-| Coverage | 90% of lines and branches | 99.4% and 98.3% | r14, r16 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks with the record), and every own check passes | r14, r15 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | r18 |
+| Coverage | 90% of lines and branches | 99.52% and 98.46% | r18 |
+| Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes | r18 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
 flat level, so flat timing across a hierarchy does not apply. The project's own checks stand beside
 the sign-off command for what it does not measure: the floorplan and scan rules, the trunk rule,
 skew and insertion delay, the scan shift simulation, the four-state reset check, the tag write
-queue proof, the workload on the routed netlist and the IR drop map. `make signoff` runs them all after the command.
+queue proof, the workload on the routed netlist, the IR drop map and the checks of the hand-off
+views. `make signoff` runs them all after the command.
+
+Open at this commit, each with its case in `doc/design_review.rst`: the routing stage's global
+route leaves a few gcell edges one track over the router's adjusted capacity, all with free tracks
+(CL-6); the clock insertion delay keeps only 0.030 ns of margin (CL-7); the sign-off mutant draw
+leaves survivor 25, proved equal at the ports by `make dma-queue-equiv`, and control survivors 90
+and 95, where 95 changes the fresh way's clear compare as 96 did in run r16 and 90 (the fill's bank
+request held off in its age count) was not analysed (CL-3); the wait bounds under contention are
+hand derivations, and a younger decision just after the oldest request's replay accounts for about
+half of them (CR-3); the tag queue's room assertions run in the project's own build of the bench
+only (CL-4).
+
+## Release 1.0
+
+Release 1.0 is to deliver the RTL, testbench, constraints, flow and sign-off configuration from
+which `make views` builds the hand-off views under `build/views`: the merged GDS with its digest,
+the LEF abstract, the Liberty models and parasitics of the three corners, the routed netlist, and
+the constraints of both modes. `doc/integration.rst` gives the measured block of run r18, whose
+design files are those of commit 108c761. The release bars (`make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout) have not run yet, so no commit is tagged `v1.0`. To build and check the views
+from a clean checkout:
+
+```
+ln -s /path/to/scratch build
+make views
+make view-checks
+```
+
+`make signoff` rebuilds every result and runs every check, in about 80 minutes, most of it the
+DRC deck.
 
 ## Using the repository
 
 You need the installed sky130A kit (`$PDK_ROOT`), the sign-off command `signoff`, Python 3,
-Verilator, OpenROAD, KLayout, SymbiYosys with Yices, and the team's synthesis, layout, simulation and equivalence
+Verilator, OpenROAD, OpenSTA (`sta`), KLayout, SymbiYosys with Yices, and the team's synthesis, layout, simulation and equivalence
 tools described in `tools/README.rst`. Make `build/` a link to a scratch folder before you start.
 
 | Command | What it does |
@@ -68,15 +102,16 @@ tools described in `tools/README.rst`. Make `build/` a link to a scratch folder 
 | `make gate-workload` | the bench's workload on the routed netlist, with its throughput |
 | `make tag-queue-proof` | the proof that the tag write queue never holds more than its entries |
 | `make dma-queue-equiv` | the proof that a change to the free entry of the DMA bank queue is not seen at the ports |
-| `make signoff` | the whole flow, every check of the sign-off command and the own checks |
+| `make view-checks` | checks of the hand-off views, and `make view-checks-fails` on their bad inputs |
+| `make signoff` | the whole flow, every check of the sign-off command and the own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
 
 `make check` runs `signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage`, synthesis,
 the flow through global placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check of the
 placed design, the equivalence check of the placed netlist against the RTL,
 `signoff run --early` on the placed design, the four-state reset check, the proof of the tag
-write queue bound with its failing case, the DMA bank queue proof with its failing case, and the scan shift simulation of the placed netlist
-with its failing case.
+write queue bound with its failing case, the DMA bank queue proof with its failing case, the scan shift simulation of the placed netlist
+with its failing case, and the bad inputs of the view checks that need no layout.
 
 ## Where things are
 
