@@ -437,8 +437,9 @@ Closure reading
 
 A reading of the runs, the run records, this table, the interface, the
 integration notes, the constraints and the flow after the first whole sign-off
-pass found the cases below. Each was then worked at its cause. Those still open
-also stand in the pending list of the sign-off configuration, with their figure.
+pass found the cases below. Each was then worked at its cause. None of those
+still open fails a check of the sign-off command or of the project, so the
+pending list of the sign-off configuration is empty, and the README lists them.
 
 .. list-table::
    :header-rows: 1
