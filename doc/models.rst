@@ -250,7 +250,8 @@ All five report no error. The ``pipeline`` run is the one close to the
 300 s limit. It took between 243 s and 259 s in four runs of the same model,
 depending on the load of the machine. If it passes the limit on a busier
 machine, lower ``REQUESTS`` or raise ``MODEL_TIME_LIMIT`` for that run, and
-record which.
+record which. In run r19's session it took 309 s beside a bench build and passed
+with ``MODEL_TIME_LIMIT=900``.
 
 .. list-table:: ``make model-counterexamples``
    :header-rows: 1

@@ -81,3 +81,10 @@ What stays open is unchanged from run r18: the global-route overflow over the ad
 at the routing stage (CL-6), the insertion-delay margin of 0.030 ns (CL-7), the hand-derived wait
 bounds (CR-3), and the control survivors 90 and 95, which the sign-off command accepts within
 its limit of 14 of 20 but which no case of this commit's testbench catches (CL-3).
+
+Beside the run, on the same commit: ``make model-counterexamples`` reproduced all 11 expected
+errors. ``make model`` ran past the 300 s limit in ``pipeline`` and ``pipeline_locked`` with three
+checker threads beside the release run, and in ``pipeline`` with the usual four beside a bench
+build, where the other four runs passed. With
+``MODEL_TIME_LIMIT=900`` every run passed, ``pipeline`` in 309 s and ``pipeline_locked`` in 291 s,
+with the same state counts as before.

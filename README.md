@@ -12,8 +12,9 @@ configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8
 The design is signed off. The closing run r18 was `make signoff` on a clean checkout of commit
 108c761, with an empty home folder: the sign-off command gave SIGNOFF PASS with the die-area
 goal and an empty pending list, and every one of the project's own checks passed (see
-`runs/r18_closing_signoff.rst`). The outline, fixed at RTL freeze by 45% utilization, is
-3,373.64 x 2,248.99 um (7,587,283 um²). Since the first freeze the RTL changed twice, each time for
+`runs/r18_closing_signoff.rst`). The release run r19 repeated it on the release commit with the
+sign-off command's release bars and gave every figure below again. The outline, fixed at RTL
+freeze by 45% utilization, is 3,373.64 x 2,248.99 um (7,587,283 um²). Since the first freeze the RTL changed twice, each time for
 a failing case of the closure reading in `doc/design_review.rst` (CL-1 and CL-11), and the outline
 stayed as it was.
 
@@ -44,7 +45,7 @@ stayed as it was.
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | r18 |
 | Coverage | 90% of lines and branches | 99.52% and 98.46% | r18 |
 | Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes | r18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes; with the release bars too | r18, r19 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
@@ -54,7 +55,7 @@ skew and insertion delay, the scan shift simulation, the four-state reset check,
 queue proof, the workload on the routed netlist, the IR drop map and the checks of the hand-off
 views. `make signoff` runs them all after the command.
 
-Open at this commit, each with its case in `doc/design_review.rst`: the routing stage's global
+Open in release 1.0, each with its case in `doc/design_review.rst`: the routing stage's global
 route leaves a few gcell edges one track over the router's adjusted capacity, all with free tracks
 (CL-6); the clock insertion delay keeps only 0.030 ns of margin (CL-7); the sign-off mutant draw
 leaves survivor 25, proved equal at the ports by `make dma-queue-equiv`, and control survivors 90
@@ -66,22 +67,25 @@ only (CL-4).
 
 ## Release 1.0
 
-Release 1.0 is to deliver the RTL, testbench, constraints, flow and sign-off configuration from
-which `make views` builds the hand-off views under `build/views`: the merged GDS with its digest,
-the LEF abstract, the Liberty models and parasitics of the three corners, the routed netlist, and
-the constraints of both modes. `doc/integration.rst` gives the measured block of run r18, whose
-design files are those of commit 108c761. The release bars (`make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout) have not run yet, so no commit is tagged `v1.0`. To build and check the views
-from a clean checkout:
+Release 1.0 is commit 5527f52, tagged `v1.0`. Its design files are those of commit 108c761, which
+run r18 signed off. Run r19 was `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the
+tagged commit, with an empty home folder: SIGNOFF PASS with nothing open, the record check
+passing on all 33 figures that r18 wrote, every own check passing, and a routed layout byte-equal to r18's (see
+`runs/r19_release.rst`). The release delivers the RTL, testbench, constraints, flow and sign-off
+configuration from which `make views` builds the hand-off views under `build/views`: the merged
+GDS with its digest, the LEF abstract, the Liberty models and parasitics of the three corners, the
+routed netlist, and the constraints of both modes. `doc/integration.rst` gives the measured
+block. To build and check the views from a clean checkout of the release:
 
 ```
+git checkout v1.0
 ln -s /path/to/scratch build
 make views
 make view-checks
 ```
 
 `make signoff` rebuilds every result and runs every check, in about 80 minutes, most of it the
-DRC deck.
+DRC deck. What stays open in the release is the list above.
 
 ## Using the repository
 
