@@ -962,7 +962,7 @@ them all.
        refused and queued commands, the done interrupt, a set walk under
        traffic, commands in the first cycles after reset, uncached answers
        beside a writeback walk on their own lane, fresh fills against a preload
-       walk that clears their way in other sets
+       walk that clears their way in other sets from either lane
    * - ``dma``
      - Every burst type and size, narrow and unaligned transfers, DECERR and
        SLVERR, random bursts against core traffic

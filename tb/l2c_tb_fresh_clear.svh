@@ -4,10 +4,11 @@
     localparam int FRESH_STEPS = 4;
     localparam int FRESH_OFFSETS = 6;
     localparam int FRESH_LATENCIES = 4;
+    localparam int FRESH_LANE0_LATENCIES = 16;
 
     // One trial: core 1 fills the one cache way of a set while a preload walk clears that way in
     // the sets before it and then reaches the set itself
-    task automatic fresh_clear_trial(int trial, int offset, bit stream, int latency);
+    task automatic fresh_clear_trial(int tag, int trial, int offset, bit stream, int latency);
         core_request r;
         int set;
         int first;
@@ -15,9 +16,9 @@
 
         // Load the victims of the walk and of core 1
         set = 8'h08 + trial * 8;
-        first = {12'(FRESH_TAG + 1), 8'(set - FRESH_STEPS)};
+        first = {12'(tag + 1), 8'(set - FRESH_STEPS)};
         for (int step = 0; step <= FRESH_STEPS; step++) begin
-            void'(core0.read(line_address(FRESH_TAG, set - FRESH_STEPS + step)));
+            void'(core0.read(line_address(tag, set - FRESH_STEPS + step)));
         end
         wait_idle("victims of the walk");
         reg_write(REG_MAINT_START, first << 4);
@@ -27,7 +28,7 @@
         memory.latency_min = latency;
         memory.latency_max = latency;
         memory.hold_reads = 1;
-        r = core1.read(line_address(FRESH_TAG + 2, set));
+        r = core1.read(line_address(tag + 2, set));
         for (waited = 0; waited < 200 && !memory.lines_in_read.exists(r.line); waited++) cycles(1);
         if (waited >= 200) fail($sformatf("fresh way trial %0d: no fill issued", trial));
 
@@ -57,6 +58,14 @@
         end
     endtask
 
+    // Unlock the preloaded lines of every trial
+    task automatic fresh_clear_unlock(int tag);
+        maintenance(MAINT_INVALIDATE, {12'(tag + 1), 8'h00}, {12'(tag + 1), 8'hFF}, "unlock");
+        for (int set = 0; set < 256; set++) begin
+            model.settle_from_memory({12'(tag + 1), 8'(set)});
+        end
+    endtask
+
     // A fresh way must stay out of victim choice until its request has used it, whatever tag
     // clears of that way happen in other sets meanwhile
     task automatic fresh_clear_cases();
@@ -82,21 +91,26 @@
         trial = 0;
         for (int latency = 2; latency < 2 + FRESH_LATENCIES; latency++) begin
             for (int offset = 0; offset < FRESH_OFFSETS; offset++) begin
-                fresh_clear_trial(trial, offset, 1, latency);
+                fresh_clear_trial(FRESH_TAG, trial, offset, 1, latency);
                 trial++;
             end
         end
         for (int offset = 0; offset < FRESH_OFFSETS; offset += 2) begin
-            fresh_clear_trial(trial, offset, 0, 3);
+            fresh_clear_trial(FRESH_TAG, trial, offset, 0, 3);
             trial++;
         end
-        note($sformatf("fresh way: %0d trials", trial));
+        fresh_clear_unlock(FRESH_TAG);
 
-        // Unlock the preloaded lines of every trial
-        maintenance(MAINT_INVALIDATE, {12'(FRESH_TAG + 1), 8'h00}, {12'(FRESH_TAG + 1), 8'hFF}, "unlock");
-        for (int set = 0; set < 256; set++) begin
-            model.settle_from_memory({12'(FRESH_TAG + 1), 8'(set)});
+        // Repeat the release at the walk's first read with the walk on lane 0, over more latencies.
+        // Only a release that early lets a lane 0 clear of an earlier set fall while the fresh way
+        // is held, and the walk then reaches the set first at some latencies only. These trials
+        // use lines of their own, because every trial leaves its sets locked.
+        for (int latency = 2; latency < 2 + FRESH_LANE0_LATENCIES; latency++) begin
+            fresh_clear_trial(FRESH_TAG + 4, latency - 2, 0, 0, latency);
+            trial++;
         end
+        fresh_clear_unlock(FRESH_TAG + 4);
+        note($sformatf("fresh way: %0d trials", trial));
 
         set_ram_ways(0, "no RAM ways");
         memory.in_order = saved_in_order;
