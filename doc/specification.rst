@@ -981,9 +981,11 @@ them all.
        *Kinabalu-L2C interface* (Throughput)
    * - ``aging``
      - Hit latency and DMA beat gaps under bank contention, against the bank
-       wait bound. Then both cores and the DMA on one bank group, clean writes
-       that fill the tag write queue, an oldest request of core 0 on a set that
-       core 1 writes, and a burst of fills under clean writes. Prints
+       wait bound. Preload fills into a bank group that both cores and the DMA
+       keep busy, timed from the last read beat to the done interrupt against
+       the fill's bound. Then both cores and the DMA on one bank group, clean
+       writes that fill the tag write queue, an oldest request of core 0 on a
+       set that core 1 writes, and a burst of fills under clean writes. Prints
        ``FIGURE worst_wait_cycles`` and the worst wait of each requester
        against its bound
    * - ``reset``

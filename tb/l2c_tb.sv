@@ -2566,6 +2566,7 @@ module l2c_tb;
         memory.in_order = 0;
         memory.latency_min = 2;
         memory.latency_max = 8;
+        fill_wait_cases();
 
         note("aging: core 1 misses with dirty victims and DMA on the same banks");
         dma.longest_beat_wait = 0;
@@ -2777,6 +2778,7 @@ module l2c_tb;
     `include "tb/l2c_tb_dma_queue.svh"
     `include "tb/l2c_tb_answer_latency.svh"
     `include "tb/l2c_tb_fresh_clear.svh"
+    `include "tb/l2c_tb_fill_wait.svh"
 `ifdef L2C_TB_PROBES
     `include "tb/l2c_tb_tag_room.svh"
 `endif
