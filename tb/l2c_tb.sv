@@ -2414,7 +2414,7 @@ module l2c_tb;
             latency = int'(r.response_cycle - r.accept_cycle);
             if (latency > worst) worst = latency;
             if (latency > base_latency + allowance) begin
-                fail($sformatf("%s: hit took %0d cycles, %0d without contention", what, latency, base_latency));
+                fail($sformatf("%s: hit took %0d cycles, %0d without contention, line %05h fetched %0d times", what, latency, base_latency, r.line, fetched(r.line)));
             end
             cycles(random_below(3));
         end
@@ -2507,6 +2507,13 @@ module l2c_tb;
                                beside_hits, beside_fills, alone));
             end
         end
+
+        // Load the lines again, since the misses beside group B's DMA reads evict some of core 0's
+        for (int i = 0; i < 64; i++) begin
+            void'(core0.read(line_address(12'h010 + i % 2, (i % 32) * 2)));
+            void'(core1.read(line_address(12'h012 + i % 2, (i % 32) * 2 + 64)));
+        end
+        wait_idle("aging lines loaded again");
 
         note("aging: core 1 hits and DMA reads on the same banks");
         worst = 0;
