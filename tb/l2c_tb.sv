@@ -2414,7 +2414,7 @@ module l2c_tb;
             latency = int'(r.response_cycle - r.accept_cycle);
             if (latency > worst) worst = latency;
             if (latency > base_latency + allowance) begin
-                fail($sformatf("%s: hit took %0d cycles, %0d without contention", what, latency, base_latency));
+                fail($sformatf("%s: hit took %0d cycles, %0d without contention, line %05h fetched %0d times", what, latency, base_latency, r.line, fetched(r.line)));
             end
             cycles(random_below(3));
         end
@@ -2508,6 +2508,13 @@ module l2c_tb;
             end
         end
 
+        // Load the lines again, since the misses beside group B's DMA reads evict some of core 0's
+        for (int i = 0; i < 64; i++) begin
+            void'(core0.read(line_address(12'h010 + i % 2, (i % 32) * 2)));
+            void'(core1.read(line_address(12'h012 + i % 2, (i % 32) * 2 + 64)));
+        end
+        wait_idle("aging lines loaded again");
+
         note("aging: core 1 hits and DMA reads on the same banks");
         worst = 0;
         dma.longest_beat_wait = 0;
@@ -2566,6 +2573,7 @@ module l2c_tb;
         memory.in_order = 0;
         memory.latency_min = 2;
         memory.latency_max = 8;
+        fill_wait_cases();
 
         note("aging: core 1 misses with dirty victims and DMA on the same banks");
         dma.longest_beat_wait = 0;
@@ -2777,6 +2785,7 @@ module l2c_tb;
     `include "tb/l2c_tb_dma_queue.svh"
     `include "tb/l2c_tb_answer_latency.svh"
     `include "tb/l2c_tb_fresh_clear.svh"
+    `include "tb/l2c_tb_fill_wait.svh"
 `ifdef L2C_TB_PROBES
     `include "tb/l2c_tb_tag_room.svh"
 `endif
