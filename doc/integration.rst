@@ -9,8 +9,10 @@ is specified in *Kinabalu-L2C interface*, and the budgets behind the figures
 here are derived in *Kinabalu-L2C specification*.
 
 Every figure below is measured on the routed database of run r18, the closing
-sign-off run, unless it names another run. The release run r19 rebuilt that
-database byte for byte from release 1.0 (tag ``v1.0``) and repeated the figures. Figures that rest on the typical-only
+sign-off run, unless it names another run. The release run r19 rebuilt the
+same routed DEF byte for byte from release 1.0 (tag ``v1.0``) and repeated the
+figures. A GDS written by another build differs from it only in the date stamps
+of its records. Figures that rest on the typical-only
 SRAM timing views or on the assumed 6 mW for each SRAM are estimates.
 
 Views

@@ -10,8 +10,11 @@ hand-off views, ran the sign-off command with ``--release``, and then every own 
 
 With ``--release`` the command also compares its figures with ``runs/signoff.csv``, which run
 r18 wrote, and fails on anything still open. The record check passed on all 33 figures and the
-pending list is empty. The routed DEF and the GDS are byte-equal to run r18's (GDS digest
-5b0fdb363a5044e3...), so every layout figure repeats exactly.
+pending list is empty. The routed DEF is byte-equal to run r18's, so every layout figure repeats
+exactly. The GDS differs from r18's only in the date stamps of its library and of its 567 cells:
+with those 568 records blanked, both files give the same digest. Its own digest in this run is
+5b0fdb363a5044e3..., and the view check compares it with the GDS that the command judged in the
+same build.
 
 The command's verdict and main lines::
 
