@@ -473,13 +473,20 @@ pending list of the sign-off configuration is empty, and the README lists them.
        way on a clear of that way in another set).
      - low
      - None in the RTL. 15 is caught. 25 is proved equal at the ports.
-       96 survives: the case catches the change on lane 1's clears, and the
-       drawn mutant changes lane 0's compare, which needs a lane 0 clear in
-       the cycle after the fill's bank write. In run r18's new draw the same change
-       is control survivor 95, and control survivor 90 (the fill's bank
-       request held off in its age count) was not analysed.
+       In run r18's new draw 96 returned as control survivor 95, beside
+       control survivor 90, which holds the fill's bank age at 0. A lane 0
+       clear of another set reaches entry 5 only while the fill is released
+       as the walk's first read goes out, and the walk reaches the set first
+       only at some memory latencies, so the fresh-way trials now also run
+       with the walk on lane 0 at sixteen latencies. A fill without age is
+       starved only while a requester that has waited wants its banks in
+       every cycle, which two hit streams and a fixed DMA burst on its bank
+       group do, so a new case times preload fills there against the fill's
+       bank wait bound (347 cycles with the fault, 9 without). Both are
+       caught in run r20.
      - Run ``maint``: answer latency on both ports beside a writeback walk
-       (15), fresh fills against a preload walk's clears (96, lane 1 form).
+       (15), fresh fills against a preload walk's clears on either lane
+       (95, 96). Run ``aging``: the fill wait case (90).
        ``make dma-queue-equiv`` and ``make dma-queue-equiv-fails`` (25).
    * - CL-4
      - The tag write queue proof assumes that lanes push only with room, and
@@ -569,3 +576,12 @@ pending list of the sign-off configuration is empty, and the README lists them.
        one replays and finds the entry invalid.
      - Run ``collide``: the fresh-line parity case; seeds 1 to 20 of
        ``collide`` in run r18.
+   * - CL-12
+     - Run ``aging`` failed with seeds 1 and 3: a hit of core 0 took 26
+       cycles against a limit of 10. The line had been fetched twice, so the
+       request was a miss. The misses beside group B's DMA reads had evicted
+       some of the lines that the next step times as hits.
+     - low
+     - None in the RTL. The step loads the lines again first, and seeds 1
+       to 20 of ``aging`` pass.
+     - Run ``aging``: hits against hits and DMA.

@@ -12,7 +12,7 @@ l2c,bench_miss_lines_per_cycle_latency_12,0.087
 l2c,bench_miss_window_cycles,2464
 l2c,bench_miss_window_cycles_latency_12,5152
 l2c,bench_ram_hit_latency_cycles,4
-l2c,bench_worst_wait_cycles,13
+l2c,bench_worst_wait_cycles,12
 l2c,bench_writeback_lines_per_cycle,0.1333
 l2c,bench_writeback_lines_per_cycle_latency_12,0.087
 l2c,bench_writeback_window_cycles,3360

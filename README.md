@@ -25,7 +25,7 @@ stayed as it was.
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
 | Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r18 |
-| Oldest request's wait under contention | the interface's 207 (read) and 205 (write) cycles | 13 at most in the wait case | testbench `+test=aging` |
+| Oldest request's wait under contention | the interface's 207 (read) and 205 (write) cycles | 12 at most in the wait case (13 in release 1.0) | testbench `+test=aging`, r20 |
 | Miss and writeback rates, memory at its fastest | the interface's bounds | 0.1818 and 0.1333 lines per cycle | testbench `+test=memerr` |
 | Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 37,685 synthesized, BUFFER_ENTRIES = 6 | r18 |
 | Utilization at RTL freeze | 45% | 44.62% | r18 |
@@ -42,10 +42,10 @@ stayed as it was.
 | Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r18 |
 | No control output unknown after reset | none | none | `make reset-x` |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | r18 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (18 of 20 in release 1.0) | r20 (r19) |
 | Coverage | 90% of lines and branches | 99.52% and 98.46% | r18 |
 | Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes; with the release bars too | r18, r19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes; with the release bars too | r18, r19, r20 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
@@ -59,8 +59,7 @@ Open in release 1.0, each with its case in `doc/design_review.rst`: the routing 
 route leaves a few gcell edges one track over the router's adjusted capacity, all with free tracks
 (CL-6); the clock insertion delay keeps only 0.030 ns of margin (CL-7); the sign-off mutant draw
 leaves survivor 25, proved equal at the ports by `make dma-queue-equiv`, and control survivors 90
-and 95, where 95 changes the fresh way's clear compare as 96 did in run r16 and 90 (the fill's bank
-request held off in its age count) was not analysed (CL-3); the wait bounds under contention are
+and 95, which the testbench after the release catches (CL-3); the wait bounds under contention are
 hand derivations, and a younger decision just after the oldest request's replay accounts for about
 half of them (CR-3); the tag queue's room assertions run in the project's own build of the bench
 only (CL-4).
@@ -70,8 +69,8 @@ only (CL-4).
 Release 1.0 is commit 5527f52, tagged `v1.0`. Its design files are those of commit 108c761, which
 run r18 signed off. Run r19 was `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the
 tagged commit, with an empty home folder: SIGNOFF PASS with nothing open, the record check
-passing on all 33 figures that r18 wrote, every own check passing, and a routed layout byte-equal to r18's (see
-`runs/r19_release.rst`). The release delivers the RTL, testbench, constraints, flow and sign-off
+passing on all 33 figures that r18 wrote, every own check passing, and a routed DEF byte-equal
+to r18's (see `runs/r19_release.rst`). The release delivers the RTL, testbench, constraints, flow and sign-off
 configuration from which `make views` builds the hand-off views under `build/views`: the merged
 GDS with its digest, the LEF abstract, the Liberty models and parasitics of the three corners, the
 routed netlist, and the constraints of both modes. `doc/integration.rst` gives the measured
@@ -86,6 +85,13 @@ make view-checks
 
 `make signoff` rebuilds every result and runs every check, in about 80 minutes, most of it the
 DRC deck. What stays open in the release is the list above.
+
+After the release, the testbench gained cases that catch control survivors 90 and 95, and the
+`aging` run loads its lines again before it times hits (CL-3, CL-12). Run r20, `make signoff`
+with `--record` on a clean checkout of that testbench and the release's RTL, constraints and flow,
+gave SIGNOFF PASS with 20 of 20 control mutants caught, renewed `runs/signoff.csv`, and routed the
+same DEF byte for byte (see `runs/r20_survivor_cases.rst`). The hand-off views are the release's,
+with a GDS that differs only in its date stamps.
 
 ## Using the repository
 
