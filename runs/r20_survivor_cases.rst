@@ -70,6 +70,6 @@ netlist).
 
 The only survivor is 25 of the full draw, which ``make dma-queue-equiv`` proves equal at the
 ports. The lane 0 form of 95 is caught at some latencies only: with sixteen latencies every seed
-tried caught it at least three times. Not run here: ``make bench`` with the project's probes on
-this commit, whose 12 runs passed on the commit before the reload, and the release bars, which
-stay with release 1.0.
+tried caught it at least three times. Beside the run, ``make bench`` with the project's probes on
+commit 4a101de passed all 12 runs, and ``aging`` passed with seeds 1 and 3 in that build. Not
+run here: the release bars, which stay with release 1.0.
