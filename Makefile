@@ -52,6 +52,36 @@ include tools/backend.mk
 include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
+include tools/eco.mk
+
+# Patched copy of the project for the ECO replay_age
+# The release's RTL and testbench stay as they are. The ECO's changes are patches, applied to a
+# copy under build/, from which its synthesis, testbench and sign-off read.
+ECO_PATCHES := eco/replay_age/rtl.patch
+ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/* model/* tests/*.sv tests/*.sby)) design.json
+
+eco-source: $(ECO_SRC)/.done
+$(ECO_SRC)/.done: $(call src,$(ECO_PATCHES) $(ECO_COPIED))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	rsync -a --exclude build --exclude .git --exclude runs ./ $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do [ -s $$patch ] || continue; \
+	    echo "eco: applying $$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	done
+	$(PYTHON) scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_DIR)/design.json
+	touch $@
+
+# Nets of the release netlist that the marker cells connect to, and the pins of each new cell
+$(ECO_LOCATE_DIR)/plan.tsv: $(call src,scripts/eco_locate.py eco/replay_age/points.txt) $(VIEWS_DIR)/l2c.v \
+        $(ECO_LOCATE_DIR)/reference.json
+	$(PYTHON) scripts/eco_locate.py --netlist $(VIEWS_DIR)/l2c.v --liberty $(word 1,$(ECO_LIBS)) \
+	    --reference $(ECO_LOCATE_DIR)/reference.json --points eco/replay_age/points.txt --out $@
+
+$(ECO_LOCATE_DIR)/connections.tsv: $(call src,scripts/eco_connect.py) $(ECO_LOCATE_DIR)/plan.tsv \
+        $(ECO_LOCATE_DIR)/l2c_replay_marker.v
+	$(PYTHON) scripts/eco_connect.py --cells $(ECO_LOCATE_DIR)/l2c_replay_marker.v --plan $(ECO_LOCATE_DIR)/plan.tsv \
+	    --prefix u_cache.u_resolve. --out $@
 
 # Checks of the hand-off views
 VIEW_CHECK_DIR := $(BUILD)/view-checks

@@ -240,14 +240,30 @@ read hits never replay.
 
 Age also orders decisions across cycles. A set-changing decision in HB is not
 taken, and its lane replays, while the other lane holds an older request of the
-same set in TA, TR or HB. Without this, a younger request of the other core
-could make a new decision on the set just before each pass of an older request
-and replay it without end. With it, a younger decision can replay the oldest
-request only in the one or two cycles after a replay, while that request is
-back in Q and in no stage, which the bound below counts. An allocation queues a
-tag write only for a valid victim. An allocation into an invalid way is covered by the
-previous-cycle compare in the next cycle, and from then on the TR compare finds
-its fill entry, whose way stays out of victim choice.
+same set in TA, TR or HB, or has just sent such a request back to its queue.
+Without this, a younger request of the other core could make a new decision on
+the set just before each pass of an older request and replay it without end.
+Only a strictly older request in TA or TR counts, as the ages saturate and a tie
+there could hold both lanes. In HB a tie goes to lane 0.
+
+A request that HB sends back to its port queue is in no stage for at least one
+cycle, because the queue takes a cycle to restart at its head, and longer while
+a tag write takes its port or, for a write, while the tag write queue has no
+room. Each lane therefore keeps a replay marker, two flags with asynchronous
+reset, which hold a core request that HB sent back (a replay, not a park on a
+fill or writeback entry) until it enters TA again. In the cycle after the replay
+the marker reads the request's set and age from the HB registers, which keep them
+because HB does not advance in a replay cycle. From then on it reads them from
+the port queue's output registers, where the request waits as the next request
+of its port. Like a request in TA or TR, a marked request counts only when it is
+strictly older and while its port does not wait in the allocation queue.
+Release 1.0 has no marker, so there a younger decision can replay the oldest
+request while it is back in Q.
+
+An allocation queues a tag write only for a valid victim. An allocation into an
+invalid way is covered by the previous-cycle compare in the next cycle, and from
+then on the TR compare finds its fill entry, whose way stays out of victim
+choice.
 
 This bounds the wait of the oldest request R of a port while every request in
 flight hits and no fill, writeback, maintenance step or conversion is in
@@ -255,24 +271,23 @@ flight. The wait counts from the later of R's acceptance and the response to
 the previous request of its port. Tag writes then come only from write hits to
 clean lines, so at most seven are staged or queued, and the head of the queue
 is written within five cycles. R is replayed only by a write to its set that is
-staged or queued when R enters TA, by the decision of one of the at most four
-older requests of the other port, or by a younger request of the other port
-that sets dirty on R's set in the one or two cycles after a replay of R, before
-R enters TA again. The age rule does not see R in those cycles. A line can be
-set dirty only once, so at most four writes to R's set, one for each way, occur
-in all.
+staged or queued when R enters TA, or by the decision of one of the at most four
+requests of the other port that were accepted no later than R. The port queue
+holds four requests, and a request accepted in the same cycle as R, which has
+R's age, is one of them. The age rule and the replay marker keep every younger
+decision off R's set until R has passed HB. The marker holds back only strictly
+younger requests, so it adds nothing to the wait of the request that it marks,
+and a younger request that it replays was waiting for that request's decision
+anyway, within the 13 cycles counted for it below.
 
 A read enters TA after at most one cycle, in which a tag write may take its
 port. The writes queued at that point are written within 7 x 5 = 35 cycles. The
-older requests of the other port decide in order, and nothing else stands before
+four requests of the other port decide in order, and nothing else stands before
 their writes in the queue, so each needs at most 13 more cycles: five to come
 round to HB, two for its banks, one in the stage register and five at the head
-of the queue. A write added by a younger request after a replay can stand
-behind six others and is written within 1 + 7 x 5 = 36 cycles, and at most
-three of them follow the write that first replayed R. R passes HB within five
-cycles of the last write, waits at most two cycles for its banks and is
-answered four cycles after that HB cycle. A read is therefore answered within
-1 + 35 + 4 x 13 + 3 x 36 + 5 + 2 + 4 = 207 cycles.
+of the queue. R passes HB within five cycles of the last write, waits at most
+two cycles for its banks and is answered four cycles after that HB cycle. A read
+is therefore answered within 1 + 35 + 4 x 13 + 5 + 2 + 4 = 99 cycles.
 
 A write can also wait in Q while more than three tag writes are staged or
 queued. Its lane then asks for no tag read, so the head of the queue takes port
@@ -282,7 +297,13 @@ the count down to three, within 14 cycles, and R enters TA in the next cycle. At
 most three writes are queued at that point, written within 15 cycles. At its
 last pass R may wait four cycles for room for its own dirty-set write before it
 asks for banks. A write is therefore answered within
-15 + 15 + 4 x 13 + 3 x 36 + 5 + 4 + 2 + 4 = 205 cycles.
+15 + 15 + 4 x 13 + 5 + 4 + 2 + 4 = 97 cycles.
+
+In release 1.0 a younger request of the other port can also set dirty on R's set
+while R is back in Q after a replay. Such a write can stand behind six others
+and is written within 1 + 7 x 5 = 36 cycles, and at most three of them follow
+the write that first replayed R, so the bounds there are 99 + 3 x 36 = 207
+cycles for a read and 97 + 3 x 36 = 205 cycles for a write.
 
 Bank arbitration
 ================
