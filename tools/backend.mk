@@ -56,14 +56,17 @@ $(FLOW_DIR)/9_route.odb: $(call src,flow/route.tcl tools/route_hook.tcl) $(call 
 	$(call backend_stage,flow/route.tcl,9_route)
 
 # Last repairs on extracted wires
-# The trunk check lists the nets off the rule, which the ECO routes again, so its failure is ignored here.
+# The trunk check lists the nets off the rule, which the ECO routes again, so here it only reports them;
+# trunk-check holds the final layout to the rule.
 $(FLOW_DIR)/10_eco.odb: $(call src,flow/eco.tcl tools/route_hook.tcl scripts/check_trunks.py) $(call src,$(FLOW_COMMON)) \
         $(call src,$(BACKEND_CONSTRAINTS)) $(FLOW_DIR)/9_route.odb
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@rm -f $(FLOW_DIR)/reports/9_route_trunks.txt
-	-$(PYTHON) scripts/check_trunks.py --def $(FLOW_DIR)/9_route.def $(TRUNK_CHECK_LEFS) \
-	    --list $(FLOW_DIR)/reports/9_route_trunks.txt > $(FLOW_DIR)/logs/9_route_trunks.log
+	@$(PYTHON) scripts/check_trunks.py --def $(FLOW_DIR)/9_route.def $(TRUNK_CHECK_LEFS) \
+	    --list $(FLOW_DIR)/reports/9_route_trunks.txt > $(FLOW_DIR)/logs/9_route_trunks.log || true
 	@tail -1 $(FLOW_DIR)/logs/9_route_trunks.log
+	@grep -qE '^check_trunks: [0-9]+ segments on [0-9]+ trunk nets, [0-9]+ nets off the rule$$' \
+	    $(FLOW_DIR)/logs/9_route_trunks.log || { echo "flow: the trunk check of 9_route did not finish"; exit 1; }
 	$(call backend_stage,flow/eco.tcl,10_eco,TRUNK_FIXES=$(FLOW_DIR)/reports/9_route_trunks.txt PYTHON=$(PYTHON))
 
 # Fill and supply connections
