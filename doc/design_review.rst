@@ -585,3 +585,88 @@ pending list of the sign-off configuration is empty, and the README lists them.
      - None in the RTL. The step loads the lines again first, and seeds 1
        to 20 of ``aging`` pass.
      - Run ``aging``: hits against hits and DMA.
+
+Review of the replay marker
+===========================
+
+Release 1.1 adds the replay marker to the age rule (see the specification,
+"Tag writes and forwarding"). The change was reviewed before its RTL was
+written, against the requirements, the specification's sections on the
+pipeline, tag writes, age and bank arbitration, and the proposed change alone.
+The review worked replays in each of their cycles on either lane, equal ages,
+both lanes on one set, fills, writebacks, maintenance walks and conversions in
+flight, the tag write queue at its hold-out, a reset of ``clk_l2`` in a replay,
+and deadlock between the marker and the existing rules. It recomputed 99 and
+97 cycles and found them right. Rows RM-4 to RM-7 are facts that the reviewed
+sections did not give, each read from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RM-1
+     - R and a write Y of the other port are accepted in the same cycle, so
+       they have equal ages. The marker, like TA and TR, counts only a
+       strictly older request, so Y can set dirty on R's set while R is back
+       in Q, and the bound has no term for Y unless the four requests counted
+       include it (otherwise 112 and 110 cycles).
+     - medium
+     - None in the RTL, since a tie in TA and TR must not hold both lanes.
+       The derivation counts the requests of the other port accepted no
+       later than R, ties included. The port queue holds four, so there are
+       at most four of them.
+     - Pipeline model: the wait invariant. Every run: the wait check against
+       99 and 97 cycles.
+   * - RM-2
+     - The specification said that a younger decision can replay the oldest
+       request only in the one or two cycles after a replay. A write that
+       waits in Q for tag write queue room is out of every stage for up to 15
+       cycles.
+     - low
+     - The specification's age rule and bound are rewritten for the marker,
+       which holds the request until it enters TA, however long it waits.
+     - Run ``aging``: the replay gap case, with the hold-out.
+   * - RM-3
+     - Four new flags with asynchronous reset in a routed full-scan layout
+       need a reset, a clock, a place on a scan chain and a proof.
+     - low
+     - The flags take the clock, reset and scan enable of the allocation
+       queue flags beside them, and are stitched in front of the first of
+       these on its chain. The ECO netlist is proved equal to the patched RTL
+       register by register.
+     - ``make eco-equiv``. ``make scan-sim`` on the ECO netlist.
+   * - RM-4
+     - If HB reloaded from TR in a replay cycle, the marker would compare
+       the wrong set in the first cycle after the replay.
+     - high if so
+     - None needed: HB advances only in a cycle in which it neither holds nor
+       sends back, so its registers keep the replayed request.
+     - Run ``aging``: the replay gap case at the first cycle after a replay,
+       which fails on release 1.0.
+   * - RM-5
+     - If the queue output's age stood still while a request waits, or were
+       the bank age, which starts at 0, the marker would not see R as older.
+     - high if so
+     - None needed: the queue output's age counts from acceptance in every
+       cycle, each pipeline stage adds its cycles to it, and the 8 bits
+       saturate at 255, above both bounds.
+     - Run ``aging``: the replay gap case with the hold-out.
+   * - RM-6
+     - If the marker cleared when a lane that a tag write holds in TA first
+       offers R, one cycle would be uncovered.
+     - medium if so
+     - None needed: a lane held in TA issues nothing, and the marker clears
+       only in the cycle in which R issues.
+     - Run ``aging``: the replay gap case.
+   * - RM-7
+     - If a request could leave the queue output without entering TA, the
+       marker would stay on the next request of its port.
+     - low
+     - None needed: only a parked request is answered without passing TA
+       again, and a park does not set the marker.
+     - Reading of the RTL only.
