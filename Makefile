@@ -85,13 +85,15 @@ gds-check-fails:
 	$(call must_fail,gds-check,$(PYTHON) scripts/check_gds.py --view tests/cases/gds_bad.bin \
 	    --digest tests/cases/gds_bad.sha256 --config tests/cases/gds_config.toml,"tests/cases/gds_bad.bin.differs")
 
-# Abstract against the frozen outline, the keep-out and the pin edges
+# Abstract against the frozen outline, the keep-out, the pin edges and the clocks of both modes
+LEF_CHECK_CLOCKS := --sdc constraints/func.sdc --sdc constraints/shift.sdc
+
 lef-check: $(VIEWS_DIR)/l2c.lef
-	$(PYTHON) scripts/check_lef.py --lef $< --settings flow/settings.tcl --tech-lef $(FLOW_TECH_LEF)
+	$(PYTHON) scripts/check_lef.py --lef $< --settings flow/settings.tcl --tech-lef $(FLOW_TECH_LEF) $(LEF_CHECK_CLOCKS)
 
 lef-check-fails:
-	$(call must_fail,lef-check,$(PYTHON) scripts/check_lef.py --lef tests/cases/lef_bad.lef --settings flow/settings.tcl,\
-	    "size" "every.signal.pin.on.the.edge" "no.obstruction.in.the.keep-out")
+	$(call must_fail,lef-check,$(PYTHON) scripts/check_lef.py --lef tests/cases/lef_bad.lef --settings flow/settings.tcl \
+	    $(LEF_CHECK_CLOCKS),"size" "every.signal.pin.on.the.edge" "every.clock.port.has.USE.CLOCK" "no.obstruction.in.the.keep-out")
 
 # Pin table of the integration notes, from the abstract
 pin-table: $(VIEWS_DIR)/l2c.lef

@@ -150,7 +150,8 @@ registers as the sign-off command measures it.
      - 0.068
 
 The Liberty models give the clock insertion delay for your clock balancing.
-Drive both clock pins with a transition of at most 0.5 ns. ``clk_ring`` reaches
+The abstract gives both clock pins ``USE CLOCK``. Drive them with a transition
+of at most 0.5 ns. ``clk_ring`` reaches
 its port registers at 2.02 ns at the slow corner, with 0.04 ns of skew.
 
 Port timing
@@ -327,7 +328,7 @@ Known limits
   conditions they were written for (ideal input transition, 20 fF on outputs),
   on 60 of the 1,171 ports.
 - The abstract gives each pin the gate and diffusion antenna areas of the cells
-  on its net, but no partial metal areas. ``clk_l2`` keeps ``USE SIGNAL``.
+  on its net, but no partial metal areas.
 - Under contention the wait of a port's oldest request is bounded by the
   derivation in *Kinabalu-L2C specification* (207 cycles for a read, 205 for a
   write), which no model or proof checks. The testbench measured 13 at most.

@@ -62,6 +62,20 @@ def read_lef(path):
     return macro
 
 
+def clock_ports(paths):
+    """Return the ports that the constraints' create_clock commands name."""
+    ports = set()
+    for path in paths:
+        for number, line in enumerate(open(path), 1):
+            if not line.split("#")[0].strip().startswith("create_clock"):
+                continue
+            found = re.search(r"\[get_ports \{?([^\]}]+)\}?\]", line)
+            if not found:
+                sys.exit(f"check_lef: {path}:{number}: create_clock without get_ports is not read by this check")
+            ports.update(found.group(1).split())
+    return ports
+
+
 def manufacturing_grid(path):
     for line in open(path):
         words = line.split()
@@ -108,6 +122,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--tech-lef", help="technology LEF with the manufacturing grid; default the kit's")
+    parser.add_argument("--sdc", action="append", required=True, help="constraints whose clock ports must be USE CLOCK")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -165,6 +180,15 @@ def main():
                  ", ".join(f"{counts[side]} {EDGE_NAMES[side]}" for side in SIDES) +
                  (f" ({len(misplaced)} off: {'; '.join(misplaced[:5])})" if misplaced else ""))
     check.report(not off_layer, "signal pins on met1 to met4" + (f" ({'; '.join(off_layer[:5])})" if off_layer else ""))
+
+    # Clock pins by their use
+    clocks = clock_ports(args.sdc)
+    wrong = [f"{name} {'missing' if name not in macro['pins'] else 'USE ' + macro['pins'][name]['use']}"
+             for name in sorted(clocks) if macro["pins"].get(name, {}).get("use") != "CLOCK"]
+    wrong += [f"{name} USE CLOCK without a clock" for name, pin in sorted(macro["pins"].items())
+              if pin["use"] == "CLOCK" and name not in clocks]
+    check.report(clocks and not wrong, f"every clock port has USE CLOCK ({', '.join(sorted(clocks)) or 'no clock'} in "
+                 f"the constraints" + (f"; {'; '.join(wrong)})" if wrong else ")"))
 
     # Supply pins on the straps
     for use in ("POWER", "GROUND"):

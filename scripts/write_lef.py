@@ -83,7 +83,7 @@ def sections(path, wanted):
 
 
 def read_def(path):
-    layout = {"pins": {}, "special": {}, "components": {}, "nets": {}, "blockages": []}
+    layout = {"pins": {}, "special": {}, "components": {}, "nets": {}, "net_use": {}, "blockages": []}
     for section, text in sections(path, {"PINS", "SPECIALNETS", "COMPONENTS", "NETS", "BLOCKAGES"}):
         if section == "UNITS":
             layout["units"] = int(text.split()[3])
@@ -103,6 +103,9 @@ def read_def(path):
         elif section == "NETS":
             name = text.split()[1]
             layout["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
+            use = re.search(r"\+ USE (\S+)", text)
+            if use:
+                layout["net_use"][name] = use.group(1)
     return layout
 
 
@@ -241,6 +244,15 @@ def main():
 
     # Sort the pins
     signals = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in SUPPLY_USE}
+
+    # Mark the clock pins
+    # The clock tree marks only the nets as USE CLOCK and the pins keep USE SIGNAL, so each pin
+    # takes the use of its net.
+    for pin in signals.values():
+        if layout["net_use"].get(pin["net"]) == "CLOCK":
+            pin["use"] = "CLOCK"
+    clocks = sorted(name for name, pin in signals.items() if pin["use"] == "CLOCK")
+    print(f"write_lef: clock pins {', '.join(clocks) or 'none'}")
     supplies = {name: pin for name, pin in layout["pins"].items() if pin["use"] in SUPPLY_USE}
     if not signals or not supplies:
         sys.exit("write_lef: the DEF has no signal pins or no supply pins")

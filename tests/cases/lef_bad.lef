@@ -2,8 +2,8 @@ VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
 
-# Three faults: a height short of the frozen outline, dma_awvalid on the west
-# edge, and a met2 obstruction inside the northeast keep-out
+# Four faults: a height short of the frozen outline, dma_awvalid on the west
+# edge, clk_l2 with USE SIGNAL, and a met2 obstruction inside the northeast keep-out
 
 MACRO l2c
   CLASS BLOCK ;
@@ -11,6 +11,22 @@ MACRO l2c
   FOREIGN l2c 0 0 ;
   SIZE 3373.64 BY 2200 ;
   SYMMETRY X Y ;
+  PIN clk_l2
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER met2 ;
+        RECT 1686.75 0 1686.89 0.49 ;
+    END
+  END clk_l2
+  PIN clk_ring
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER met2 ;
+        RECT 1686.75 2248.5 1686.89 2248.99 ;
+    END
+  END clk_ring
   PIN core0_req_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
