@@ -1,6 +1,5 @@
 # Layout rules from the clock tree to the hand-off views
 
-VIEWS_DIR := $(BUILD)/views
 PYTHON_EXE ?= $(PYTHON)
 SHIFT_SDC ?= constraints/shift.sdc
 KIT_LIB := $(BUILD)/kit/lib
@@ -39,6 +38,19 @@ route: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
 finish: $(BUILD)/flow/l2c_final.def
 gds: $(BUILD)/flow/l2c.gds
+
+# Hand-off views of one routed layout, by default the finished one
+# A second layout writes its own views with VIEW_DEF, VIEW_GDS and VIEWS_DIR on the command line.
+# The finished layout is read from the database that its DEF was written from, as for release 1.0,
+# because a session that reads the DEF orders the nets of the parasitics and the netlist otherwise.
+VIEW_DEF ?= $(BUILD)/flow/l2c_final.def
+VIEW_GDS ?= $(BUILD)/flow/l2c.gds
+VIEWS_DIR ?= $(BUILD)/views
+ifeq ($(VIEW_DEF),$(BUILD)/flow/l2c_final.def)
+VIEW_LAYOUT ?= $(FLOW_DIR)/11_finish.odb
+else
+VIEW_LAYOUT ?= $(VIEW_DEF)
+endif
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 views: $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c.lef $(VIEWS_DIR)/l2c.gds $(VIEWS_DIR)/l2c.gds.sha256 \
@@ -80,30 +92,30 @@ $(BUILD)/flow/l2c.gds: $(call src,scripts/merge_gds.py) $(BUILD)/flow/l2c_final.
 
 # Hand-off views, one session for each corner
 $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c_ss_100C_1v60.lib $(VIEWS_DIR)/l2c_ss_100C_1v60.spef &: \
-        $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) $(BUILD)/flow/l2c_final.def
-	$(call backend_stage,flow/views.tcl,12_views_ss_100C_1v60,VIEW_CORNER=ss_100C_1v60 VIEW_SHARED=1)
+        $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) $(VIEW_DEF)
+	$(call backend_stage,flow/views.tcl,12_views_ss_100C_1v60,VIEW_CORNER=ss_100C_1v60 VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_SHARED=1)
 
 $(VIEWS_DIR)/l2c_tt_025C_1v80.lib $(VIEWS_DIR)/l2c_tt_025C_1v80.spef &: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) \
-        $(call src,$(BACKEND_CONSTRAINTS)) $(BUILD)/flow/l2c_final.def
-	$(call backend_stage,flow/views.tcl,12_views_tt_025C_1v80,VIEW_CORNER=tt_025C_1v80)
+        $(call src,$(BACKEND_CONSTRAINTS)) $(VIEW_DEF)
+	$(call backend_stage,flow/views.tcl,12_views_tt_025C_1v80,VIEW_CORNER=tt_025C_1v80 VIEW_LAYOUT=$(VIEW_LAYOUT))
 
 $(VIEWS_DIR)/l2c_ff_n40C_1v95.lib $(VIEWS_DIR)/l2c_ff_n40C_1v95.spef &: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) \
-        $(call src,$(BACKEND_CONSTRAINTS)) $(BUILD)/flow/l2c_final.def
-	$(call backend_stage,flow/views.tcl,12_views_ff_n40C_1v95,VIEW_CORNER=ff_n40C_1v95)
+        $(call src,$(BACKEND_CONSTRAINTS)) $(VIEW_DEF)
+	$(call backend_stage,flow/views.tcl,12_views_ff_n40C_1v95,VIEW_CORNER=ff_n40C_1v95 VIEW_LAYOUT=$(VIEW_LAYOUT))
 
 # Constraints of each mode, written on the routed layout at the slow corner
 $(VIEWS_DIR)/l2c_%.sdc: $(call src,flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc) $(call src,$(FLOW_COMMON)) \
-        $(VIEWS_DIR)/l2c_ss_100C_1v60.spef
-	$(call backend_stage,flow/views_sdc.tcl,12_views_$*_sdc,VIEW_MODE=$* SDC=constraints/$*.sdc)
+        $(VIEW_DEF) $(VIEWS_DIR)/l2c_ss_100C_1v60.spef
+	$(call backend_stage,flow/views_sdc.tcl,12_views_$*_sdc,VIEW_MODE=$* SDC=constraints/$*.sdc VIEW_LAYOUT=$(VIEW_LAYOUT))
 
 # Abstract from the final layout
-$(VIEWS_DIR)/l2c.lef: $(call src,scripts/write_lef.py) $(BUILD)/flow/l2c_final.def
+$(VIEWS_DIR)/l2c.lef: $(call src,scripts/write_lef.py) $(VIEW_DEF)
 	@mkdir -p $(VIEWS_DIR)
-	$(PYTHON) scripts/write_lef.py --def $(BUILD)/flow/l2c_final.def --tech-lef $(FLOW_TECH_LEF) \
+	$(PYTHON) scripts/write_lef.py --def $(VIEW_DEF) --tech-lef $(FLOW_TECH_LEF) \
 	    --lef $(FLOW_CELL_LEF) $(addprefix --lef ,$(FLOW_MACRO_LEFS)) --out $@
 
 # The GDS that sign-off reads, copied and compared byte for byte, with its digest beside it
-$(VIEWS_DIR)/l2c.gds $(VIEWS_DIR)/l2c.gds.sha256 &: $(BUILD)/flow/l2c.gds
+$(VIEWS_DIR)/l2c.gds $(VIEWS_DIR)/l2c.gds.sha256 &: $(VIEW_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 	cmp $< $@
