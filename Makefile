@@ -54,7 +54,10 @@ include tb/bench.mk
 include model/model.mk
 
 # Checks of the hand-off views
-VIEW_CHECK_DIR := $(BUILD)/view-checks
+# The checks of a second layout's views work beside its views folder, since the flat figures are
+# kept between runs. Its sign-off configuration names the GDS that its views must equal.
+VIEW_CHECK_DIR ?= $(dir $(VIEWS_DIR))view-checks
+VIEW_SIGNOFF_CONFIG ?= signoff/l2c.toml
 STA ?= sta
 
 view-checks: gds-check lef-check netlist-check spef-check liberty-check
@@ -79,7 +82,7 @@ endef
 
 # GDS equal to the one that sign-off judged
 gds-check: $(VIEWS_DIR)/l2c.gds
-	$(PYTHON) scripts/check_gds.py --view $< --digest $<.sha256 --config signoff/l2c.toml
+	$(PYTHON) scripts/check_gds.py --view $< --digest $<.sha256 --config $(VIEW_SIGNOFF_CONFIG)
 
 gds-check-fails:
 	$(call must_fail,gds-check,$(PYTHON) scripts/check_gds.py --view tests/cases/gds_bad.bin \
@@ -100,8 +103,8 @@ pin-table: $(VIEWS_DIR)/l2c.lef
 	$(PYTHON) scripts/pin_table.py --lef $< --out doc/pin_table.rst
 
 # Netlist with the macros and without fill
-netlist-check: $(VIEWS_DIR)/l2c.v $(BUILD)/flow/l2c_final.def
-	$(PYTHON) scripts/check_netlist.py --netlist $< --settings flow/settings.tcl --def $(BUILD)/flow/l2c_final.def
+netlist-check: $(VIEWS_DIR)/l2c.v $(VIEW_DEF)
+	$(PYTHON) scripts/check_netlist.py --netlist $< --settings flow/settings.tcl --def $(VIEW_DEF)
 
 netlist-check-fails:
 	$(call must_fail,netlist-check,$(PYTHON) scripts/check_netlist.py --netlist tests/cases/netlist_bad.v \

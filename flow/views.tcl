@@ -18,7 +18,19 @@ lassign [dict get $corner_files $corner] corner_liberty_files rules_side
 foreach lib $corner_liberty_files {
     read_liberty $lib
 }
-read_db [file join $flow_dir 11_finish.odb]
+
+# Read the routed layout
+set layout $::env(VIEW_LAYOUT)
+if {[file extension $layout] eq ".odb"} {
+    read_db $layout
+} else {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    read_def $layout
+}
 
 # Extract with the rules of this corner
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES).$rules_side.calibre

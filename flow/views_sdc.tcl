@@ -6,7 +6,17 @@ set views_dir $::env(VIEWS_DIR)
 
 # Time the routed block at the slow corner
 read_views
-read_db [file join $flow_dir 11_finish.odb]
+set layout $::env(VIEW_LAYOUT)
+if {[file extension $layout] eq ".odb"} {
+    read_db $layout
+} else {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    read_def $layout
+}
 read_spef [file join $views_dir $design\_ss_100C_1v60.spef]
 
 # Resolve the port budgets on the routed tree
