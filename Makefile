@@ -12,7 +12,7 @@ BUFFER_ENTRIES ?= 6
 .PHONY: all help kit check signoff signoff-early floorplan-check model bench clean ir-map ir-map-fails \
         tag-queue-proof tag-queue-proof-fails view-checks view-checks-fails gds-check gds-check-fails \
         lef-check lef-check-fails netlist-check netlist-check-fails spef-check spef-check-fails \
-        liberty-check liberty-model-check liberty-check-fails pin-table dma-queue-equiv dma-queue-equiv-fails
+        liberty-check liberty-check-fails pin-table dma-queue-equiv dma-queue-equiv-fails
 
 all: views
 
@@ -146,15 +146,19 @@ $(VIEW_CHECK_DIR)/flat_%.tcl: $(call src,scripts/check_liberty.tcl) $(VIEWS_DIR)
 	grep '^check_liberty' $(VIEW_CHECK_DIR)/flat_$*.log; \
 	echo "liberty-check: flat timing of $* done in $$(( $$(date +%s) - start )) s"
 
-liberty-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).tcl)
-	status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	    $(MAKE) --no-print-directory liberty-model-check CORNER=$$corner || status=1; \
-	done; \
-	exit $$status
+# Compare each corner's model on its own, so that make -j runs the corners side by side
+# The log holds every port, and only what is not ok is shown.
+LIBERTY_CHECKS := $(addprefix liberty-check-,$(VIEW_CORNERS))
+.PHONY: $(LIBERTY_CHECKS)
 
-liberty-model-check: $(VIEW_CHECK_DIR)/flat_$(CORNER).tcl
-	$(call liberty_session,model,$(CORNER),$(VIEWS_DIR)/l2c_$(CORNER).lib) 2>&1 | tee $(VIEW_CHECK_DIR)/model_$(CORNER).log
+liberty-check: $(LIBERTY_CHECKS)
+
+$(LIBERTY_CHECKS): liberty-check-%: $(VIEW_CHECK_DIR)/flat_%.tcl
+	@echo "liberty-check: comparing the $* model with flat timing"
+	@status=0; \
+	$(call liberty_session,model,$*,$(VIEWS_DIR)/l2c_$*.lib) > $(VIEW_CHECK_DIR)/model_$*.log 2>&1 || status=$$?; \
+	grep -v ' ok$$' $(VIEW_CHECK_DIR)/model_$*.log; \
+	exit $$status
 
 # Scale one arc of the slow model and take out one pin with tests/cases/liberty_scaled.sed
 liberty-check-fails: $(VIEW_CHECK_DIR)/flat_ss_100C_1v60.tcl

@@ -7,68 +7,75 @@ set corner $::env(CHECK_CORNER)
 set figures_file $::env(CHECK_FIGURES)
 lassign $::env(CHECK_TOLERANCE) optimism pessimism
 
-# Sample ports of each interface, inputs and outputs
-set sample {
-    core0 {core0_req_valid core0_req_write core0_req_addr[4] core0_req_addr[23] core0_req_be[15]
-           core0_req_wdata[0] core0_req_wdata[127] core0_req_ready core0_rsp_valid core0_rsp_error
-           core0_rsp_rdata[0] core0_rsp_rdata[127]}
-    core1 {core1_req_valid core1_req_write core1_req_addr[4] core1_req_addr[23] core1_req_be[0]
-           core1_req_wdata[0] core1_req_wdata[127] core1_req_ready core1_rsp_valid core1_rsp_error
-           core1_rsp_rdata[0] core1_rsp_rdata[127] core_irq}
-    dma   {dma_awvalid dma_awaddr[4] dma_awaddr[23] dma_wvalid dma_wdata[0] dma_wdata[63] dma_arvalid
-           dma_rready dma_awready dma_wready dma_arready dma_rvalid dma_rdata[0] dma_rdata[63] dma_bvalid}
-    mem   {mem_arready mem_rvalid mem_rdata[0] mem_rdata[63] mem_bvalid mem_wready mem_arvalid
-           mem_araddr[4] mem_araddr[23] mem_awvalid mem_awaddr[4] mem_wvalid mem_wdata[0] mem_wdata[63]}
-    ring  {ring_in_valid ring_in_flit[0] ring_in_flit[15] ring_out_valid ring_out_flit[0] ring_out_flit[15]}
+# Interfaces by port name, for the counts
+set interfaces {
+    core0 {core0_*} core1 {core1_* core_irq} dma {dma_*} mem {mem_*} ring {ring_*}
+    test {test_mode scan_en scan_in* scan_out*} reset {rst_*}
 }
-set least_compared 3
+set least_compared 2
 
-# Time every sample port against its own clock with zero external delay
+proc interface_of {name} {
+    dict for {interface patterns} $::interfaces {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $interface
+            }
+        }
+    }
+    return other
+}
+
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+# Find the clock ports, whose slack is that of the whole clock domain
+proc clock_ports {} {
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend names [get_full_name $source]
+        }
+    }
+    return $names
+}
+
+# Time every port but the clocks
+# The slack of a port is that of its worst path, as the chip sees it at the pin. A port that
+# reaches no cell reads a slack of zero, so a zero counts only where a path backs it.
 proc port_slacks {} {
     set slacks {}
-    dict for {interface ports} $::sample {
-        foreach name $ports {
-            set port [get_ports -quiet $name]
-            if {$port eq ""} {
-                dict set slacks $name {interface $interface missing 1}
-                continue
-            }
-            set direction [get_property $port direction]
-            foreach delay {max min} {
-                if {$direction eq "input"} {
-                    set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
-                } else {
-                    set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
-                }
-                set slack none
-                if {[llength $ends]} {
-                    set slack [get_property [lindex $ends 0] slack]
-                }
-                dict set slacks $name $delay $slack
-            }
-            dict set slacks $name interface $interface
-            dict set slacks $name direction $direction
-            dict set slacks $name missing 0
+    set clocks [clock_ports]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clocks} {
+            continue
         }
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach delay {max min} {
+            set slack [get_property $port slack_$delay]
+            if {$slack == 0.0 && ![llength [find_timing_paths $side $port -path_delay $delay]]} {
+                set slack none
+            }
+            dict set slacks $name $delay [expr {[finite $slack] ? $slack : "none"}]
+        }
+        dict set slacks $name direction [get_property $port direction]
     }
     return $slacks
 }
 
-# Replace the port budgets by zero delays on the port's clock
+# Replace the port budgets by zero delays on each port's own clock
 # The budgets refer to a register clock pin inside the block, which the model does not have.
-proc zero_port_delays {} {
-    dict for {interface ports} $::sample {
-        set clock [expr {$interface eq "ring" ? "clk_ring" : "clk_l2"}]
-        foreach name $ports {
-            set port [get_ports -quiet $name]
-            if {$port eq ""} {
-                continue
-            }
-            if {[get_property $port direction] eq "input"} {
-                set_input_delay 0.0 -clock $clock $port
-            } else {
-                set_output_delay 0.0 -clock $clock $port
-            }
+# The reset release is bounded without clock latency, which the model folds into its checks, so
+# the bound is taken off and the release is timed to its clock as the chip times it.
+proc zero_port_delays {domains} {
+    unset_path_exceptions -setup -from [get_ports rst_*]
+    dict for {name clock} $domains {
+        set port [get_ports $name]
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay 0.0 -clock $clock $port
+        } else {
+            set_output_delay 0.0 -clock $clock $port
         }
     }
 }
@@ -85,14 +92,27 @@ if {$mode eq "flat"} {
     link_design l2c
     read_spef $::env(CHECK_SPEF)
     read_sdc $::env(CHECK_SDC)
-    zero_port_delays
+
+    # Take each port's clock from its budget
+    set domains [dict create]
+    set clocks [clock_ports]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set clock [get_property [sta::find_pin $name] clock_domains]
+        if {$name ni $clocks && [llength $clock] == 1} {
+            dict set domains $name [get_full_name $clock]
+        }
+    }
+    zero_port_delays $domains
     set slacks [port_slacks]
     set channel [open $figures_file w]
     puts $channel [list ports [lsort [lmap port [get_ports *] {get_full_name $port}]]]
+    puts $channel [list domains $domains]
     puts $channel [list slacks $slacks]
     close $channel
     report_clock_latency -clock clk_l2
-    puts "check_liberty: $corner flat slacks of [dict size $slacks] ports written to $figures_file"
+    puts "check_liberty: $corner flat slacks of [dict size $slacks] ports, [dict size $domains] on a clock,\
+        written to $figures_file"
     exit 0
 }
 
@@ -121,17 +141,26 @@ close $out
 read_verilog $wrapper
 link_design l2c_wrapper
 
+# Read the flat figures
+set channel [open $figures_file]
+set flat [read $channel]
+close $channel
+foreach key {ports domains slacks} {
+    if {![dict exists $flat $key]} {
+        puts "check_liberty: FAIL  no $key in $figures_file"
+        puts "check_liberty: FAIL"
+        exit 1
+    }
+}
+
 # Time the wrapper with the same constraints
 # The model's checks already carry the block's derates and its clock-to-output arcs do not, and
 # the cell derates of the constraints scale delay arcs only, so the two meet as in the block.
 read_sdc $::env(CHECK_SDC)
-zero_port_delays
+zero_port_delays [dict get $flat domains]
 set model_slacks [port_slacks]
 
 # Find every port of the block in the model
-set channel [open $figures_file]
-set flat [read $channel]
-close $channel
 set flat_ports [dict get $flat ports]
 set model_pins [lmap pin [get_pins u_block/*] {string range [get_full_name $pin] 8 end}]
 set failures 0
@@ -161,28 +190,23 @@ foreach clock {clk_l2 clk_ring} {
     }
 }
 
-# Compare the slacks
-set worst 0.0
-set worst_port ""
+# Compare the slacks of every port
+set worst [dict create input 0.0 output 0.0]
+set worst_port [dict create input none output none]
 set compared [dict create]
-puts [format "check_liberty: %-22s %-6s %-4s %9s %9s %8s" port dir kind flat model diff]
+puts [format "check_liberty: %-22s %-6s %-5s %9s %9s %8s" port dir kind flat model diff]
 dict for {name entry} [dict get $flat slacks] {
-    set interface [dict get $entry interface]
-    if {[dict get $entry missing]} {
-        puts "check_liberty: FAIL  sample port $name is not a port of the block"
+    if {![dict exists $model_slacks $name]} {
+        puts "check_liberty: FAIL  $name is not a port of the wrapper"
         incr failures
         continue
     }
     set model_entry [dict get $model_slacks $name]
-    if {[dict get $model_entry missing]} {
-        puts "check_liberty: FAIL  sample port $name is not a port of the wrapper"
-        incr failures
-        continue
-    }
+    set direction [dict get $entry direction]
     foreach delay {max min} {
         set flat_slack [dict get $entry $delay]
         set model_slack [dict get $model_entry $delay]
-        set kind [expr {[dict get $entry direction] eq "input" ? ($delay eq "max" ? "setup" : "hold") : ($delay eq "max" ? "max" : "min")}]
+        set kind [expr {$direction eq "input" ? ($delay eq "max" ? "setup" : "hold") : $delay}]
         if {$flat_slack eq "none" && $model_slack eq "none"} {
             continue
         }
@@ -197,27 +221,37 @@ dict for {name entry} [dict get $flat slacks] {
             set verdict FAIL
             incr failures
         }
-        if {abs($difference) > abs($worst)} {
-            set worst $difference
-            set worst_port "$name $kind"
+        if {abs($difference) > abs([dict get $worst $direction])} {
+            dict set worst $direction $difference
+            dict set worst_port $direction "$name $kind"
         }
-        dict incr compared $interface
-        puts [format "check_liberty: %-22s %-6s %-5s %9.4f %9.4f %8.4f %s" $name [dict get $entry direction] $kind \
+        dict incr compared [interface_of $name]
+        dict incr compared $direction
+        puts [format "check_liberty: %-22s %-6s %-5s %9.4f %9.4f %8.4f %s" $name $direction $kind \
             $flat_slack $model_slack $difference $verdict]
         if {$verdict eq "FAIL"} {
             puts [format "check_liberty: FAIL  %s %s slack differs by %.4f ns" $name $kind $difference]
         }
     }
 }
-foreach interface [dict keys $sample] {
+
+# Count the checks of each interface
+foreach interface [dict keys $interfaces] {
     set count [expr {[dict exists $compared $interface] ? [dict get $compared $interface] : 0}]
     if {$count < $least_compared} {
         puts "check_liberty: FAIL  only $count checks compared on $interface"
         incr failures
+    } else {
+        puts "check_liberty: $interface $count checks compared"
     }
 }
-puts [format "check_liberty: %s largest difference %.4f ns (%s), tolerance %.3f ns above and %.3f ns below, %d failed" \
-    $corner $worst $worst_port $optimism $pessimism $failures]
+foreach direction {input output} {
+    set count [expr {[dict exists $compared $direction] ? [dict get $compared $direction] : 0}]
+    puts [format "check_liberty: %s largest %s difference %.4f ns (%s) of %d checks" $corner $direction \
+        [dict get $worst $direction] [dict get $worst_port $direction] $count]
+}
+puts [format "check_liberty: %s tolerance %.3f ns above and %.3f ns below, %d failed" \
+    $corner $optimism $pessimism $failures]
 if {$failures} {
     puts "check_liberty: FAIL"
     exit 1
