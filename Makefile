@@ -119,11 +119,11 @@ spef-check-fails:
 	    --spef max=tests/cases/spef_bad.spef --spef nom=tests/cases/spef_bad.spef,"max.design" "capacitance.falls")
 
 # Timing models against flat timing of the routed block
-# A model slack may lie above the flat slack by LIBERTY_OPTIMISM, the interpolation of the model's
-# tables, and below it by LIBERTY_PESSIMISM. The model folds the wire delays of an output path
-# into its clock-to-output arc, which then takes the late cell derate of 1.113 in place of the
-# nets' 1.05, so the model reads about 6% of up to 0.5 ns of output wiring, some 30 ps, later
-# than the block, plus the same interpolation.
+# A model slack may lie above the flat slack by LIBERTY_OPTIMISM and below it by LIBERTY_PESSIMISM.
+# The model's checks and clock-to-output arcs carry the block's derates of cells and nets, and the
+# model session keeps the model cell out of the derates of the constraints, so what is left is
+# the interpolation of the model's tables: within 12 ps on every output. The largest difference is
+# 30 ps of pessimism on the hold check of dma_awvalid at the slow corner, as in release 1.0.
 LIBERTY_OPTIMISM ?= 0.010
 LIBERTY_PESSIMISM ?= 0.050
 CORNER_LIBS_ss_100C_1v60 = $(FLOW_LIBS)
@@ -160,7 +160,7 @@ $(LIBERTY_CHECKS): liberty-check-%: $(VIEW_CHECK_DIR)/flat_%.tcl
 	grep -v ' ok$$' $(VIEW_CHECK_DIR)/model_$*.log; \
 	exit $$status
 
-# Scale one arc of the slow model and take out one pin with tests/cases/liberty_scaled.sed
+# Break a check, the clock-to-output arcs of one output and one pin of the slow model (tests/cases/liberty_scaled.sed)
 liberty-check-fails: $(VIEW_CHECK_DIR)/flat_ss_100C_1v60.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)/bad
 	sed -f tests/cases/liberty_scaled.sed $(VIEWS_DIR)/l2c_ss_100C_1v60.lib > $(VIEW_CHECK_DIR)/bad/l2c_ss_100C_1v60.lib
@@ -168,7 +168,7 @@ liberty-check-fails: $(VIEW_CHECK_DIR)/flat_ss_100C_1v60.tcl
 	    echo "liberty-check-fails: the sed script changed nothing"; exit 1; \
 	fi
 	$(call must_fail,liberty-check,$(call liberty_session,model,ss_100C_1v60,$(VIEW_CHECK_DIR)/bad/l2c_ss_100C_1v60.lib),\
-	    "core0_req_valid.setup.slack.differs" "core_irq.of.the.block.is.missing")
+	    "core0_req_valid.setup.slack.differs" "core0_rsp_valid.max.slack.differs" "core_irq.of.the.block.is.missing")
 
 # Refresh the stamps before any rule runs
 $(shell $(PYTHON) scripts/stamp.py $(STAMPS) $(sort $(STAMPED)))

@@ -196,9 +196,10 @@ corner and +0.093 ns of hold slack at the fast corner in the ``func`` mode, and
 its worst output paths leave +1.572 ns of setup and +1.017 ns of hold. The
 timing models agree with the block's own timing on 60 sample ports of every
 interface within 10 ps where they are optimistic and 50 ps where they are
-pessimistic (``make view-checks``). The models derate their setup and hold
-checks but not their clock-to-output arcs, so apply the block's late cell derate
-of 1.113 to those arcs when you time the chip.
+pessimistic (``make view-checks``). The setup and hold checks and the
+clock-to-output arcs of the models carry the block's late and early derates of
+cells and nets. Give the ``l2c`` cell a derate of 1.0 when you derate the chip,
+to avoid applying them twice.
 
 Resets
 ======

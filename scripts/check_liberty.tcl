@@ -154,9 +154,12 @@ foreach key {ports domains slacks} {
 }
 
 # Time the wrapper with the same constraints
-# The model's checks already carry the block's derates and its clock-to-output arcs do not, and
-# the cell derates of the constraints scale delay arcs only, so the two meet as in the block.
+# Every arc of the model already carries the block's derates, so the model cell is kept out of the
+# cell derates of the constraints, as the chip must keep it.
 read_sdc $::env(CHECK_SDC)
+set model_cell [get_lib_cells */l2c]
+set_timing_derate -late -cell_delay 1.0 $model_cell
+set_timing_derate -early -cell_delay 1.0 $model_cell
 zero_port_delays [dict get $flat domains]
 set model_slacks [port_slacks]
 
