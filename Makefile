@@ -160,7 +160,7 @@ $(LIBERTY_CHECKS): liberty-check-%: $(VIEW_CHECK_DIR)/flat_%.tcl
 	grep -v ' ok$$' $(VIEW_CHECK_DIR)/model_$*.log; \
 	exit $$status
 
-# Break a check, the clock-to-output arcs of one output and one pin of the slow model (tests/cases/liberty_scaled.sed)
+# Break one check, the clock-to-output arcs of one output and one pin of the slow model
 liberty-check-fails: $(VIEW_CHECK_DIR)/flat_ss_100C_1v60.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)/bad
 	sed -f tests/cases/liberty_scaled.sed $(VIEWS_DIR)/l2c_ss_100C_1v60.lib > $(VIEW_CHECK_DIR)/bad/l2c_ss_100C_1v60.lib
