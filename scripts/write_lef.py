@@ -246,8 +246,8 @@ def main():
     signals = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in SUPPLY_USE}
 
     # Mark the clock pins
-    # The clock tree marks only the nets as USE CLOCK and the pins keep USE SIGNAL, so each pin
-    # takes the use of its net.
+    # The layout marks only the clock nets as USE CLOCK, and their pins keep USE SIGNAL, so each
+    # pin takes the use of its net.
     for pin in signals.values():
         if layout["net_use"].get(pin["net"]) == "CLOCK":
             pin["use"] = "CLOCK"
