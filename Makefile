@@ -12,7 +12,7 @@ BUFFER_ENTRIES ?= 6
 .PHONY: all help kit check signoff signoff-early floorplan-check model bench clean ir-map ir-map-fails \
         tag-queue-proof tag-queue-proof-fails view-checks view-checks-fails gds-check gds-check-fails \
         lef-check lef-check-fails netlist-check netlist-check-fails spef-check spef-check-fails \
-        liberty-check liberty-model-check liberty-check-fails pin-table dma-queue-equiv dma-queue-equiv-fails
+        liberty-check liberty-check-fails pin-table dma-queue-equiv dma-queue-equiv-fails
 
 all: views
 
@@ -84,7 +84,10 @@ $(ECO_LOCATE_DIR)/connections.tsv: $(call src,scripts/eco_connect.py) $(ECO_LOCA
 	    --prefix u_cache.u_resolve. --out $@
 
 # Checks of the hand-off views
-VIEW_CHECK_DIR := $(BUILD)/view-checks
+# The checks of a second layout's views work beside its views folder, since the flat figures are
+# kept between runs. Its sign-off configuration names the GDS that its views must equal.
+VIEW_CHECK_DIR ?= $(dir $(VIEWS_DIR))view-checks
+VIEW_SIGNOFF_CONFIG ?= signoff/l2c.toml
 STA ?= sta
 
 view-checks: gds-check lef-check netlist-check spef-check liberty-check
@@ -109,27 +112,29 @@ endef
 
 # GDS equal to the one that sign-off judged
 gds-check: $(VIEWS_DIR)/l2c.gds
-	$(PYTHON) scripts/check_gds.py --view $< --digest $<.sha256 --config signoff/l2c.toml
+	$(PYTHON) scripts/check_gds.py --view $< --digest $<.sha256 --config $(VIEW_SIGNOFF_CONFIG)
 
 gds-check-fails:
 	$(call must_fail,gds-check,$(PYTHON) scripts/check_gds.py --view tests/cases/gds_bad.bin \
 	    --digest tests/cases/gds_bad.sha256 --config tests/cases/gds_config.toml,"tests/cases/gds_bad.bin.differs")
 
-# Abstract against the frozen outline, the keep-out and the pin edges
+# Abstract against the frozen outline, the keep-out, the pin edges and the clocks of both modes
+LEF_CHECK_CLOCKS := --sdc constraints/func.sdc --sdc constraints/shift.sdc
+
 lef-check: $(VIEWS_DIR)/l2c.lef
-	$(PYTHON) scripts/check_lef.py --lef $< --settings flow/settings.tcl --tech-lef $(FLOW_TECH_LEF)
+	$(PYTHON) scripts/check_lef.py --lef $< --settings flow/settings.tcl --tech-lef $(FLOW_TECH_LEF) $(LEF_CHECK_CLOCKS)
 
 lef-check-fails:
-	$(call must_fail,lef-check,$(PYTHON) scripts/check_lef.py --lef tests/cases/lef_bad.lef --settings flow/settings.tcl,\
-	    "size" "every.signal.pin.on.the.edge" "no.obstruction.in.the.keep-out")
+	$(call must_fail,lef-check,$(PYTHON) scripts/check_lef.py --lef tests/cases/lef_bad.lef --settings flow/settings.tcl \
+	    $(LEF_CHECK_CLOCKS),"size" "every.signal.pin.on.the.edge" "every.clock.port.has.USE.CLOCK" "no.obstruction.in.the.keep-out")
 
 # Pin table of the integration notes, from the abstract
 pin-table: $(VIEWS_DIR)/l2c.lef
 	$(PYTHON) scripts/pin_table.py --lef $< --out doc/pin_table.rst
 
 # Netlist with the macros and without fill
-netlist-check: $(VIEWS_DIR)/l2c.v $(BUILD)/flow/l2c_final.def
-	$(PYTHON) scripts/check_netlist.py --netlist $< --settings flow/settings.tcl --def $(BUILD)/flow/l2c_final.def
+netlist-check: $(VIEWS_DIR)/l2c.v $(VIEW_DEF)
+	$(PYTHON) scripts/check_netlist.py --netlist $< --settings flow/settings.tcl --def $(VIEW_DEF)
 
 netlist-check-fails:
 	$(call must_fail,netlist-check,$(PYTHON) scripts/check_netlist.py --netlist tests/cases/netlist_bad.v \
@@ -144,11 +149,11 @@ spef-check-fails:
 	    --spef max=tests/cases/spef_bad.spef --spef nom=tests/cases/spef_bad.spef,"max.design" "capacitance.falls")
 
 # Timing models against flat timing of the routed block
-# A model slack may lie above the flat slack by LIBERTY_OPTIMISM, the interpolation of the model's
-# tables, and below it by LIBERTY_PESSIMISM. The model folds the wire delays of an output path
-# into its clock-to-output arc, which then takes the late cell derate of 1.113 in place of the
-# nets' 1.05, so the model reads about 6% of up to 0.5 ns of output wiring, some 30 ps, later
-# than the block, plus the same interpolation.
+# A model slack may lie above the flat slack by LIBERTY_OPTIMISM and below it by LIBERTY_PESSIMISM.
+# The model's checks and clock-to-output arcs carry the block's derates of cells and nets, and the
+# model session keeps the model cell out of the derates of the constraints, so what is left is
+# the interpolation of the model's tables: within 12 ps on every output. The largest difference is
+# 30 ps of pessimism on the hold check of dma_awvalid at the slow corner, as in release 1.0.
 LIBERTY_OPTIMISM ?= 0.010
 LIBERTY_PESSIMISM ?= 0.050
 CORNER_LIBS_ss_100C_1v60 = $(FLOW_LIBS)
@@ -171,17 +176,21 @@ $(VIEW_CHECK_DIR)/flat_%.tcl: $(call src,scripts/check_liberty.tcl) $(VIEWS_DIR)
 	grep '^check_liberty' $(VIEW_CHECK_DIR)/flat_$*.log; \
 	echo "liberty-check: flat timing of $* done in $$(( $$(date +%s) - start )) s"
 
-liberty-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).tcl)
-	status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	    $(MAKE) --no-print-directory liberty-model-check CORNER=$$corner || status=1; \
-	done; \
+# Compare each corner's model on its own, so that make -j runs the corners side by side
+# The log holds every port, and only what is not ok is shown.
+LIBERTY_CHECKS := $(addprefix liberty-check-,$(VIEW_CORNERS))
+.PHONY: $(LIBERTY_CHECKS)
+
+liberty-check: $(LIBERTY_CHECKS)
+
+$(LIBERTY_CHECKS): liberty-check-%: $(VIEW_CHECK_DIR)/flat_%.tcl
+	@echo "liberty-check: comparing the $* model with flat timing"
+	@status=0; \
+	$(call liberty_session,model,$*,$(VIEWS_DIR)/l2c_$*.lib) > $(VIEW_CHECK_DIR)/model_$*.log 2>&1 || status=$$?; \
+	grep -v ' ok$$' $(VIEW_CHECK_DIR)/model_$*.log; \
 	exit $$status
 
-liberty-model-check: $(VIEW_CHECK_DIR)/flat_$(CORNER).tcl
-	$(call liberty_session,model,$(CORNER),$(VIEWS_DIR)/l2c_$(CORNER).lib) 2>&1 | tee $(VIEW_CHECK_DIR)/model_$(CORNER).log
-
-# Scale one arc of the slow model and take out one pin with tests/cases/liberty_scaled.sed
+# Break one check, the clock-to-output arcs of one output and one pin of the slow model
 liberty-check-fails: $(VIEW_CHECK_DIR)/flat_ss_100C_1v60.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)/bad
 	sed -f tests/cases/liberty_scaled.sed $(VIEWS_DIR)/l2c_ss_100C_1v60.lib > $(VIEW_CHECK_DIR)/bad/l2c_ss_100C_1v60.lib
@@ -189,7 +198,7 @@ liberty-check-fails: $(VIEW_CHECK_DIR)/flat_ss_100C_1v60.tcl
 	    echo "liberty-check-fails: the sed script changed nothing"; exit 1; \
 	fi
 	$(call must_fail,liberty-check,$(call liberty_session,model,ss_100C_1v60,$(VIEW_CHECK_DIR)/bad/l2c_ss_100C_1v60.lib),\
-	    "core0_req_valid.setup.slack.differs" "core_irq.of.the.block.is.missing")
+	    "core0_req_valid.setup.slack.differs" "core0_rsp_valid.max.slack.differs" "core_irq.of.the.block.is.missing")
 
 # Refresh the stamps before any rule runs
 $(shell $(PYTHON) scripts/stamp.py $(STAMPS) $(sort $(STAMPED)))

@@ -150,7 +150,8 @@ registers as the sign-off command measures it.
      - 0.068
 
 The Liberty models give the clock insertion delay for your clock balancing.
-Drive both clock pins with a transition of at most 0.5 ns. ``clk_ring`` reaches
+The abstract gives both clock pins ``USE CLOCK``. Drive them with a transition
+of at most 0.5 ns. ``clk_ring`` reaches
 its port registers at 2.02 ns at the slow corner, with 0.04 ns of skew.
 
 Port timing
@@ -195,9 +196,10 @@ corner and +0.093 ns of hold slack at the fast corner in the ``func`` mode, and
 its worst output paths leave +1.572 ns of setup and +1.017 ns of hold. The
 timing models agree with the block's own timing on 60 sample ports of every
 interface within 10 ps where they are optimistic and 50 ps where they are
-pessimistic (``make view-checks``). The models derate their setup and hold
-checks but not their clock-to-output arcs, so apply the block's late cell derate
-of 1.113 to those arcs when you time the chip.
+pessimistic (``make view-checks``). The setup and hold checks and the
+clock-to-output arcs of the models carry the block's late and early derates of
+cells and nets. Give the ``l2c`` cell a derate of 1.0 when you derate the chip,
+to avoid applying them twice.
 
 Resets
 ======
@@ -327,7 +329,7 @@ Known limits
   conditions they were written for (ideal input transition, 20 fF on outputs),
   on 60 of the 1,171 ports.
 - The abstract gives each pin the gate and diffusion antenna areas of the cells
-  on its net, but no partial metal areas. ``clk_l2`` keeps ``USE SIGNAL``.
+  on its net, but no partial metal areas.
 - Under contention the wait of a port's oldest request is bounded by the
   derivation in *Kinabalu-L2C specification* (207 cycles for a read, 205 for a
   write), which no model or proof checks. The testbench measured 13 at most.
