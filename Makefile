@@ -9,7 +9,7 @@ PYTHON ?= python3
 THREADS ?= 8
 BUFFER_ENTRIES ?= 6
 
-.PHONY: all help kit check signoff signoff-early floorplan-check model bench clean ir-map ir-map-fails \
+.PHONY: all help kit check signoff lef-same-as-fails signoff-early floorplan-check model bench clean ir-map ir-map-fails \
         tag-queue-proof tag-queue-proof-fails view-checks view-checks-fails gds-check gds-check-fails \
         lef-check lef-check-fails netlist-check netlist-check-fails spef-check spef-check-fails \
         liberty-check liberty-check-fails pin-table dma-queue-equiv dma-queue-equiv-fails
@@ -72,10 +72,43 @@ $(ECO_SRC)/.done: $(call src,$(ECO_PATCHES) $(ECO_COPIED))
 	$(PYTHON) scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_DIR)/design.json
 	touch $@
 
+# Views and view checks of the ECO layout, written beside its database
+# The equivalence check of the views compares the ECO netlist with the patched RTL.
+ECO_VIEW_SETTINGS = VIEW_DEF=$(ECO_FLOW_DIR)/l2c_final.def VIEW_GDS=$(ECO_FLOW_DIR)/l2c.gds \
+    VIEW_LAYOUT=$(ECO_FLOW_DIR)/11_finish.odb VIEWS_DIR=$(ECO_DIR)/views FLOW_DIR=$(ECO_FLOW_DIR) FLOW_CELL_LEF=$(FLOW_CELL_LEF) \
+    VIEW_SIGNOFF_CONFIG=signoff/l2c_replay_age.toml LEF_SAME_AS=$(BUILD)/views/l2c.lef RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth \
+    EQUIV_DIR=$(ECO_DIR)/equiv
+
+.PHONY: eco-views eco-view-checks
+
+eco-views: $(ECO_FLOW_DIR)/l2c_final.def $(ECO_FLOW_DIR)/l2c.gds
+	$(MAKE) views $(ECO_VIEW_SETTINGS)
+
+eco-view-checks: eco-views eco-synth
+	$(MAKE) view-checks $(ECO_VIEW_SETTINGS)
+
+# Own checks of the ECO layout, as for the release, the simulations in the patched copy
+# The floorplan and scan check reads the placed design, which the ECO does not change, and the tag
+# write queue proof reads the tag store, which the patch does not touch, so both stand for both.
+.PHONY: eco-checks
+eco-checks: eco-views
+	status=0; \
+	$(MAKE) trunk-check VIEW_DEF=$(ECO_FLOW_DIR)/l2c_final.def || status=1; \
+	$(MAKE) clock-check $(ECO_VIEW_SETTINGS) || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/views/l2c.v SCAN_DIR=$(ECO_DIR)/scan || status=1; \
+	$(MAKE) -C $(ECO_SRC) reset-x gate-workload BUILD=$(abspath $(ECO_DIR))/checks \
+	    GATE_NETLIST=$(abspath $(ECO_DIR))/views/l2c.v || status=1; \
+	$(MAKE) ir-map IR_DIR=$(BUILD)/signoff/l2c_replay_age/ir IR_PNG=$(ECO_DIR)/ir_map.png || status=1; \
+	$(MAKE) eco-view-checks || status=1; \
+	exit $$status
+
 # Nets of the release netlist that the marker cells connect to, and the pins of each new cell
-$(ECO_LOCATE_DIR)/plan.tsv: $(call src,scripts/eco_locate.py eco/replay_age/points.txt) $(VIEWS_DIR)/l2c.v \
+# The search reads the release's routed netlist, which the release's views hold.
+RELEASE_NETLIST := $(BUILD)/views/l2c.v
+
+$(ECO_LOCATE_DIR)/plan.tsv: $(call src,scripts/eco_locate.py eco/replay_age/points.txt) $(RELEASE_NETLIST) \
         $(ECO_LOCATE_DIR)/reference.json
-	$(PYTHON) scripts/eco_locate.py --netlist $(VIEWS_DIR)/l2c.v --liberty $(word 1,$(ECO_LIBS)) \
+	$(PYTHON) scripts/eco_locate.py --netlist $(RELEASE_NETLIST) --liberty $(word 1,$(ECO_LIBS)) \
 	    --reference $(ECO_LOCATE_DIR)/reference.json --points eco/replay_age/points.txt --out $@
 
 $(ECO_LOCATE_DIR)/connections.tsv: $(call src,scripts/eco_connect.py) $(ECO_LOCATE_DIR)/plan.tsv \
@@ -93,7 +126,7 @@ STA ?= sta
 view-checks: gds-check lef-check netlist-check spef-check liberty-check
 	$(MAKE) equiv EQUIV_NETLIST=$(VIEWS_DIR)/l2c.v EQUIV_REGISTERS=paired
 
-view-checks-fails: gds-check-fails lef-check-fails netlist-check-fails spef-check-fails liberty-check-fails
+view-checks-fails: gds-check-fails lef-check-fails lef-same-as-fails netlist-check-fails spef-check-fails liberty-check-fails
 
 # Run a check on a bad input, which must fail with exit 1 and name its faults
 # (1: check name, 2: command, 3: lines that the output must hold, one per fault)
@@ -121,12 +154,21 @@ gds-check-fails:
 # Abstract against the frozen outline, the keep-out, the pin edges and the clocks of both modes
 LEF_CHECK_CLOCKS := --sdc constraints/func.sdc --sdc constraints/shift.sdc
 
+# A later release keeps the outline, pins and keep-out of the abstract named by LEF_SAME_AS.
+LEF_SAME_AS ?=
+
 lef-check: $(VIEWS_DIR)/l2c.lef
-	$(PYTHON) scripts/check_lef.py --lef $< --settings flow/settings.tcl --tech-lef $(FLOW_TECH_LEF) $(LEF_CHECK_CLOCKS)
+	$(PYTHON) scripts/check_lef.py --lef $< --settings flow/settings.tcl --tech-lef $(FLOW_TECH_LEF) $(LEF_CHECK_CLOCKS) \
+	    $(if $(LEF_SAME_AS),--same-as $(LEF_SAME_AS))
 
 lef-check-fails:
 	$(call must_fail,lef-check,$(PYTHON) scripts/check_lef.py --lef tests/cases/lef_bad.lef --settings flow/settings.tcl \
 	    $(LEF_CHECK_CLOCKS),"size" "every.signal.pin.on.the.edge" "every.clock.port.has.USE.CLOCK" "no.obstruction.in.the.keep-out")
+
+# The comparison with an earlier abstract must fail against the bad abstract
+lef-same-as-fails: $(VIEWS_DIR)/l2c.lef
+	$(call must_fail,lef-check,$(PYTHON) scripts/check_lef.py --lef $< --settings flow/settings.tcl $(LEF_CHECK_CLOCKS) \
+	    --same-as tests/cases/lef_bad.lef,"size.equal.to" "pins.equal.to" "keep-out.equal.to")
 
 # Pin table of the integration notes, from the abstract
 pin-table: $(VIEWS_DIR)/l2c.lef
@@ -287,22 +329,26 @@ check: kit
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) views
+	$(MAKE) eco-views eco-synth
 	status=0; \
 	signoff run signoff/l2c.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x ir-map tag-queue-proof \
 	    view-checks || status=1; \
+	signoff run signoff/l2c_replay_age.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
 
 # Static drop map from the sign-off's per-pin voltages
-IR_DIR := $(BUILD)/signoff/l2c/ir
+IR_DIR ?= $(BUILD)/signoff/l2c/ir
+IR_PNG ?= $(BUILD)/ir_map.png
 IR_SUPPLY_V := 1.8
 
 ir-map:
 	$(PYTHON) scripts/ir_map.py --power $(IR_DIR)/VDD.voltage.csv --ground $(IR_DIR)/VSS.voltage.csv \
-	    --supply $(IR_SUPPLY_V) --png $(BUILD)/ir_map.png
+	    --supply $(IR_SUPPLY_V) --png $(IR_PNG)
 
 # Show that the map fails a supply rail that drops 5.6%
 ir-map-fails:

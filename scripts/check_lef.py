@@ -123,6 +123,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--tech-lef", help="technology LEF with the manufacturing grid; default the kit's")
     parser.add_argument("--sdc", action="append", required=True, help="constraints whose clock ports must be USE CLOCK")
+    parser.add_argument("--same-as", help="abstract of an earlier release whose outline, pins and keep-out must stay")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -221,6 +222,19 @@ def main():
     blocked = sum(1 for strap in straps for layer, *box in macro["obstructions"]
                   if layer == SUPPLY_LAYER and overlaps(strap, box))
     check.report(not blocked, f"{SUPPLY_LAYER} straps free of obstructions ({blocked} overlaps)")
+
+    # Outline, pins and keep-out of an earlier release, which the chip's abstract holds
+    if args.same_as:
+        earlier = read_lef(args.same_as)
+        check.report(earlier["size"] == macro["size"], f"size equal to {args.same_as} "
+                     f"({' x '.join(f'{v:g}' for v in earlier['size'])} um)")
+        changed = sorted(name for name in set(earlier["pins"]) | set(macro["pins"])
+                         if earlier["pins"].get(name) != macro["pins"].get(name))
+        check.report(not changed, f"pins equal to {args.same_as}: {len(macro['pins'])} pins, name, direction, use "
+                     f"and shapes ({len(changed)} differ" + (f": {', '.join(changed[:5])})" if changed else ")"))
+        blocked = sorted(set((layer, *box) for layer, *box in earlier["obstructions"] if overlaps(box, keepout)) ^
+                         set((layer, *box) for layer, *box in macro["obstructions"] if overlaps(box, keepout)))
+        check.report(not blocked, f"keep-out equal to {args.same_as} ({len(blocked)} obstructions differ in it)")
 
     print(f"check_lef: {'FAIL' if check.failures else 'pass'}, {check.failures} failed")
     return 1 if check.failures else 0
