@@ -126,12 +126,12 @@ $(VIEWS_DIR)/l2c.gds $(VIEWS_DIR)/l2c.gds.sha256 &: $(VIEW_GDS)
 	@echo "views: l2c.gds equals $<, sha256 $$(cut -c1-16 $(VIEWS_DIR)/l2c.gds.sha256)..."
 
 # Trunk rule on the routed clock tree
-trunk-check: $(BUILD)/flow/l2c_final.def $(call src,scripts/check_trunks.py)
-	$(PYTHON) scripts/check_trunks.py --def $(BUILD)/flow/l2c_final.def $(TRUNK_CHECK_LEFS)
+trunk-check: $(VIEW_DEF) $(call src,scripts/check_trunks.py)
+	$(PYTHON) scripts/check_trunks.py --def $(VIEW_DEF) $(TRUNK_CHECK_LEFS)
 
 # Skew and insertion delay of clk_l2 at the slow corner on extracted wires
-clock-check: $(BUILD)/flow/l2c_final.def $(VIEWS_DIR)/l2c.v $(call src,scripts/check_clock.tcl)
-	$(BACKEND_ENV) CHECK_DEF=$(BUILD)/flow/l2c_final.def CHECK_SPEF=$(VIEWS_DIR)/l2c_ss_100C_1v60.spef \
+clock-check: $(VIEW_DEF) $(VIEWS_DIR)/l2c.v $(call src,scripts/check_clock.tcl)
+	$(BACKEND_ENV) CHECK_DEF=$(VIEW_DEF) CHECK_SPEF=$(VIEWS_DIR)/l2c_ss_100C_1v60.spef \
 	    $(VIEWER) -exit scripts/check_clock.tcl
 
 # Both checks must fail on inputs that break their rules

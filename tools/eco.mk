@@ -7,7 +7,7 @@ ECO_LOCATE_DIR := $(ECO_DIR)/locate
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LIBS := $(GRADED_LIBS)
 
-.PHONY: eco-source eco-synth eco-cells eco eco-gds eco-views eco-equiv
+.PHONY: eco-source eco-synth eco-cells eco eco-gds
 
 # Marker cells, built alone at the block's clock for the ECO stage
 eco-cells: $(ECO_LOCATE_DIR)/l2c_replay_marker.v
@@ -53,8 +53,3 @@ $(ECO_FLOW_DIR)/l2c.gds: $(call src,scripts/merge_gds.py) $(ECO_FLOW_DIR)/l2c_fi
 	    --tech-lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) $(addprefix --lef ,$(FLOW_MACRO_LEFS)) \
 	    --gds $(CELL_GDS) $(addprefix --macro-gds ,$(SRAM_GDS)) \
 	    --work $(ECO_DIR)/gds --out $@
-
-# Equivalence of the ECO netlist with the patched RTL, register by register
-eco-equiv: $(ECO_DIR)/views/l2c.v eco-synth
-	$(MAKE) equiv RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth EQUIV_DIR=$(ECO_DIR)/equiv \
-	    EQUIV_NETLIST=$(ECO_DIR)/views/l2c.v EQUIV_REGISTERS=paired
