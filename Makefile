@@ -57,7 +57,7 @@ include tools/eco.mk
 # Patched copy of the project for the ECO replay_age
 # The release's RTL and testbench stay as they are. The ECO's changes are patches, applied to a
 # copy under build/, from which its synthesis, testbench and sign-off read.
-ECO_PATCHES := eco/replay_age/rtl.patch
+ECO_PATCHES := eco/replay_age/rtl.patch eco/replay_age/testbench.patch
 ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/* model/* tests/*.sv tests/*.sby)) design.json
 
 eco-source: $(ECO_SRC)/.done
@@ -71,6 +71,40 @@ $(ECO_SRC)/.done: $(call src,$(ECO_PATCHES) $(ECO_COPIED))
 	done
 	$(PYTHON) scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_DIR)/design.json
 	touch $@
+
+# Latest branches of the release's clk_l2 tree, which the ECO stage mends
+# Every branch above a flop later than 3.38 ns is taken, 0.02 ns inside the ECO's target of 3.40 ns.
+$(ECO_LOCATE_DIR)/clock_mends.tsv: $(call src,scripts/clock_mends.tcl) $(BUILD)/flow/l2c_final.def \
+        $(BUILD)/views/l2c_ss_100C_1v60.spef
+	@mkdir -p $(@D)
+	$(BACKEND_ENV) CHECK_DEF=$(BUILD)/flow/l2c_final.def CHECK_SPEF=$(BUILD)/views/l2c_ss_100C_1v60.spef \
+	    MEND_TARGET=3.40 MEND_MARGIN=0.02 MEND_LIST=$@ $(VIEWER) -exit scripts/clock_mends.tcl \
+	    > $(ECO_LOCATE_DIR)/clock_mends.log 2>&1 || { tail -20 $(ECO_LOCATE_DIR)/clock_mends.log; exit 1; }
+	grep '^clock_mends' $(ECO_LOCATE_DIR)/clock_mends.log | grep -v 'clock_mends: leaf_buffer'
+
+# The replay gap case of the patched testbench must fail on the release RTL
+# The bench is built from the release's rtl/ and the patched tb/, without optimisation to keep the
+# build short, and its replay gap case alone must report answers later than the marker allows.
+ECO_GAP_DIR := $(ECO_DIR)/gap_on_release
+ECO_GAP_TB := $(addprefix $(ECO_SRC)/,$(BENCH_PKG) $(BENCH_TB))
+
+.PHONY: eco-replay-gap-fails
+eco-replay-gap-fails: $(ECO_SRC)/.done
+	rm -rf $(ECO_GAP_DIR)
+	mkdir -p $(ECO_GAP_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	    --top-module l2c_tb -Mdir $(ECO_GAP_DIR) -o l2c_tb_sim -j 1 -MAKEFLAGS "OPT_FAST=-O0" \
+	    -I$(ECO_SRC) $(ECO_SRC)/model/l2c_ref_pkg.sv $(ECO_SRC)/tb/l2c_tb_pkg.sv $(BENCH_RTL) \
+	    $(addprefix $(ECO_SRC)/,$(BENCH_TB)) $(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v \
+	    > $(ECO_GAP_DIR)/build.log 2>&1 || { tail -20 $(ECO_GAP_DIR)/build.log; exit 1; }
+	status=0; $(ECO_GAP_DIR)/l2c_tb_sim +test=replay_gap +seed=1 +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(ECO_GAP_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E 'replay gap|^BENCH' $(ECO_GAP_DIR)/run.log | tail -6; \
+	if tail -n 1 $(ECO_GAP_DIR)/run.log | grep -q '^BENCH FAIL' && grep -q 'BENCH FAIL.*replay gap' $(ECO_GAP_DIR)/run.log; then \
+	    echo "eco-replay-gap-fails: the release RTL failed the replay gap case, as it must"; \
+	else \
+	    echo "eco-replay-gap-fails: the release RTL passed the replay gap case (exit $$status)"; exit 1; \
+	fi
 
 # Views and view checks of the ECO layout, written beside its database
 # The equivalence check of the views compares the ECO netlist with the patched RTL.
@@ -100,6 +134,7 @@ eco-checks: eco-views
 	    GATE_NETLIST=$(abspath $(ECO_DIR))/views/l2c.v || status=1; \
 	$(MAKE) ir-map IR_DIR=$(BUILD)/signoff/l2c_replay_age/ir IR_PNG=$(ECO_DIR)/ir_map.png || status=1; \
 	$(MAKE) eco-view-checks || status=1; \
+	$(MAKE) eco-replay-gap-fails || status=1; \
 	exit $$status
 
 # Nets of the release netlist that the marker cells connect to, and the pins of each new cell

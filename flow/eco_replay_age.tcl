@@ -115,6 +115,105 @@ puts "eco_replay_age: flags clocked by [$clock_net getName], reset by [$reset_ne
 global_route -start_incremental
 set touched {}
 
+# Speed up the latest branches of the clk_l2 tree
+# The latest flops of release 1.0 sit behind local clock gates, whose leaf buffer adds some 0.28 ns,
+# and behind tree inverters of size 8. The list of mends comes from the clock arrivals of the
+# release layout on extracted wires, as the clock check takes them. A gate then drives a group of
+# up to 8 flops itself, and a larger group is split between the gate and a copy of it.
+set leaf_buffers {}
+set weak_inverters {}
+set channel [open $::env(ECO_CLOCK_MENDS)]
+foreach line [split [string trim [read $channel]] "\n"] {
+    lassign [split $line "\t"] kind name
+    set instance [$block findInst $name]
+    if {$instance eq "NULL" || $kind ni {leaf_buffer leaf_buffer_split weak_inverter}} {
+        error "eco_replay_age: mend $kind of $name"
+    }
+    if {$kind eq "weak_inverter"} {
+        dict set weak_inverters $instance 1
+    } else {
+        dict set leaf_buffers $instance $kind
+    }
+}
+close $channel
+
+# Take out each leaf buffer and give its flops to the gate, or split them with a copy of the gate
+set gate_copies {}
+dict for {instance kind} $leaf_buffers {
+    set input_net [[$instance findITerm A] getNet]
+    set output_net [[$instance findITerm X] getNet]
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set gate [$iterm getInst]
+        }
+    }
+    foreach net [list $input_net $output_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set sinks {}
+    foreach iterm [net_loads $output_net] {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set far_half {}
+    if {$kind eq "leaf_buffer_split"} {
+        set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+        set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+        set ordered [lsort -integer -index $axis $sinks]
+        set far_half [lrange $ordered [expr {[llength $ordered] / 2}] end]
+        set sinks [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]]
+    }
+    foreach sink $sinks {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $input_net
+    }
+    if {[llength $far_half]} {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy"]
+        foreach pin {CLK GATE SCE} {
+            set net [[$gate findITerm $pin] getNet]
+            [$copy findITerm $pin] connect $net
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend touched $net
+        }
+        set copy_net [odb::dbNet_create $block "[$input_net getName]_copy"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $far_half {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+        }
+        lassign [$gate getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        dict set gate_copies $copy 1
+        lappend touched $copy_net
+    }
+    odb::dbInst_destroy $instance
+    odb::dbNet_destroy $output_net
+    $input_net setNonDefaultRule NULL
+    lappend touched $input_net
+}
+
+# Upsize the weak inverters, which legalization may then move to a free site nearby
+set resized {}
+foreach instance [dict keys $weak_inverters] {
+    dict set resized $instance 1
+    foreach pin {A Y} {
+        set net [[$instance findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend touched $net
+    }
+    $instance swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+}
+puts "eco_replay_age: [dict size $leaf_buffers] leaf buffers behind clock gates taken out, [dict size $gate_copies] gates copied, [dict size $weak_inverters] tree inverters upsized"
+
 # Read the marker cells and where each pin goes
 set channel [open $::env(ECO_CONNECTIONS)]
 set rows [split [string trim [read $channel]] "\n"]
@@ -228,10 +327,11 @@ dict for {name driver} $joins {
     [dict get $created $name] setLocation $x $y
 }
 
-# Legalize the new cells only, with every other cell held where it is
+# Legalize the new and resized cells only, with every other cell held where it is
 proc legalize_new {} {
     foreach instance [$::block getInsts] {
-        if {[dict exists $::original_insts [$instance getName]] && [$instance getPlacementStatus] ne "FIXED"} {
+        if {[dict exists $::original_insts [$instance getName]] && [$instance getPlacementStatus] ne "FIXED"
+            && ![dict exists $::resized $instance]} {
             $instance setPlacementStatus FIRM
         }
     }
@@ -263,6 +363,17 @@ repair_timing -hold -hold_margin 0.02
 legalize_new
 global_connect
 
+# Hold the trunk nets to met3 and met4 in every route of this session
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend trunk_nets [$net getName]
+    }
+}
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+    source $::env(ROUTE_HOOK)
+}
+
 # Remove the wires of every touched net, and route them again
 foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
@@ -280,6 +391,54 @@ if {$violations} {
     legalize_new
     detailed_route -output_drc [file join $report_dir eco_replay_age_drc.rpt] -verbose 1
 }
+
+# Check the trunks and route the nets off the rule again around their tapered points
+# The router tapers a trunk where it steps between tracks beside a strap. A small blockage on met3
+# and met4 at each tapered point, kept only while those nets are routed, makes it take another way,
+# growing by 1 um a side each round, as in the routing stage's last repairs.
+set trunk_lefs [concat [list --lef $tech_lef --lef $cell_lef] {*}[lmap lef $macro_lefs {list --lef $lef}]]
+set trunk_def [file join $flow_dir eco_replay_age_trunks.def]
+set trunk_list [file join $report_dir eco_replay_age_trunks.txt]
+set tech [ord::get_db_tech]
+foreach round {1 2 3 4 5} {
+    write_def $trunk_def
+    file delete $trunk_list
+    catch {exec $::env(PYTHON) scripts/check_trunks.py --def $trunk_def {*}$trunk_lefs --list $trunk_list} result
+    puts "eco_replay_age: [lindex [lsearch -all -inline [split $result "\n"] {check_trunks: [0-9]*}] end]"
+    set reroute {}
+    if {[file exists $trunk_list]} {
+        set channel [open $trunk_list]
+        set reroute [split [string trim [read $channel]] "\n"]
+        close $channel
+    }
+    if {![llength $reroute]} {
+        break
+    }
+    set blockages {}
+    foreach {match x y} [regexp -all -inline {segment \(([0-9.]+), ([0-9.]+)\)} $result] {
+        set x [expr {round($x * 1000)}]
+        set y [expr {round($y * 1000)}]
+        set half [expr {1000 * $round}]
+        foreach layer {met3 met4} {
+            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+        }
+    }
+    global_route -start_incremental
+    foreach name $reroute {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $report_dir eco_replay_age_drc.rpt] -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    puts "eco_replay_age: [llength $reroute] trunk nets routed again around [expr {[llength $blockages] / 2}] tapered points"
+}
+file delete $trunk_def
 
 # Fill the rows again
 filler_placement $fill_masters
@@ -299,6 +458,7 @@ foreach instance [$block getInsts] {
     }
 }
 puts "eco_replay_age: $added cells added in all, repairs included"
+
 puts "eco_replay_age: [check_antennas] antenna violations"
 puts [format "eco_replay_age: after, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 set markers 0

@@ -15,15 +15,17 @@ def main():
 
     design = json.load(open(args.design))
 
-    # Point every source file of the design and the bench at the copy
+    # Point every source file of the design and the bench at the copy; the constraints stay
     def moved(paths):
         return [os.path.join(args.prefix, path) for path in paths]
 
     design['files'] = moved(design['files'])
     design['bench']['files'] = moved(design['bench']['files'])
+
+    # Find the bench's includes, which name their folder, in the copy before the project root
+    design['bench']['inc'] = [args.prefix] + moved(design['bench']['inc'])
     design['spec'] = os.path.join(args.prefix, design['spec'])
     design['model'] = os.path.join(args.prefix, design['model'])
-    design['flow']['sdc'] = moved(design['flow']['sdc'])
     with open(args.out, 'w') as out:
         json.dump(design, out, indent=2)
         out.write('\n')
