@@ -670,3 +670,54 @@ sections did not give, each read from the RTL.
      - None needed: only a parked request is answered without passing TA
        again, and a park does not set the marker.
      - Reading of the RTL only.
+
+Review of the release 1.0 hand-off
+==================================
+
+A review of the hand-off of release 1.0 found these faults, which release 1.1
+fixes. The views of both releases are written and checked by the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - The timing models wrote their clock-to-output arcs without the
+       block's derates, and the integration notes asked the chip team to
+       multiply them by 1.113 by hand. The release's slow model is up to
+       0.85 ns optimistic on its outputs against flat timing with the
+       derates.
+     - high
+     - Every arc is written with the block's late and early derates of
+       cells and nets at each corner, and the Liberty check compares the
+       output arcs with the derates on. The manual step is gone from the
+       notes.
+     - ``make liberty-check``. ``make liberty-check-fails``: the arcs of one
+       output cut to a tenth.
+   * - RF-2
+     - The Liberty check compared 60 of the 1,171 ports.
+     - medium
+     - Every port but the two clocks is compared at each corner, one make
+       target for each corner: 1,196 input checks and 1,038 output checks.
+     - ``make liberty-check``.
+   * - RF-3
+     - The abstract gave ``clk_l2`` and ``clk_ring`` ``USE SIGNAL``, so
+       chip tools would not treat them as clock pins.
+     - medium
+     - Both clock pins are ``USE CLOCK``, from the use of their nets, and the
+       LEF check fails a clock port of either mode's constraints without it.
+     - ``make lef-check``. ``make lef-check-fails``: ``clk_l2`` on
+       ``USE SIGNAL``.
+   * - RF-4
+     - The routing stage's trunk check ended every build log with
+       ``Error 1 (ignored)``, because two trunk nets are off the rule
+       before the last repairs route them again.
+     - low
+     - The routing stage reports the count and fails only when the check
+       does not finish. The trunk check of the final layout stays the gate.
+     - A clean build's log. ``make trunk-check``.
