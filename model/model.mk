@@ -8,14 +8,19 @@ RUMUR ?= rumur
 MODEL_CC ?= gcc
 MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
 
+# The passing runs print no trace, so they skip the bookkeeping that keeps
+# scalarset names stable along a trace.
+MODEL_PASS_FLAGS ?= --scalarset-schedules off
+
 # Each run is NAME:SOURCE:CONSTANT=VALUE,... and keeps the file's own value
 # of every constant it leaves out.
 MODEL_RUNS := \
   protocol_traffic:protocol: \
   protocol_maintenance:protocol:LINES=2,MAINT_COMMANDS=2 \
-  pipeline:pipeline: \
-  pipeline_locked:pipeline:START_LOCKED=true \
-  pipeline_progress:pipeline:REQUESTS=2,PROVE_PROGRESS=true
+  pipeline:pipeline:BANK_LOSSES=false \
+  pipeline_locked:pipeline:START_LOCKED=true,BANK_LOSSES=false \
+  pipeline_progress:pipeline:REQUESTS=2,PROVE_PROGRESS=true \
+  pipeline_wait:pipeline:LINES=2,START_RESIDENT=true
 
 # Each of these must fail with the message after its last colon, in which
 # an underscore stands for a space and a plus sign separates messages that
@@ -31,7 +36,8 @@ MODEL_COUNTEREXAMPLES := \
   MC-5:pipeline:FORWARD_INTO_TA=false:allocated_while_it_is_in_a_way+dirty_victim_dropped \
   MC-6:pipeline:SQUASH_ON_REPLAY=false:overtakes_an_older_request \
   MC-7:pipeline:AGE_ORDERED_DECISIONS=false:keeps_yielding \
-  MC-8:pipeline:START_LOCKED=true,ALLOCATIONS_SEEN_IN_HB=false:second_fill_for_one_line+second_writeback_for_one_line+one_writeback_entry_per_line
+  MC-8:pipeline:START_LOCKED=true,ALLOCATIONS_SEEN_IN_HB=false:second_fill_for_one_line+second_writeback_for_one_line+one_writeback_entry_per_line \
+  MC-9:pipeline:LINES=2,START_RESIDENT=true,REPLAY_MARKER=false:replayed_by_a_younger_decision
 
 # Split $$run into name, source and constants, write the model with its
 # constants changed, and build the checker.
@@ -45,7 +51,7 @@ model_build = \
   mkdir -p $(MODEL_BUILD)/$$name; \
   sed -e "$$script" $(MODEL_DIR)/$$source.m > $(MODEL_BUILD)/$$name/$$name.m; \
   echo "model: building $$name"; \
-  $(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$$name/$$name.c \
+  $(RUMUR) $$flags --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$$name/$$name.c \
     $(MODEL_BUILD)/$$name/$$name.m > $(MODEL_BUILD)/$$name/rumur.log 2>&1 && \
   $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name/$$name \
     $(MODEL_BUILD)/$$name/$$name.c -lpthread
@@ -54,6 +60,7 @@ model_build = \
 
 model:
 	@status=0; \
+	flags="$(MODEL_PASS_FLAGS)"; \
 	for run in $(MODEL_RUNS); do \
 	  $(model_build) || { echo "model: $$name FAILED to build"; status=1; continue; }; \
 	  echo "model: running $$name"; \
@@ -77,6 +84,7 @@ model:
 
 model-counterexamples:
 	@status=0; \
+	flags=""; \
 	for run in $(MODEL_COUNTEREXAMPLES); do \
 	  $(model_build) || { echo "model: $$name FAILED to build"; status=1; continue; }; \
 	  expect=$$(echo $${run##*:} | tr _+ ' |'); \

@@ -13,6 +13,17 @@ const
   START_LOCKED: false;
   PROVE_PROGRESS: false;
 
+  -- With START_RESIDENT every way starts with a clean, unlocked line and
+  -- LINES must equal WAYS, so every request hits. Only then is the wait of
+  -- the oldest request of each port counted, against WAIT_BOUND, and a lane
+  -- loses bank arbitration at most BANK_WAIT cycles in a row.
+  START_RESIDENT: false;
+  WAIT_BOUND: 42;
+  BANK_WAIT: 2;
+
+  -- With BANK_LOSSES false no lane ever loses bank arbitration.
+  BANK_LOSSES: true;
+
   -- Mechanisms of the plan. Set one to false to see what it prevents.
   PENDING_REGISTERS: true;
   WAKE_COMPARE: true;
@@ -26,27 +37,32 @@ const
   SQUASH_ON_REPLAY: true;
   AGE_ORDERED_DECISIONS: true;
   ALLOCATIONS_SEEN_IN_HB: true;
+  REPLAY_MARKER: true;
 
 type
   lane_t: 0..LANES-1;
   slot_t: 0..SLOTS-1;
   line_t: scalarset(LINES);
   way_t: scalarset(WAYS);
-  entry_t: 0..ENTRIES-1;
+  entry_t: scalarset(ENTRIES);
   lose_t: 0..LANES;
-  event_t: 0..2*ENTRIES;
+  reply_t: enum { FILL_DATA, WRITEBACK_DONE };
+  replies_t: array [entry_t] of boolean;
   rank_t: 0..LANES*SLOTS-1;
   count_t: 0..LANES*SLOTS;
   write_index_t: 0..WRITES-1;
   write_count_t: 0..WRITES;
   wait_t: 0..WAIT_LIMIT;
   yield_t: 0..YIELD_LIMIT;
+  waited_t: 0..WAIT_BOUND+1;
+  held_t: 0..BANK_WAIT;
 
   op_t: enum { READ, WRITE };
   place_t: enum { QUEUED, IN_PIPE, PARKED };
   match_t: enum { NO_MATCH, FILL_MATCH, WB_MATCH };
   fill_state_t: enum { FILL_FREE, FILL_OUT, FILL_TAG, FILL_HELD };
   source_t: enum { DECISION, FILL_WRITE };
+  rewind_t: enum { STEADY, REPLAYED, RETURNING };
   outcome_t: enum { EMPTY, HOLD, REPLAY, PARK, HIT, DIRTY_SET, ALLOCATE,
                     UNCACHED_READ, UNCACHED_WRITE, TAKE_DATA };
 
@@ -82,6 +98,10 @@ type
     ta: stage_t;
     tr: stage_t;
     hb: stage_t;
+    rewind: rewind_t;
+    entered: boolean;
+    waited: waited_t;
+    held: held_t;
   end;
 
   write_t: record
@@ -90,6 +110,8 @@ type
     tag: tag_t;
     source: source_t;
     entry: entry_t;
+    late: boolean;
+    against: lane_t;
   end;
 
   fill_t: record
@@ -165,6 +187,34 @@ begin
   writes[count].way := w;
   writes[count].tag := tag;
   writes[count].source := source;
+  writes[count].late := false;
+end;
+
+-- Mark a decision of lane k that is younger than the oldest request of the
+-- other lane, taken after that request entered TA.
+procedure mark_late(k: lane_t; rank: rank_t);
+var last: write_index_t;
+begin
+  last := write_count() - 1;
+  for s: slot_t do
+    if lane[1 - k].request[s].valid & lane[1 - k].request[s].rank < rank &
+       lane[1 - k].entered then
+      if !exists t: slot_t do
+           lane[1 - k].request[t].valid &
+           lane[1 - k].request[t].rank < lane[1 - k].request[s].rank
+         end then
+        writes[last].late := true;
+        writes[last].against := 1 - k;
+      end;
+    end;
+  end;
+end;
+
+function oldest_of_lane(k: lane_t; rank: rank_t): boolean;
+begin
+  return !exists s: slot_t do
+    lane[k].request[s].valid & lane[k].request[s].rank < rank
+  end;
 end;
 
 procedure clear_stage(var stage: stage_t);
@@ -281,7 +331,22 @@ begin
          isundefined(fetcher[w]) & !other_hits(1 - k, w, other_loses);
 end;
 
--- The other lane holds an older request in TA, TR or HB.
+-- Rank of the request at the port queue output, or LANES*SLOTS for none
+function next_rank(k: lane_t): count_t;
+var rank: count_t;
+begin
+  rank := LANES * SLOTS;
+  for s: slot_t do
+    if lane[k].request[s].valid & lane[k].request[s].place = QUEUED &
+       lane[k].request[s].rank < rank then
+      rank := lane[k].request[s].rank;
+    end;
+  end;
+  return rank;
+end;
+
+-- The other lane holds an older request in TA, TR or HB, or has just
+-- replayed one that is not yet back in TA.
 function older_in_flight(k: lane_t): boolean;
 var rank: rank_t;
     other: lane_t;
@@ -290,7 +355,8 @@ begin
   other := 1 - k;
   return (lane[other].ta.valid & lane[other].request[lane[other].ta.slot].rank < rank) |
          (lane[other].tr.valid & lane[other].request[lane[other].tr.slot].rank < rank) |
-         (lane[other].hb.valid & lane[other].request[lane[other].hb.slot].rank < rank);
+         (lane[other].hb.valid & lane[other].request[lane[other].hb.slot].rank < rank) |
+         (REPLAY_MARKER & lane[other].rewind != STEADY & next_rank(other) < rank);
 end;
 
 -- Pseudo-LRU names the victim when it is eligible, else the other way.
@@ -338,6 +404,10 @@ begin
     clear_stage(lane[k].ta);
     clear_stage(lane[k].tr);
     clear_stage(lane[k].hb);
+    lane[k].rewind := STEADY;
+    lane[k].entered := false;
+    lane[k].waited := 0;
+    lane[k].held := 0;
   end;
   for i: write_index_t do
     writes[i].valid := false;
@@ -345,6 +415,8 @@ begin
     undefine writes[i].tag;
     undefine writes[i].source;
     undefine writes[i].entry;
+    undefine writes[i].late;
+    undefine writes[i].against;
   end;
   write_wait := 0;
   for e: entry_t do
@@ -367,8 +439,31 @@ ruleset first: line_t; second: line_t do
   startstate "start"
   var other: line_t;
       placed: boolean;
+      resident: array [line_t] of boolean;
   begin
     initialise();
+    if START_RESIDENT & LINES != WAYS then
+      error "START_RESIDENT needs as many lines as ways";
+    end;
+    if START_RESIDENT then
+      undefine plru;
+      for w: way_t do
+        tags[w].valid := true;
+        tags[w].dirty := false;
+        tags[w].lock := false;
+      end;
+      for l: line_t do
+        resident[l] := false;
+      end;
+      for w: way_t do
+        for l: line_t do
+          if isundefined(tags[w].line) & !resident[l] then
+            tags[w].line := l;
+            resident[l] := true;
+          end;
+        end;
+      end;
+    end;
     if START_LOCKED then
       other := second;
       for l: line_t do
@@ -416,6 +511,37 @@ begin
   outstanding := outstanding - 1;
 end;
 
+-- Keep each lane's requests in the lowest slots in age order. The slot
+-- numbers carry no meaning, and packing them merges states that differ only
+-- by where a request was placed.
+procedure pack(k: lane_t);
+begin
+  for s: slot_t do
+    if s < SLOTS - 1 then
+      if !lane[k].request[s].valid & lane[k].request[s + 1].valid then
+        lane[k].request[s] := lane[k].request[s + 1];
+        clear_request(lane[k].request[s + 1]);
+        if lane[k].ta.valid & lane[k].ta.slot = s + 1 then
+          lane[k].ta.slot := s;
+        end;
+        if lane[k].tr.valid & lane[k].tr.slot = s + 1 then
+          lane[k].tr.slot := s;
+        end;
+        if lane[k].hb.valid & lane[k].hb.slot = s + 1 then
+          lane[k].hb.slot := s;
+        end;
+        for e: entry_t do
+          if fill[e].state != FILL_FREE & fill[e].uncached then
+            if fill[e].owner = k & fill[e].slot = s + 1 then
+              fill[e].slot := s;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 function misses(outcome: outcome_t): boolean;
 begin
   return outcome = ALLOCATE | outcome = UNCACHED_READ | outcome = UNCACHED_WRITE;
@@ -423,7 +549,7 @@ end;
 
 -- One clock cycle
 
-procedure cycle(loser: lose_t; event: event_t);
+procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
   var
     writing: boolean;
     write: write_t;
@@ -431,8 +557,6 @@ procedure cycle(loser: lose_t; event: event_t);
     outcome: array [lane_t] of outcome_t;
     way: array [lane_t] of way_t;
     lose: array [lane_t] of boolean;
-    fill_back: array [entry_t] of boolean;
-    wb_back: array [entry_t] of boolean;
     before: view_t;
     after: view_t;
     older: lane_t;
@@ -450,13 +574,12 @@ procedure cycle(loser: lose_t; event: event_t);
     taken: boolean;
     free_entry: entry_t;
     found: boolean;
+    in_ta: array [lane_t] of boolean;
+    answered: boolean;
   begin
     for k: lane_t do
       lose[k] := loser = k + 1;
-    end;
-    for e: entry_t do
-      fill_back[e] := event = e + 1;
-      wb_back[e] := event = ENTRIES + e + 1;
+      in_ta[k] := lane[k].ta.valid;
     end;
     before := tags;
     fills_before := fill;
@@ -503,6 +626,13 @@ procedure cycle(loser: lose_t; event: event_t);
         if PENDING_REGISTERS & decision_pending() then
           outcome[k] := REPLAY;
           yielded[k] := true;
+          if oldest_of_lane(k, request.rank) &
+             !exists i: write_index_t do
+               writes[i].valid & writes[i].source = DECISION &
+               !(writes[i].late & writes[i].against = k)
+             end then
+            error "the oldest request is replayed by a younger decision";
+          end;
         elsif takes[k] then
           outcome[k] := TAKE_DATA;
         elsif lane[k].hb.match = FILL_MATCH then
@@ -663,6 +793,8 @@ procedure cycle(loser: lose_t; event: event_t);
       undefine writes[WRITES - 1].tag;
       undefine writes[WRITES - 1].source;
       undefine writes[WRITES - 1].entry;
+      undefine writes[WRITES - 1].late;
+      undefine writes[WRITES - 1].against;
       write_wait := 0;
       if write.source = FILL_WRITE then
         fetcher[write.way] := fill[write.entry].owner;
@@ -718,11 +850,16 @@ procedure cycle(loser: lose_t; event: event_t);
             tag := lane[k].hb.view[way[k]];
             tag.dirty := true;
             enqueue(way[k], tag, DECISION);
+            if START_RESIDENT then
+              mark_late(k, lane[k].request[slot].rank);
+            end;
           end;
-          if hb_op(k) = WRITE then
-            unsaved[way[k]] := true;
+          if !START_RESIDENT then
+            if hb_op(k) = WRITE then
+              unsaved[way[k]] := true;
+            end;
+            plru := other_way(way[k]);
           end;
-          plru := other_way(way[k]);
           answer(k, slot);
         case ALLOCATE:
           found := false;
@@ -839,7 +976,9 @@ procedure cycle(loser: lose_t; event: event_t);
               end;
             end;
           end;
-          if writing then
+          if lane[k].hb.match != NO_MATCH then
+            undefine lane[k].hb.view;
+          elsif writing then
             lane[k].hb.view[write.way] := write.tag;
           end;
           clear_stage(lane[k].tr);
@@ -857,9 +996,22 @@ procedure cycle(loser: lose_t; event: event_t);
       end;
     end;
 
+    -- Track each lane's replay marker
+    if REPLAY_MARKER then
+      for k: lane_t do
+        if outcome[k] = REPLAY then
+          lane[k].rewind := REPLAYED;
+        elsif lane[k].rewind = REPLAYED then
+          lane[k].rewind := RETURNING;
+        elsif in_ta[k] then
+          lane[k].rewind := STEADY;
+        end;
+      end;
+    end;
+
     -- Issue the oldest queued request of each lane into TA
     for k: lane_t do
-      if !lane[k].ta.valid &
+      if !lane[k].ta.valid & outcome[k] != REPLAY &
          !exists s: slot_t do lane[k].request[s].valid & lane[k].request[s].place = PARKED end then
         taken := false;
         oldest := LANES * SLOTS;
@@ -871,6 +1023,13 @@ procedure cycle(loser: lose_t; event: event_t);
             taken := true;
           end;
         end;
+
+        -- A write does not enter TA on port 0 while a tag write waits.
+        if taken & WRITES_YIELD_PORT0 & k != parity & writes[0].valid then
+          if lane[k].request[chosen].op = WRITE then
+            taken := false;
+          end;
+        end;
         if taken then
           lane[k].request[chosen].place := IN_PIPE;
           lane[k].ta.valid := true;
@@ -879,6 +1038,64 @@ procedure cycle(loser: lose_t; event: event_t);
       end;
     end;
 
+    -- Count the wait of the oldest request of each port
+    if START_RESIDENT then
+      for k: lane_t do
+        if outcome[k] = HOLD then
+          lane[k].held := lane[k].held + 1;
+        else
+          lane[k].held := 0;
+        end;
+        if outcome[k] = HIT | outcome[k] = DIRTY_SET then
+          if exists s: slot_t do lane[k].request[s].valid end then
+            lane[k].waited := 1;
+          else
+            lane[k].waited := 0;
+          end;
+        elsif (exists s: slot_t do lane[k].request[s].valid end) &
+              lane[k].waited <= WAIT_BOUND then
+          lane[k].waited := lane[k].waited + 1;
+        end;
+      end;
+    end;
+
+    -- Note whether the oldest request of each lane has entered TA
+    if START_RESIDENT then
+      for k: lane_t do
+        answered := outcome[k] = HIT | outcome[k] = DIRTY_SET;
+        oldest := LANES * SLOTS;
+        for s: slot_t do
+          if lane[k].request[s].valid & lane[k].request[s].rank < oldest then
+            oldest := lane[k].request[s].rank;
+            chosen := s;
+          end;
+        end;
+        if oldest = LANES * SLOTS | answered then
+          lane[k].entered := false;
+        end;
+        if oldest < LANES * SLOTS then
+          if lane[k].request[chosen].place = IN_PIPE then
+            lane[k].entered := true;
+          end;
+        end;
+
+        -- Drop the marks that belonged to an answered request
+        if !lane[k].entered | answered then
+          for i: write_index_t do
+            if writes[i].valid then
+              if writes[i].late & writes[i].against = k then
+                writes[i].late := false;
+                undefine writes[i].against;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    for k: lane_t do
+      pack(k);
+    end;
     parity := 1 - parity;
 end;
 
@@ -906,47 +1123,111 @@ begin
          exists s: slot_t do !lane[k].request[s].valid end;
 end;
 
-function inputs_ok(loser: lose_t; event: event_t): boolean;
+function loser_ok(loser: lose_t): boolean;
 begin
   if loser != 0 then
-    if !hb_hits(loser - 1) then
+    if !BANK_LOSSES | !hb_hits(loser - 1) then
+      return false;
+    end;
+    if START_RESIDENT & lane[loser - 1].held = BANK_WAIT then
       return false;
     end;
   end;
-  if event = 0 then
-    return true;
-  elsif event <= ENTRIES then
-    return fill[event - 1].state = FILL_OUT;
+  return true;
+end;
+
+function reply_ok(reply: reply_t; e: entry_t): boolean;
+begin
+  if reply = FILL_DATA then
+    return fill[e].state = FILL_OUT;
   else
-    return wb[event - ENTRIES - 1].busy;
+    return wb[e].busy;
   end;
 end;
 
-ruleset loser: lose_t; event: event_t do
+-- Clock with or without a memory response, and up to two arrivals
+
+procedure respond(loser: lose_t; reply: reply_t; e: entry_t);
+var fill_back: replies_t;
+    wb_back: replies_t;
+begin
+  for f: entry_t do
+    fill_back[f] := false;
+    wb_back[f] := false;
+  end;
+  if reply = FILL_DATA then
+    fill_back[e] := true;
+  else
+    wb_back[e] := true;
+  end;
+  cycle(loser, fill_back, wb_back);
+end;
+
+procedure quiet(loser: lose_t);
+var none: replies_t;
+begin
+  for f: entry_t do
+    none[f] := false;
+  end;
+  cycle(loser, none, none);
+end;
+
+ruleset loser: lose_t do
   rule "clock"
-    inputs_ok(loser, event)
+    loser_ok(loser)
   ==>
   begin
-    cycle(loser, event);
+    quiet(loser);
   end;
 end;
 
-ruleset k: lane_t; o: op_t; l: line_t; loser: lose_t; event: event_t do
-  rule "clock, one request arrives"
-    slot_free(k) & inputs_ok(loser, event)
+ruleset loser: lose_t; reply: reply_t; e: entry_t do
+  rule "clock, memory responds"
+    loser_ok(loser) & reply_ok(reply, e)
   ==>
   begin
-    cycle(loser, event);
+    respond(loser, reply, e);
+  end;
+end;
+
+ruleset k: lane_t; o: op_t; l: line_t; loser: lose_t do
+  rule "clock, one request arrives"
+    slot_free(k) & loser_ok(loser)
+  ==>
+  begin
+    quiet(loser);
     arrive(k, o, l);
   end;
 end;
 
-ruleset o0: op_t; l0: line_t; o1: op_t; l1: line_t; loser: lose_t; event: event_t do
-  rule "clock, two requests arrive"
-    outstanding + 2 <= REQUESTS & slot_free(0) & slot_free(1) & inputs_ok(loser, event)
+ruleset k: lane_t; o: op_t; l: line_t; loser: lose_t; reply: reply_t; e: entry_t do
+  rule "clock, memory responds, one request arrives"
+    slot_free(k) & loser_ok(loser) & reply_ok(reply, e)
   ==>
   begin
-    cycle(loser, event);
+    respond(loser, reply, e);
+    arrive(k, o, l);
+  end;
+end;
+
+ruleset o0: op_t; l0: line_t; o1: op_t; l1: line_t; loser: lose_t do
+  rule "clock, two requests arrive"
+    outstanding + 2 <= REQUESTS & slot_free(0) & slot_free(1) & loser_ok(loser)
+  ==>
+  begin
+    quiet(loser);
+    arrive(0, o0, l0);
+    arrive(1, o1, l1);
+  end;
+end;
+
+ruleset o0: op_t; l0: line_t; o1: op_t; l1: line_t; loser: lose_t; reply: reply_t; e: entry_t do
+  rule "clock, memory responds, two requests arrive"
+    outstanding + 2 <= REQUESTS & slot_free(0) & slot_free(1) & loser_ok(loser) &
+    reply_ok(reply, e)
+  ==>
+  begin
+    respond(loser, reply, e);
     arrive(0, o0, l0);
     arrive(1, o1, l1);
   end;
@@ -981,6 +1262,11 @@ invariant "no request is parked on a retired entry"
     (lane[k].request[s].park_fill & fill[lane[k].request[s].park_entry].state != FILL_FREE) |
     (!lane[k].request[s].park_fill & wb[lane[k].request[s].park_entry].busy)
   end end;
+
+-- Wait bound
+
+invariant "the oldest request of a port is answered within the wait bound"
+  forall k: lane_t do lane[k].waited <= WAIT_BOUND end;
 
 -- Progress
 
