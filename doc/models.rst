@@ -29,7 +29,9 @@ You need the ``rumur`` package (Debian) and a C compiler. Then run::
 
 Both targets work in ``build/model``. For each configuration they write the
 model with its constants set, generate the checker with ``rumur --threads 4``,
-compile it with ``-O2 -mcx16`` and run it. ``make model`` prints the state count
+compile it with ``-O2 -mcx16`` and run it. The passing runs add
+``--scalarset-schedules off``, which saves about a tenth of the run time and
+only makes a trace harder to read. ``make model`` prints the state count
 and the time of each run and fails if a checker reports an error, a violated
 property or a run longer than 300 s. ``make model-counterexamples`` fails if a
 model with a fix switched off does not report the expected error. Neither runs
@@ -38,9 +40,9 @@ in CI.
 A failing run leaves its trace in ``build/model/NAME/NAME.log``. The trace
 shows every rule fired with the variables that it changed. In the pipeline
 model each ``clock`` rule is one cycle, and its parameters give the lane that
-lost bank arbitration (``loser``, 0 for none) and the memory response of that
-cycle (``event``: 0 none, 1 and 2 the last R beat of fill entry 0 or 1, 3 and 4
-the B of writeback entry 0 or 1).
+lost bank arbitration (``loser``, 0 for none) and, in the rules named
+``memory responds``, the memory response of that cycle (``reply``: the last R
+beat of fill entry ``e`` or the B of writeback entry ``e``).
 
 Every fix is a constant at the top of its model, so you can switch one off by
 hand, as ``make model-counterexamples`` does.
@@ -140,7 +142,12 @@ What it holds
      - Per lane, up to two requests of its core with their age rank, and the
        TA, TR and HB registers. TR and HB hold the lane's copy of the tag
        entries and HB holds the result of the TR compare against the fill and
-       writeback entries.
+       writeback entries. The requests are kept in age order in the lowest
+       slots, so that states do not differ by slot numbers alone.
+   * - Replay marker
+     - Per lane, ``replayed`` in the cycle after a replay from HB and
+       ``returning`` from then until the replayed request is in TA again
+       (switch ``REPLAY_MARKER``).
    * - Tag write queue
      - Three entries, each a victim invalidation or dirty set (a pending
        decision) or a fill's tag write. The head takes port 0 when the lane on
@@ -166,11 +173,25 @@ hit, dirty set, allocate, uncached read, uncached write, or take uncached data.
 The model then applies the age rules, lands the tag write of the cycle,
 forwards it into TR and HB (and into the lane whose TA read met it), moves the
 lanes on, squashes where needed and issues the oldest queued request of each
-lane into TA. The TR compare uses the entry table of its own cycle, so an entry
+lane into TA. A lane that replays issues nothing in the next cycle, because
+its port queue rewinds, so the replayed request enters TA two cycles after
+its HB cycle at the earliest. A core write does not enter TA on port 0 while
+a tag write waits. It stays at the port queue output, and the tag write takes
+the port. The TR compare uses the entry table of its own cycle, so an entry
 that HB allocates in that cycle is not seen. Requests arrive at the end of a
 cycle, up to three outstanding in all. At most one memory response arrives per
 cycle, and at most one lane loses bank arbitration per cycle, and only a lane
-that hits.
+that hits. With every line resident (``START_RESIDENT``) a lane loses at most
+two cycles in a row, which is the arbiter's bound while no fill is in flight.
+
+The replay marker adds to the age rule. A set-changing decision of lane B is
+also not taken while lane A is marked and the request that the marker
+follows is older. In the ``replayed`` cycle that request is the one just sent
+back from HB. In the ``returning`` cycles it is the request at the port
+queue output, which is the replayed request until it enters TA and the next
+request of the port in its TA cycle, as the marker's registers give it. The
+model has one set, so the set compares always match, and it has no window
+access and no allocation queue, so the exceptions for them never apply.
 
 Checks
 ------
@@ -186,6 +207,13 @@ Checks
 - Lost wake-up: no request is parked on an entry that has retired.
 - Bounded progress: the oldest request may yield (replay for a pending
   decision or lose a same-cycle decision) at most three times in a row.
+- Replays of the oldest request: with every line resident, the oldest request
+  of a port may be replayed for a pending tag write only if some pending
+  write was queued before that request first entered TA, or was decided by
+  an older request. A write decided by a younger request of the other port
+  after that entry is an error.
+- Wait bound: with every line resident, the oldest request of each port is
+  answered within ``WAIT_BOUND`` cycles (see Wait bound).
 - Deadlock: in the smaller ``pipeline_progress`` configuration, every request
   of each lane can still finish from every state (``liveness``).
 
@@ -197,19 +225,102 @@ Sizes
 -----
 
 - ``pipeline``: three lines (eviction needs a third line with two ways), three
-  outstanding requests, empty tags at the start, no liveness proof. At this
-  size the liveness proof of rumur would take over 30 minutes (estimated from
-  its rate on the first attempt, which was stopped).
+  outstanding requests, empty tags at the start, no bank losses and no
+  liveness proof. At this size the liveness proof of rumur would take over 30
+  minutes (estimated from its rate on the first attempt, which was stopped).
 - ``pipeline_locked``: as ``pipeline``, but both ways start with locked lines,
   so the third line takes the uncached path and the other two always hit.
-- ``pipeline_progress``: as ``pipeline`` with two outstanding requests and
-  the liveness proof.
+- ``pipeline_progress``: as ``pipeline`` with two outstanding requests, bank
+  losses in any cycle and the liveness proof.
+- ``pipeline_wait``: two lines, both resident and clean from the start, three
+  outstanding requests and bank losses of up to two cycles in a row. Every
+  request hits and no fill or writeback is ever in flight, which is the
+  condition of the wait bound. The run checks the wait bound and the replays
+  of the oldest request.
+
+``pipeline`` and ``pipeline_locked`` leave bank losses out
+(``BANK_LOSSES`` false). With losses, three requests and the replay marker,
+``pipeline`` took 203 s and 3.0 million states, too close to the limit.
+Losses are checked with misses at two requests in ``pipeline_progress``, and
+with three requests in ``pipeline_wait``, where every request hits.
+
+Wait bound
+----------
+
+The specification bounds the wait of the oldest request R of a port while
+every request in flight hits and no fill, writeback, maintenance step or
+conversion is in flight. ``pipeline_wait`` holds that condition in every
+state, because both ways start with the model's two lines. The wait counts
+from the later of R's acceptance (cycle 0, in Q) and the response to the
+previous request of its port, and in the model a request is answered in its
+HB cycle. An uncontended request is therefore answered in cycle 3.
+
+The bound is derived from the model's sizes as the specification derives
+its bound for the design. The model differs from the design in three points
+that change the terms. A decision's tag write is queued at the end of its HB
+cycle and can be written in the next cycle, because the model has no stage
+register. The model answers in HB, so the four cycles to the response drop
+out. The model has no hold-out of core writes in Q, and its three-entry queue
+always has room for the two writes that can occur, so a write never waits for
+room.
+
+Tag writes come only from write hits to clean lines, and each of the two ways
+can be set dirty once, so at most two writes are queued at any time. The head
+of the queue is written within five cycles. After a replay in HB at cycle
+*t* the lane is idle at *t* + 1 and the request is in TA at *t* + 2 and in HB
+at *t* + 4, one cycle later for a write that leaves port 0 to a waiting tag
+write. R can have at most two older requests in the other lane, since three
+requests are outstanding in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Term
+     - Read
+     - Write
+   * - R enters TA (a write may leave port 0 for one cycle)
+     - 1
+     - 2
+   * - Writes queued at that point, 2 x 5
+     - 10
+     - 10
+   * - Older requests of the other port, 2 x (5 to come round to HB, 2 for
+       banks, 5 at the head of the queue)
+     - 24
+     - 24
+   * - R passes HB after the last write (replay, idle cycle, TA, TR, HB)
+     - 4
+     - 4
+   * - Banks at R's last pass
+     - 2
+     - 2
+   * - Total
+     - 41
+     - 42
+
+``WAIT_BOUND`` is the larger figure, 42, and the invariant holds the counter
+of each lane to it. The model does not reach it. The longest wait in
+``pipeline_wait`` is 19 or 20 cycles (the run with a bound of 18 fails and the
+run with a bound of 20 passes), in a trace where R is a write of core 1 behind
+two older writes of core 0 that lose their banks. The sum is far from tight
+because it counts four writes where only two can occur.
+
+With the marker switched off the longest wait is no longer, since the run
+with a bound of 19 passes. With two ways only two writes occur at all, and a
+younger write in R's replay window takes the place of a queued or older one.
+The specification's term for the younger writes (3 x 36 cycles) needs the
+further ways and the deeper queue of the design. The model therefore shows
+the marker's effect through the check on the replays of the oldest request,
+which MC-9 fails, and the wait bound stays a check that holds in both cases.
 
 Results
 =======
 
-Both targets were run on the shared 15-core machine with four checker threads
-per run and other jobs running beside them.
+Both targets were run in the model run of the replay marker on the shared
+15-core machine, with four checker threads per run and other jobs beside
+them (a placement, three routing jobs and a testbench build, load average 10
+to 14).
 
 .. list-table:: ``make model``
    :header-rows: 1
@@ -229,29 +340,35 @@ per run and other jobs running beside them.
      - ``LINES`` 2, ``MAINT_COMMANDS`` 2
      - 832,057
      - 3,930,428
-     - 51
+     - 71
    * - ``pipeline``
-     - none
-     - 5,876,706
-     - 26,135,466
-     - 251
+     - ``BANK_LOSSES`` false
+     - 2,310,317
+     - 6,918,977
+     - 148
    * - ``pipeline_locked``
-     - ``START_LOCKED``
-     - 4,555,272
-     - 21,377,562
-     - 201
+     - ``START_LOCKED``, ``BANK_LOSSES`` false
+     - 1,898,264
+     - 6,223,212
+     - 120
    * - ``pipeline_progress``
      - ``REQUESTS`` 2, ``PROVE_PROGRESS``
-     - 153,868
-     - 494,718
-     - 23
+     - 106,016
+     - 319,992
+     - 37
+   * - ``pipeline_wait``
+     - ``LINES`` 2, ``START_RESIDENT``
+     - 1,944,724
+     - 6,429,304
+     - 109
 
-All five report no error. The ``pipeline`` run is the one close to the
-300 s limit. It took between 243 s and 259 s in four runs of the same model,
-depending on the load of the machine. If it passes the limit on a busier
-machine, lower ``REQUESTS`` or raise ``MODEL_TIME_LIMIT`` for that run, and
-record which. In run r19's session it took 309 s beside a bench build and passed
-with ``MODEL_TIME_LIMIT=900``.
+All six report no error, and the whole target took about 9 minutes with
+compilation. Before the cut, ``pipeline`` needed 5,876,706 states and took
+243 s to 309 s, so it could pass the 300 s limit on a busy machine. Packing
+the requests of each lane in age order and taking the entries as a scalarset
+brought it to 3.0 million states with the replay marker, and leaving bank
+losses out to 2.3 million. With bank losses kept, the 3.0 million states took
+203 s on the same machine at a load of about 6, which left too little margin.
 
 .. list-table:: ``make model-counterexamples``
    :header-rows: 1
@@ -265,57 +382,62 @@ with ``MODEL_TIME_LIMIT=900``.
      - ``PENDING_REGISTERS`` false
      - dirty victim dropped, an acknowledged write is lost (or second fill
        for one line, or line allocated while it is in a way)
-     - 65,704
+     - 62,387
    * - DR-3
      - ``WAKE_COMPARE`` false
      - no request is parked on a retired entry
-     - 2,299
+     - 845
    * - SR-3
      - ``OLDER_DECISION_STANDS`` and ``AGE_ORDERED_DECISIONS`` false
      - the oldest request keeps yielding to other decisions
-     - 922,598
+     - 1,287,405
    * - MC-1
      - ``LINES`` 2, ``MAINT_COMMANDS`` 2, ``MARK_FOLLOWS_TAG`` false
      - deadlock
-     - 174,803
+     - 179,152
    * - MC-2
      - ``LINES`` 4, ``MEMORY_ERRORS`` false, ``ALLOCATE_IN_AGE_ORDER``
        false
      - a lookup waiting to allocate was bypassed again
-     - 24,065
+     - 25,411
    * - MC-3
      - ``MAINT_COMMANDS`` 1, ``MEMORY_ERRORS`` false,
        ``SET_WALK_HOLDS_SET`` false
      - a set walk waiting for entries saw new entries again
-     - 186,821
+     - 188,195
    * - MC-4
      - ``LINES`` 2, ``MAINT_COMMANDS`` 2, ``HITS_PARK_ON_WRITEBACK``
        false
      - at most one writeback entry per line (or memory is current when no
        dirty copy exists)
-     - 51,280
+     - 49,823
    * - MC-5
      - ``FORWARD_INTO_TA`` false
      - line allocated while it is in a way (or dirty victim dropped)
-     - 333,958
+     - 258,226
    * - MC-6
      - ``SQUASH_ON_REPLAY`` false
      - response overtakes an older request of its port
-     - 20,880
+     - 19,913
    * - MC-7
      - ``AGE_ORDERED_DECISIONS`` false
      - the oldest request keeps yielding to other decisions
-     - 5,196,416
+     - 2,430,019
    * - MC-8
      - ``START_LOCKED`` true, ``ALLOCATIONS_SEEN_IN_HB`` false
      - second fill for one line (or second writeback for one line)
-     - 72,892
+     - 38,363
+   * - MC-9
+     - ``LINES`` 2, ``START_RESIDENT`` true, ``REPLAY_MARKER`` false
+     - the oldest request is replayed by a younger decision
+     - 543,212
 
 The checker's four threads decide which error is found first, so some runs
 report the one in parentheses, which comes from the same gap. The target
 accepts either. Every one of these fails within a few seconds except SR-3
-(21 s) and MC-7 (178 s), and the whole target takes about 7 minutes with
-compilation.
+(64 s), MC-9 (18 s) and MC-7 (140 s), and the whole target took about 17
+minutes with compilation on the loaded machine. The MC-9 trace is 11 cycles
+long.
 
 What the models leave out
 =========================
@@ -345,7 +467,20 @@ The pipeline model leaves out:
   cycle and more than one lane losing bank arbitration per cycle. A lane that
   hits may lose arbitration in any cycle, which allows more than the
   age-ordered arbiter does.
-- The liveness proof at three requests (see Sizes).
+- The liveness proof at three requests, and bank losses at three requests
+  while misses are in flight (see Sizes).
+- The stage register of tag writes, the hold-out of core writes in Q while
+  more than three tag writes are queued or staged, the room check for a
+  decision's tag write, and the rule that a lane that held in HB issues
+  nothing in the next cycle. A write therefore waits at the port queue output
+  only to leave port 0 to a waiting tag write.
+- For the replay marker, the allocation queue and window accesses, whose
+  exceptions never apply here, a maintenance step in HB, and a reset of
+  ``clk_l2`` during a replay.
+- The wait bound with misses, fills or writebacks in flight, where the
+  specification gives no bound, and with more than two ways, so the younger
+  writes that the marker keeps out cannot make the wait longer here (see
+  Wait bound).
 
 Neither model has more than one set. Every forwarding, pending and age match
 therefore matches in the models, and the set compares themselves are left to
@@ -544,6 +679,48 @@ write answered first and those of the second AW the other write's, at most one
 transaction of C may be outstanding, and memory must then hold the bytes of
 both writes.
 
+MC-9 A younger decision replays the oldest request after its replay
+--------------------------------------------------------------------
+
+After a replay from HB the oldest request is in no stage for one or two
+cycles (the port queue rewinds, and a write may wait at the queue output),
+so the age rule of MC-7 does not see it. A younger write of the other core
+can set dirty in that window, and its tag write replays the oldest request
+again when it comes back to HB. Trace (``pipeline_wait`` without the replay
+marker, cycles counted from core 0's first request in Q): A and B are
+resident and clean.
+
+- Cycle 1: core 0 writes A. Cycle 2: core 0 reads A. Cycle 3: core 1 writes
+  B.
+- Cycle 4: core 0's write of A sets dirty in HB and is answered.
+- Cycle 5: core 0's read of A, now the oldest request of its port, finds the
+  dirty set of A pending in HB and is replayed. That tag write is done in the
+  same cycle.
+- Cycle 6: core 0's port queue is idle after the rewind. Core 1's write of B
+  sets dirty in HB, since nothing of core 0 is in TA, TR or HB, and is
+  answered. Core 1 then reads A, accepted in cycle 7.
+- Cycles 7 and 8: core 0's read and then core 1's read are in TA on port 0,
+  so B's tag write waits at the head of the queue.
+- Cycle 9: core 0's read of A is in HB, B's tag write is still queued, and
+  the read is replayed a second time, by the younger decision of cycle 6.
+
+The run stops there with "the oldest request is replayed by a younger
+decision". In the design the window also covers the cycles in which a core
+write waits at the queue output, and up to three such writes add 3 x 36
+cycles to the wait bound. Fix: the replay marker of each lane, which makes
+the age rule count the replayed request in the cycle after the replay from
+the HB registers and then at the port queue output until it enters TA.
+With it, core 1's write of B replays in cycle 6 and is answered after core 0's
+read.
+
+Testbench case MC-9: ``RAM_WAYS`` = 2. Read A and B, so both are cached in
+set 0x23, and wait until the port is idle. Core 0 writes A and reads A in the
+next cycle. Core 1 writes B *n* cycles after core 0's write and reads A one
+cycle after that, for every *n* from 2 to 10, one run each, so that the write
+of B is always younger than the read. In every run core 1's response to the
+write of B must come after core 0's response to the read of A, and the read
+must return core 0's data.
+
 Plan mechanisms confirmed
 -------------------------
 
@@ -603,8 +780,9 @@ The models had to fix these points, and the RTL must follow them.
      - A read of a row that the other port writes in the same cycle returns
        the old entry.
    * - C-10
-     - A replay enters TA in the next cycle. Requests woken by a fill enter TA
-       in the cycle after the fill's tag write.
+     - A replay enters TA two cycles after its HB cycle, since the port queue
+       is idle for one cycle after the rewind. Requests woken by a fill enter
+       TA in the cycle after the fill's tag write.
    * - C-11
      - Fill and writeback entries are taken lowest index first. The victim is
        the pseudo-LRU way if it is eligible, else another eligible way.
