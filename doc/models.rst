@@ -301,8 +301,8 @@ requests are outstanding in all.
 
 ``WAIT_BOUND`` is the larger figure, 42, and the invariant holds the counter
 of each lane to it. The model does not reach it. The longest wait in
-``pipeline_wait`` is 19 or 20 cycles (the run with a bound of 18 fails and the
-run with a bound of 20 passes), in a trace where R is a write of core 1 behind
+``pipeline_wait`` is 19 cycles (the run with a bound of 18 fails and the run
+with a bound of 19 passes), in a trace where R is a write of core 1 behind
 two older writes of core 0 that lose their banks. The sum is far from tight
 because it counts four writes where only two can occur.
 
