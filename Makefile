@@ -124,11 +124,14 @@ eco-view-checks: eco-views eco-synth
 # Own checks of the ECO layout, as for the release, the simulations in the patched copy
 # The floorplan and scan check reads the placed design, which the ECO does not change, and the tag
 # write queue proof reads the tag store, which the patch does not touch, so both stand for both.
+# The ECO's own insertion delay target may fail only while signoff/pending lists it.
 .PHONY: eco-checks
 eco-checks: eco-views
 	status=0; \
 	$(MAKE) trunk-check VIEW_DEF=$(ECO_FLOW_DIR)/l2c_final.def || status=1; \
 	$(MAKE) clock-check $(ECO_VIEW_SETTINGS) || status=1; \
+	$(MAKE) clock-check $(ECO_VIEW_SETTINGS) CHECK_LIMITS=eco/replay_age/clock_target.tcl \
+	    || grep -q '^eco_insertion_delay ' signoff/pending || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/views/l2c.v SCAN_DIR=$(ECO_DIR)/scan || status=1; \
 	$(MAKE) -C $(ECO_SRC) reset-x gate-workload BUILD=$(abspath $(ECO_DIR))/checks \
 	    GATE_NETLIST=$(abspath $(ECO_DIR))/views/l2c.v || status=1; \
@@ -345,6 +348,8 @@ signoff-early: $(BUILD)/flow/l2c_placed.def
 # Continuous integration
 check: kit
 	signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) eco-source
+	signoff run signoff/l2c_replay_age.toml --only lock,design,bench,mutants
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) floorplan-check
