@@ -404,7 +404,11 @@ foreach round {1 2 3 4 5} {
     write_def $trunk_def
     file delete $trunk_list
     catch {exec $::env(PYTHON) scripts/check_trunks.py --def $trunk_def {*}$trunk_lefs --list $trunk_list} result
-    puts "eco_replay_age: [lindex [lsearch -all -inline [split $result "\n"] {check_trunks: [0-9]*}] end]"
+    set summary [lindex [lsearch -all -inline -regexp [split $result "\n"] {^check_trunks: [0-9]+ segments}] end]
+    if {$summary eq ""} {
+        error "eco_replay_age: the trunk check did not finish: [string range $result 0 400]"
+    }
+    puts "eco_replay_age: $summary"
     set reroute {}
     if {[file exists $trunk_list]} {
         set channel [open $trunk_list]

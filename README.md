@@ -113,9 +113,13 @@ tools described in `tools/README.rst`. Make `build/` a link to a scratch folder 
 | `make tag-queue-proof` | the proof that the tag write queue never holds more than its entries |
 | `make dma-queue-equiv` | the proof that a change to the free entry of the DMA bank queue is not seen at the ports |
 | `make view-checks` | checks of the hand-off views, and `make view-checks-fails` on their bad inputs |
-| `make signoff` | the whole flow, every check of the sign-off command and the own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make eco` | the ECO stage on the release 1.0 database, `build/eco/replay_age/flow/l2c_final.def` |
+| `make eco-views` | the views of the ECO layout under `build/eco/replay_age/views` |
+| `make eco-checks` | the own checks of the ECO layout, its view checks and the replay gap case on the release RTL |
+| `make signoff` | both layouts, every check of the sign-off command on both configurations and the own checks of both (`SIGNOFF_FLAGS=--record` or `--release`) |
 
-`make check` runs `signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage`, synthesis,
+`make check` runs `signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage`, the same
+with `lock,design,bench,mutants` on the patched copy of the ECO (`signoff/l2c_replay_age.toml`), synthesis,
 the flow through global placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check of the
 placed design, the equivalence check of the placed netlist against the RTL,
@@ -132,6 +136,7 @@ with its failing case, and the bad inputs of the view checks that need no layout
 | `constraints/` | the constraints of the `func` and `shift` modes |
 | `flow/`, `scripts/` | the layout scripts and the project's own checks |
 | `tools/` | everything that names the team's EDA tools |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | the ECO replay_age: its RTL and testbench patches, its marker cells and the points that they join |
+| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, models and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
