@@ -39,7 +39,7 @@ $(ECO_FLOW_DIR)/l2c_final.def $(ECO_FLOW_DIR)/11_finish.odb &: $(call src,flow/e
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	@echo "flow: eco_replay_age started"
 	@start=$$(date +%s); \
-	$(BACKEND_ENV) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(BUILD)/flow/11_finish.odb \
+	$(BACKEND_ENV) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(BUILD)/flow/11_finish.odb PYTHON=$(PYTHON) \
 	    ECO_CONNECTIONS=$(ECO_LOCATE_DIR)/connections.tsv ECO_CLOCK_MENDS=$(ECO_LOCATE_DIR)/clock_mends.tsv \
 	    $(PNR) -exit flow/eco_replay_age.tcl \
 	    > $(ECO_FLOW_DIR)/logs/eco_replay_age.log 2>&1 \
