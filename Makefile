@@ -121,6 +121,18 @@ eco-views: $(ECO_FLOW_DIR)/l2c_final.def $(ECO_FLOW_DIR)/l2c.gds
 eco-view-checks: eco-views eco-synth
 	$(MAKE) view-checks $(ECO_VIEW_SETTINGS)
 
+# Pictures of the ECO layout and of its clock tree
+.PHONY: eco-images
+eco-images: $(ECO_FLOW_DIR)/l2c_final.png $(ECO_FLOW_DIR)/l2c_final_clock.png
+
+$(ECO_FLOW_DIR)/l2c_final.png: $(call src,flow/image.tcl) $(ECO_FLOW_DIR)/l2c_final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FLOW_DIR)/l2c_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 \
+	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(ECO_FLOW_DIR)/logs/final_image.log 2>&1
+
+$(ECO_FLOW_DIR)/l2c_final_clock.png: $(call src,flow/image.tcl) $(ECO_FLOW_DIR)/l2c_final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FLOW_DIR)/l2c_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 IMAGE_CLOCK=1 \
+	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(ECO_FLOW_DIR)/logs/final_clock_image.log 2>&1
+
 # Own checks of the ECO layout, as for the release, the simulations in the patched copy
 # The floorplan and scan check reads the placed design, which the ECO does not change, and the tag
 # write queue proof reads the tag store, which the patch does not touch, so both stand for both.
