@@ -16,11 +16,16 @@ places the new cells and repairs their nets, and fills again, so placement and b
 sinks to one clk_l2 leaf, so the clock tree changes; ports, pins, pin order and outline are kept, so the chip's \
 abstract of release 1.0 stays valid"""
 
-# Planned size of the ECO: about 100 marker cells, 2 joining gates and inverters, and the buffers of the
-# repairs on the marker's wires
+# Planned size of the ECO: about 100 marker cells, 2 joining gates and inverters, 20 copies of local
+# clock gates and the buffers of the repairs on the new wires; the 38 leaf buffers behind late local
+# gates are removed
 [[goal]]
 figure = "cells_added"
 max = 800
+
+[[goal]]
+figure = "cells_removed"
+max = 40
 
 # The interface's bound for the oldest read under contention
 [[goal]]

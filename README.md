@@ -93,6 +93,40 @@ gave SIGNOFF PASS with 20 of 20 control mutants caught, renewed `runs/signoff.cs
 same DEF byte for byte (see `runs/r20_survivor_cases.rst`). The hand-off views are the release's,
 with a GDS that differs only in its date stamps.
 
+## Release 1.1 (ECO replay_age, in progress)
+
+Release 1.1 cuts the wait bound of a port's oldest request under contention from 207 to 99 cycles
+for a read and from 205 to 97 cycles for a write (design review CR-3). A replay marker keeps a
+request that HB sent back to its queue in sight of the age rule until it enters TA again, so a
+younger request of the other core can no longer replay it in that time. The specification
+derives the new bounds, the pipeline model checks the marker at its size, and every bench run of
+the patched testbench asserts them. Its replay gap case fails on the release 1.0 RTL (`make
+eco-replay-gap-fails`).
+
+The change is a functional ECO on the routed database of release 1.0. The RTL and testbench of
+the release stay as they are, and the ECO's changes are patches in `eco/replay_age/`, which make
+applies to a copy under `build/eco/replay_age/src`. The ECO stage (`flow/eco_replay_age.tcl`)
+finds the nets that the new cells join by simulating the release netlist and the RTL from the same
+register values, adds about 100 cells and 4 scan flags, repairs, routes the touched nets again,
+mends the latest clock branches and fills the rows again. Its own sign-off configuration,
+`signoff/l2c_replay_age.toml`, starts from release 1.0's routed DEF and keeps its ports, pins,
+pin order and outline.
+
+| Target of the ECO | Goal | Measured | Run |
+|---|---|---|---|
+| Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r21 |
+| Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails` |
+| Cells added by the ECO | at most 800 | 712 | r22 trial |
+| clk_l2 insertion delay | at most 3.40 ns | 3.412 ns (missed, see below) | r22 trial |
+| clk_l2 skew | at most 0.6 ns | 0.390 ns | r22 trial |
+
+Run r21 gave the first ECO layout, without the clock mends and with the release testbench, a whole
+run of the sign-off command: 29 checks passed, among them every timing, DRC and LVS check, and only
+the record check failed, because the configuration had no recorded figures yet (see
+`runs/r21_replay_age_first.rst`). The insertion delay target was missed after four attempts,
+recorded in `runs/r22_clock_mends.rst`, and stays in `signoff/pending`. Release 1.1 is not yet
+signed off or tagged.
+
 ## Using the repository
 
 You need the installed sky130A kit (`$PDK_ROOT`), the sign-off command `signoff`, Python 3,
@@ -119,13 +153,15 @@ tools described in `tools/README.rst`. Make `build/` a link to a scratch folder 
 | `make signoff` | both layouts, every check of the sign-off command on both configurations and the own checks of both (`SIGNOFF_FLAGS=--record` or `--release`) |
 
 `make check` runs `signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage`, the same
-with `lock,design,bench,mutants` on the patched copy of the ECO (`signoff/l2c_replay_age.toml`), synthesis,
+with `lock,design,bench` on the patched copy of the ECO (`signoff/l2c_replay_age.toml`), synthesis,
 the flow through global placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check of the
 placed design, the equivalence check of the placed netlist against the RTL,
 `signoff run --early` on the placed design, the four-state reset check, the proof of the tag
 write queue bound with its failing case, the DMA bank queue proof with its failing case, the scan shift simulation of the placed netlist
-with its failing case, and the bad inputs of the view checks that need no layout.
+with its failing case, and the bad inputs of the view checks that need no layout. The ECO's
+mutants run in `make signoff` only: with them CI took 1,411 s in a rehearsal, against its aim of
+20 minutes.
 
 ## Where things are
 
