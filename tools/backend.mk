@@ -46,6 +46,7 @@ gds: $(BUILD)/flow/l2c.gds
 VIEW_DEF ?= $(BUILD)/flow/l2c_final.def
 VIEW_GDS ?= $(BUILD)/flow/l2c.gds
 VIEWS_DIR ?= $(BUILD)/views
+VIEW_LOG_TAG ?=
 ifeq ($(VIEW_DEF),$(BUILD)/flow/l2c_final.def)
 VIEW_LAYOUT ?= $(FLOW_DIR)/11_finish.odb
 else
@@ -96,20 +97,20 @@ $(BUILD)/flow/l2c.gds: $(call src,scripts/merge_gds.py) $(BUILD)/flow/l2c_final.
 # Hand-off views, one session for each corner
 $(VIEWS_DIR)/l2c.v $(VIEWS_DIR)/l2c_ss_100C_1v60.lib $(VIEWS_DIR)/l2c_ss_100C_1v60.spef &: \
         $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) $(call src,$(BACKEND_CONSTRAINTS)) $(VIEW_DEF)
-	$(call backend_stage,flow/views.tcl,12_views_ss_100C_1v60,VIEW_CORNER=ss_100C_1v60 VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_SHARED=1)
+	$(call backend_stage,flow/views.tcl,12_views$(VIEW_LOG_TAG)_ss_100C_1v60,VIEW_CORNER=ss_100C_1v60 VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_SHARED=1)
 
 $(VIEWS_DIR)/l2c_tt_025C_1v80.lib $(VIEWS_DIR)/l2c_tt_025C_1v80.spef &: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) \
         $(call src,$(BACKEND_CONSTRAINTS)) $(VIEW_DEF)
-	$(call backend_stage,flow/views.tcl,12_views_tt_025C_1v80,VIEW_CORNER=tt_025C_1v80 VIEW_LAYOUT=$(VIEW_LAYOUT))
+	$(call backend_stage,flow/views.tcl,12_views$(VIEW_LOG_TAG)_tt_025C_1v80,VIEW_CORNER=tt_025C_1v80 VIEW_LAYOUT=$(VIEW_LAYOUT))
 
 $(VIEWS_DIR)/l2c_ff_n40C_1v95.lib $(VIEWS_DIR)/l2c_ff_n40C_1v95.spef &: $(call src,flow/views.tcl) $(call src,$(FLOW_COMMON)) \
         $(call src,$(BACKEND_CONSTRAINTS)) $(VIEW_DEF)
-	$(call backend_stage,flow/views.tcl,12_views_ff_n40C_1v95,VIEW_CORNER=ff_n40C_1v95 VIEW_LAYOUT=$(VIEW_LAYOUT))
+	$(call backend_stage,flow/views.tcl,12_views$(VIEW_LOG_TAG)_ff_n40C_1v95,VIEW_CORNER=ff_n40C_1v95 VIEW_LAYOUT=$(VIEW_LAYOUT))
 
 # Constraints of each mode, written on the routed layout at the slow corner
 $(VIEWS_DIR)/l2c_%.sdc: $(call src,flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc) $(call src,$(FLOW_COMMON)) \
         $(VIEW_DEF) $(VIEWS_DIR)/l2c_ss_100C_1v60.spef
-	$(call backend_stage,flow/views_sdc.tcl,12_views_$*_sdc,VIEW_MODE=$* SDC=constraints/$*.sdc VIEW_LAYOUT=$(VIEW_LAYOUT))
+	$(call backend_stage,flow/views_sdc.tcl,12_views$(VIEW_LOG_TAG)_$*_sdc,VIEW_MODE=$* SDC=constraints/$*.sdc VIEW_LAYOUT=$(VIEW_LAYOUT))
 
 # Abstract from the final layout
 $(VIEWS_DIR)/l2c.lef: $(call src,scripts/write_lef.py) $(VIEW_DEF)

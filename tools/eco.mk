@@ -29,7 +29,7 @@ $(ECO_LOCATE_DIR)/reference.json: $(call src,$(RTL_FILES) eco/replay_age/boxes.v
 
 # Synthesis of the patched RTL, which the equivalence check compares the ECO netlist with
 eco-synth: $(ECO_SRC)/.done
-	$(MAKE) synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth
+	$(MAKE) synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth NETLIST=$(ECO_DIR)/synth/l2c.v
 
 # ECO stage on the release database: marker cells, repairs, routes and fill
 eco: $(ECO_FLOW_DIR)/l2c_final.def
