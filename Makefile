@@ -61,7 +61,7 @@ ECO_PATCHES := eco/replay_age/rtl.patch eco/replay_age/testbench.patch
 ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/* model/* tests/*.sv tests/*.sby)) design.json
 
 eco-source: $(ECO_SRC)/.done
-$(ECO_SRC)/.done: $(call src,$(ECO_PATCHES) $(ECO_COPIED))
+$(ECO_SRC)/.done: $(call src,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	rsync -a --exclude build --exclude .git --exclude runs ./ $(ECO_SRC)/

@@ -670,6 +670,26 @@ sections did not give, each read from the RTL.
      - None needed: only a parked request is answered without passing TA
        again, and a park does not set the marker.
      - Reading of the RTL only.
+   * - RM-8
+     - The pipeline model's wait invariant cannot show the marker at the
+       model's size: with two ways each line is set dirty once, so a younger
+       write in the window only takes the place of another, and the longest
+       wait is 19 cycles with the marker and without it.
+     - low
+     - None in the RTL. The model also checks that the oldest request is never
+       replayed by a younger decision, which fails without the marker (MC-9)
+       and holds with it. The wait figures rest on the derivation.
+     - ``make model``: ``pipeline_wait``. ``make model-counterexamples``:
+       MC-9.
+   * - RM-9
+     - Control mutant 106 of the ECO's draw, ``next_window`` inverted in the
+       marker, survives the release testbench: no case reaches a request that
+       waits at the queue output after a replay.
+     - medium
+     - None in the RTL. The patched testbench's replay gap case drives a
+       younger write into the second cycle of the window with a write waiting
+       there, and catches it.
+     - Run ``aging`` of the patched testbench: the replay gap case.
 
 Review of the release 1.0 hand-off
 ==================================

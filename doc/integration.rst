@@ -15,6 +15,48 @@ figures. A GDS written by another build differs from it only in the date stamps
 of its records. Figures that rest on the typical-only
 SRAM timing views or on the assumed 6 mW for each SRAM are estimates.
 
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed database of release 1.0, which
+keeps the outline, the pins and their order, and the keep-out of release 1.0,
+so its abstract takes the place of release 1.0's in your floorplan without
+other change (the LEF check compares them). What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+     - Run
+   * - Wait bound of a port's oldest read and write under contention
+     - 207 and 205 cycles
+     - 99 and 97 cycles
+     - specification; every bench run
+   * - ``clk_l2`` insertion delay and skew, slow corner
+     - 3.470 and 0.463 ns
+     - 3.412 and 0.390 ns
+     - r22
+   * - Setup and hold slack, worst of modes and corners
+     - +0.786 and +0.093 ns
+     - see run r23
+     - r23
+   * - Clock-to-output arcs of the timing models
+     - nominal; multiply by 1.113 by hand
+     - carry the block's derates
+     - ``make view-checks``
+   * - Clock pins in the abstract
+     - ``USE SIGNAL``
+     - ``USE CLOCK``
+     - ``make view-checks``
+
+``make eco-views`` writes the views of release 1.1 under
+``build/eco/replay_age/views``, with the same names as those of release 1.0.
+The corrected timing models and abstract are written for both releases. The
+rest of these notes gives release 1.0's figures, measured as stated.
+
 Views
 =====
 
@@ -194,9 +236,9 @@ the block and take its delay from the neighbour's side of the budget.
 With these budgets the routed block has +0.786 ns of setup slack at the slow
 corner and +0.093 ns of hold slack at the fast corner in the ``func`` mode, and
 its worst output paths leave +1.572 ns of setup and +1.017 ns of hold. The
-timing models agree with the block's own timing on 60 sample ports of every
-interface within 10 ps where they are optimistic and 50 ps where they are
-pessimistic (``make view-checks``). The setup and hold checks and the
+timing models agree with the block's own timing on every port but the two
+clocks, at each corner, within 10 ps where they are optimistic and 50 ps where
+they are pessimistic (``make view-checks``). The setup and hold checks and the
 clock-to-output arcs of the models carry the block's late and early derates of
 cells and nets. Give the ``l2c`` cell a derate of 1.0 when you derate the chip,
 to avoid applying them twice.
@@ -326,12 +368,15 @@ Known limits
   derate, and power and drop on 6 mW for each SRAM, so those figures are
   estimates.
 - The timing models were compared with the block's own timing only at the
-  conditions they were written for (ideal input transition, 20 fF on outputs),
-  on 60 of the 1,171 ports.
+  conditions they were written for (ideal input transition, 20 fF on outputs).
+  At 100 fF on an output they read up to 0.30 ns pessimistic for the latest
+  arrival and 0.19 ns optimistic for the earliest, in both releases.
 - The abstract gives each pin the gate and diffusion antenna areas of the cells
   on its net, but no partial metal areas.
 - Under contention the wait of a port's oldest request is bounded by the
-  derivation in *Kinabalu-L2C specification* (207 cycles for a read, 205 for a
-  write), which no model or proof checks. The testbench measured 13 at most.
+  derivation in *Kinabalu-L2C specification*: 99 cycles for a read and 97 for
+  a write in release 1.1, 207 and 205 in release 1.0. The pipeline model checks
+  the marker's rule at its own size, not the figures, and the testbench
+  measured 12 at most.
 - Do not run the netlist in Verilator with the kit's cell models (see
   Gate-level simulation).
