@@ -84,7 +84,8 @@ $(ECO_LOCATE_DIR)/clock_mends.tsv: $(call src,scripts/clock_mends.tcl) $(BUILD)/
 
 # The replay gap case of the patched testbench must fail on the release RTL
 # The bench is built from the release's rtl/ and the patched tb/, without optimisation to keep the
-# build short, and its replay gap case alone must report answers later than the marker allows.
+# build short, and the replay gap case at the end of its aging run must report answers later than
+# the marker allows. Run alone from its own start, the case does not reach the window on either RTL.
 ECO_GAP_DIR := $(ECO_DIR)/gap_on_release
 ECO_GAP_TB := $(addprefix $(ECO_SRC)/,$(BENCH_PKG) $(BENCH_TB))
 
@@ -97,7 +98,7 @@ eco-replay-gap-fails: $(ECO_SRC)/.done
 	    -I$(ECO_SRC) $(ECO_SRC)/model/l2c_ref_pkg.sv $(ECO_SRC)/tb/l2c_tb_pkg.sv $(BENCH_RTL) \
 	    $(addprefix $(ECO_SRC)/,$(BENCH_TB)) $(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v \
 	    > $(ECO_GAP_DIR)/build.log 2>&1 || { tail -20 $(ECO_GAP_DIR)/build.log; exit 1; }
-	status=0; $(ECO_GAP_DIR)/l2c_tb_sim +test=replay_gap +seed=1 +period_ns=$(BENCH_PERIOD_NS) \
+	status=0; $(ECO_GAP_DIR)/l2c_tb_sim +test=aging +seed=11 +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(ECO_GAP_DIR)/run.log 2>&1 || status=$$?; \
 	grep -E 'replay gap|^BENCH' $(ECO_GAP_DIR)/run.log | tail -6; \
 	if tail -n 1 $(ECO_GAP_DIR)/run.log | grep -q '^BENCH FAIL' && grep -q 'BENCH FAIL.*replay gap' $(ECO_GAP_DIR)/run.log; then \

@@ -228,9 +228,13 @@ def main():
         earlier = read_lef(args.same_as)
         check.report(earlier["size"] == macro["size"], f"size equal to {args.same_as} "
                      f"({' x '.join(f'{v:g}' for v in earlier['size'])} um)")
+        # The use of a pin may be mended between releases, as USE CLOCK was for the clock pins
+        def placed(pin):
+            return None if pin is None else (pin["direction"], pin["shapes"])
+
         changed = sorted(name for name in set(earlier["pins"]) | set(macro["pins"])
-                         if earlier["pins"].get(name) != macro["pins"].get(name))
-        check.report(not changed, f"pins equal to {args.same_as}: {len(macro['pins'])} pins, name, direction, use "
+                         if placed(earlier["pins"].get(name)) != placed(macro["pins"].get(name)))
+        check.report(not changed, f"pins equal to {args.same_as}: {len(macro['pins'])} pins, name, direction "
                      f"and shapes ({len(changed)} differ" + (f": {', '.join(changed[:5])})" if changed else ")"))
         blocked = sorted(set((layer, *box) for layer, *box in earlier["obstructions"] if overlaps(box, keepout)) ^
                          set((layer, *box) for layer, *box in macro["obstructions"] if overlaps(box, keepout)))
