@@ -83,9 +83,10 @@ $(ECO_LOCATE_DIR)/clock_mends.tsv: $(call src,scripts/clock_mends.tcl) $(BUILD)/
 	grep '^clock_mends' $(ECO_LOCATE_DIR)/clock_mends.log | grep -v 'clock_mends: leaf_buffer'
 
 # The replay gap case of the patched testbench must fail on the release RTL
-# The bench is built from the release's rtl/ and the patched tb/, without optimisation to keep the
-# build short, and the replay gap case at the end of its aging run must report answers later than
-# the marker allows. Run alone from its own start, the case does not reach the window on either RTL.
+# The bench is built from the release's rtl/, named by absolute path because the simulator looks a
+# relative name up in the include folder first, and the patched tb/, without optimisation to keep the
+# build short, and the replay gap case at the end of its aging run, from whose state it reaches the
+# window, must report answers later than the marker allows.
 ECO_GAP_DIR := $(ECO_DIR)/gap_on_release
 ECO_GAP_TB := $(addprefix $(ECO_SRC)/,$(BENCH_PKG) $(BENCH_TB))
 
@@ -95,13 +96,16 @@ eco-replay-gap-fails: $(ECO_SRC)/.done
 	mkdir -p $(ECO_GAP_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 	    --top-module l2c_tb -Mdir $(ECO_GAP_DIR) -o l2c_tb_sim -j 1 -MAKEFLAGS "OPT_FAST=-O0" \
-	    -I$(ECO_SRC) $(ECO_SRC)/model/l2c_ref_pkg.sv $(ECO_SRC)/tb/l2c_tb_pkg.sv $(BENCH_RTL) \
+	    -I$(ECO_SRC) $(ECO_SRC)/model/l2c_ref_pkg.sv $(ECO_SRC)/tb/l2c_tb_pkg.sv $(abspath $(BENCH_RTL)) \
 	    $(addprefix $(ECO_SRC)/,$(BENCH_TB)) $(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v \
 	    > $(ECO_GAP_DIR)/build.log 2>&1 || { tail -20 $(ECO_GAP_DIR)/build.log; exit 1; }
+	tr ' ' '\n' < $(ECO_GAP_DIR)/Vl2c_tb__ver.d | grep -qx '$(abspath rtl/l2c_hb_resolve.sv)' \
+	    || { echo "eco-replay-gap-fails: the bench was not built from the release RTL"; exit 1; }
 	status=0; $(ECO_GAP_DIR)/l2c_tb_sim +test=aging +seed=11 +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(ECO_GAP_DIR)/run.log 2>&1 || status=$$?; \
 	grep -E 'replay gap|^BENCH' $(ECO_GAP_DIR)/run.log | tail -6; \
-	if tail -n 1 $(ECO_GAP_DIR)/run.log | grep -q '^BENCH FAIL' && grep -q 'BENCH FAIL.*replay gap' $(ECO_GAP_DIR)/run.log; then \
+	if grep -v '^- ' $(ECO_GAP_DIR)/run.log | tail -n 1 | grep -q '^BENCH FAIL' \
+	    && grep -q 'BENCH FAIL.*replay gap' $(ECO_GAP_DIR)/run.log; then \
 	    echo "eco-replay-gap-fails: the release RTL failed the replay gap case, as it must"; \
 	else \
 	    echo "eco-replay-gap-fails: the release RTL passed the replay gap case (exit $$status)"; exit 1; \

@@ -691,14 +691,15 @@ sections did not give, each read from the RTL.
        there, and catches it.
      - Run ``aging`` of the patched testbench: the replay gap case.
    * - RM-10
-     - The replay gap case reaches the window only from some start states.
-       Run alone (``+test=replay_gap``, seed 1) it does not reach it, and the
-       release RTL passes it. Only the project's own build with its probes
-       fails a run in which no younger write lands in the window.
+     - Whether the replay gap case reaches the window depends on its start
+       state. Only the project's own build with its probes fails a run in
+       which no younger write lands in the window, so in the sign-off
+       command's build a run that missed it would pass unseen.
      - low
      - None in the RTL. The case runs at the end of ``aging``, whose state
-       leads it into the window on both lanes (seeds 1, 3, 11 and 21 tried),
-       and ``make eco-replay-gap-fails`` runs it there on the release RTL.
+       leads it into the window on both lanes (seeds 1, 3, 11 and 21 tried
+       with the probes), and ``make eco-replay-gap-fails`` runs it there on
+       the release RTL, which must fail.
      - ``make eco-replay-gap-fails``. ``make bench`` of the patched copy, with
        the probes.
 
