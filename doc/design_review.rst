@@ -702,6 +702,17 @@ sections did not give, each read from the RTL.
        the release RTL, which must fail.
      - ``make eco-replay-gap-fails``. ``make bench`` of the patched copy, with
        the probes.
+   * - RM-11
+     - The ECO's clock mends take the leaf buffer out behind 38 late local
+       gates, and a gate that drives up to 8 flops itself gives them up to
+       172.59 ps of clock-pin slew at the typical corner against 150 ps, on 49
+       of 8,208 pins. The layout stage's own checks, at the slow corner's
+       0.5 ns, did not show it.
+     - medium
+     - Open. The next rule keeps each leaf buffer whose gate alone would give
+       its flops more than 150 ps at the typical corner.
+     - Run r23: the sign-off command's clocks check. Listed in
+       ``signoff/pending``.
 
 Review of the release 1.0 hand-off
 ==================================

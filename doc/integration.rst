@@ -21,7 +21,9 @@ Release 1.1
 Release 1.1 is a functional ECO on the routed database of release 1.0, which
 keeps the outline, the pins and their order, and the keep-out of release 1.0,
 so its abstract takes the place of release 1.0's in your floorplan without
-other change (the LEF check compares them). What changes for you:
+other change (the LEF check compares them). It is not yet signed off: run r23
+fails only the clock-pin slew at the typical corner, and release 1.0 stays the
+release to use until release 1.1 is tagged. What changes for you:
 
 .. list-table::
    :header-rows: 1
@@ -37,11 +39,12 @@ other change (the LEF check compares them). What changes for you:
      - specification; every bench run
    * - ``clk_l2`` insertion delay and skew, slow corner
      - 3.470 and 0.463 ns
-     - 3.412 and 0.390 ns
-     - r22
+     - 3.412 and 0.390 ns, with a clock-pin slew of 172.59 ps at the typical
+       corner that is not yet within its 150 ps
+     - r22, r23
    * - Setup and hold slack, worst of modes and corners
      - +0.786 and +0.093 ns
-     - see run r23
+     - +0.451 and +0.092 ns
      - r23
    * - Clock-to-output arcs of the timing models
      - nominal; multiply by 1.113 by hand

@@ -116,16 +116,28 @@ pin order and outline.
 |---|---|---|---|
 | Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r21 |
 | Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails` |
-| Cells added by the ECO | at most 800 | 712 | r22 trial |
-| clk_l2 insertion delay | at most 3.40 ns | 3.412 ns (missed, see below) | r22 trial |
-| clk_l2 skew | at most 0.6 ns | 0.390 ns | r22 trial |
+| Cells added and removed by the ECO | at most 800 and 40 | 711 and 38 | r23 |
+| clk_l2 insertion delay | at most 3.40 ns | 3.412 ns (missed, see below) | r22, r23 |
+| clk_l2 skew | at most 0.6 ns | 0.390 ns | r22, r23 |
+| Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.092 ns | r23 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r23 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 172.59 ps on 49 pins, missed (see below) | r23 |
+| Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF FAIL, clocks only | r23 |
 
 Run r21 gave the first ECO layout, without the clock mends and with the release testbench, a whole
 run of the sign-off command: 29 checks passed, among them every timing, DRC and LVS check, and only
 the record check failed, because the configuration had no recorded figures yet (see
 `runs/r21_replay_age_first.rst`). The insertion delay target was missed after four attempts,
-recorded in `runs/r22_clock_mends.rst`, and stays in `signoff/pending`. Release 1.1 is not yet
-signed off or tagged.
+recorded in `runs/r22_clock_mends.rst`, and stays in `signoff/pending`. Run r23 judged the layout
+with the clock mends and the patched testbench and recorded the configuration's figures: every
+check passed but the clock-pin slew at the typical corner, which the mends broke on 49 pins where a
+local gate now drives its flops without its leaf buffer, and every own check of the ECO layout
+passed but the insertion delay target (see `runs/r23_replay_age_signoff.rst`). Both misses stand in
+`signoff/pending`, and the ECO is not signed off. Release 1.1 is not yet released: the release run of both
+configurations from a clean checkout, with the release bars, and the tag are still to come.
+
+![ECO layout, run r23](runs/final_r23.png)
+
 
 ## Using the repository
 
