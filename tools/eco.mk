@@ -34,13 +34,12 @@ eco-synth: $(ECO_SRC)/.done
 # ECO stage on the release database: marker cells, repairs, routes and fill
 eco: $(ECO_FLOW_DIR)/l2c_final.def
 $(ECO_FLOW_DIR)/l2c_final.def $(ECO_FLOW_DIR)/11_finish.odb &: $(call src,flow/eco_replay_age.tcl) $(call src,$(FLOW_COMMON)) \
-        $(call src,$(BACKEND_CONSTRAINTS)) $(BUILD)/flow/11_finish.odb $(ECO_LOCATE_DIR)/connections.tsv \
-        $(ECO_LOCATE_DIR)/clock_mends.tsv
+        $(call src,$(BACKEND_CONSTRAINTS)) $(BUILD)/flow/11_finish.odb $(ECO_LOCATE_DIR)/connections.tsv
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	@echo "flow: eco_replay_age started"
 	@start=$$(date +%s); \
 	$(BACKEND_ENV) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(BUILD)/flow/11_finish.odb PYTHON=$(PYTHON) \
-	    ECO_CONNECTIONS=$(ECO_LOCATE_DIR)/connections.tsv ECO_CLOCK_MENDS=$(ECO_LOCATE_DIR)/clock_mends.tsv \
+	    ECO_CONNECTIONS=$(ECO_LOCATE_DIR)/connections.tsv \
 	    $(PNR) -exit flow/eco_replay_age.tcl \
 	    > $(ECO_FLOW_DIR)/logs/eco_replay_age.log 2>&1 \
 	    || { tail -40 $(ECO_FLOW_DIR)/logs/eco_replay_age.log; echo "flow: eco_replay_age failed"; exit 1; }; \
