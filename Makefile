@@ -72,16 +72,6 @@ $(ECO_SRC)/.done: $(call src,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py)
 	$(PYTHON) scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_DIR)/design.json
 	touch $@
 
-# Latest branches of the release's clk_l2 tree, which the ECO stage mends
-# Every branch above a flop later than 3.38 ns is taken, 0.02 ns inside the ECO's target of 3.40 ns.
-$(ECO_LOCATE_DIR)/clock_mends.tsv: $(call src,scripts/clock_mends.tcl) $(BUILD)/flow/l2c_final.def \
-        $(BUILD)/views/l2c_ss_100C_1v60.spef
-	@mkdir -p $(@D)
-	$(BACKEND_ENV) CHECK_DEF=$(BUILD)/flow/l2c_final.def CHECK_SPEF=$(BUILD)/views/l2c_ss_100C_1v60.spef \
-	    MEND_TARGET=3.40 MEND_MARGIN=0.02 MEND_LIST=$@ $(VIEWER) -exit scripts/clock_mends.tcl \
-	    > $(ECO_LOCATE_DIR)/clock_mends.log 2>&1 || { tail -20 $(ECO_LOCATE_DIR)/clock_mends.log; exit 1; }
-	grep '^clock_mends' $(ECO_LOCATE_DIR)/clock_mends.log | grep -v 'clock_mends: leaf_buffer'
-
 # The replay gap case of the patched testbench must fail on the release RTL
 # The bench is built from the release's rtl/, named by absolute path because the simulator looks a
 # relative name up in the include folder first, and the patched tb/, without optimisation to keep the

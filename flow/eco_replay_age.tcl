@@ -115,104 +115,13 @@ puts "eco_replay_age: flags clocked by [$clock_net getName], reset by [$reset_ne
 global_route -start_incremental
 set touched {}
 
-# Speed up the latest branches of the clk_l2 tree
-# The latest flops of release 1.0 sit behind local clock gates, whose leaf buffer adds some 0.28 ns,
-# and behind tree inverters of size 8. The list of mends comes from the clock arrivals of the
-# release layout on extracted wires, as the clock check takes them. A gate then drives a group of
-# up to 8 flops itself, and a larger group is split between the gate and a copy of it.
-set leaf_buffers {}
-set weak_inverters {}
-set channel [open $::env(ECO_CLOCK_MENDS)]
-foreach line [split [string trim [read $channel]] "\n"] {
-    lassign [split $line "\t"] kind name
-    set instance [$block findInst $name]
-    if {$instance eq "NULL" || $kind ni {leaf_buffer leaf_buffer_split weak_inverter}} {
-        error "eco_replay_age: mend $kind of $name"
-    }
-    if {$kind eq "weak_inverter"} {
-        dict set weak_inverters $instance 1
-    } else {
-        dict set leaf_buffers $instance $kind
-    }
-}
-close $channel
-
-# Take out each leaf buffer and give its flops to the gate, or split them with a copy of the gate
-set gate_copies {}
-dict for {instance kind} $leaf_buffers {
-    set input_net [[$instance findITerm A] getNet]
-    set output_net [[$instance findITerm X] getNet]
-    foreach iterm [$input_net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            set gate [$iterm getInst]
-        }
-    }
-    foreach net [list $input_net $output_net] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set sinks {}
-    foreach iterm [net_loads $output_net] {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-    }
-    set far_half {}
-    if {$kind eq "leaf_buffer_split"} {
-        set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-        set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-        set ordered [lsort -integer -index $axis $sinks]
-        set far_half [lrange $ordered [expr {[llength $ordered] / 2}] end]
-        set sinks [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]]
-    }
-    foreach sink $sinks {
-        [lindex $sink 0] disconnect
-        [lindex $sink 0] connect $input_net
-    }
-    if {[llength $far_half]} {
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy"]
-        foreach pin {CLK GATE SCE} {
-            set net [[$gate findITerm $pin] getNet]
-            [$copy findITerm $pin] connect $net
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend touched $net
-        }
-        set copy_net [odb::dbNet_create $block "[$input_net getName]_copy"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
-        foreach sink $far_half {
-            [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $copy_net
-        }
-        lassign [$gate getLocation] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        dict set gate_copies $copy 1
-        lappend touched $copy_net
-    }
-    odb::dbInst_destroy $instance
-    odb::dbNet_destroy $output_net
-    $input_net setNonDefaultRule NULL
-    lappend touched $input_net
-}
-
-# Upsize the weak inverters, which legalization may then move to a free site nearby
+# The clock tree stays as release 1.0 built it
+# Mends of its latest branches in this stage missed the ECO's insertion delay target of 3.40 ns or
+# broke another limit (runs r22 to r24): taking out the leaf buffers behind local clock gates broke
+# the clock-pin slew at the typical corner, copies of the gates loaded the tree leaves above them
+# until insertion delay and skew failed, and upsizing tree inverters alone took the setup slack of
+# the stage to +0.066 ns. Only cells that the repairs add below are resized or moved.
 set resized {}
-foreach instance [dict keys $weak_inverters] {
-    dict set resized $instance 1
-    foreach pin {A Y} {
-        set net [[$instance findITerm $pin] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend touched $net
-    }
-    $instance swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-}
-puts "eco_replay_age: [dict size $leaf_buffers] leaf buffers behind clock gates taken out, [dict size $gate_copies] gates copied, [dict size $weak_inverters] tree inverters upsized"
 
 # Read the marker cells and where each pin goes
 set channel [open $::env(ECO_CONNECTIONS)]
