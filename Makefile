@@ -76,7 +76,8 @@ $(ECO_SRC)/.done: $(call src,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py)
 # The bench is built from the release's rtl/, named by absolute path because the simulator looks a
 # relative name up in the include folder first, and the patched tb/, without optimisation to keep the
 # build short, and the replay gap case at the end of its aging run, from whose state it reaches the
-# window, must report answers later than the marker allows.
+# window, must report answers later than the marker allows. The list of sources is searched without
+# grep -q, which would stop reading early and, under pipefail, fail the rule at random.
 ECO_GAP_DIR := $(ECO_DIR)/gap_on_release
 ECO_GAP_TB := $(addprefix $(ECO_SRC)/,$(BENCH_PKG) $(BENCH_TB))
 
@@ -89,7 +90,7 @@ eco-replay-gap-fails: $(ECO_SRC)/.done
 	    -I$(ECO_SRC) $(ECO_SRC)/model/l2c_ref_pkg.sv $(ECO_SRC)/tb/l2c_tb_pkg.sv $(abspath $(BENCH_RTL)) \
 	    $(addprefix $(ECO_SRC)/,$(BENCH_TB)) $(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v \
 	    > $(ECO_GAP_DIR)/build.log 2>&1 || { tail -20 $(ECO_GAP_DIR)/build.log; exit 1; }
-	tr ' ' '\n' < $(ECO_GAP_DIR)/Vl2c_tb__ver.d | grep -qx '$(abspath rtl/l2c_hb_resolve.sv)' \
+	tr ' ' '\n' < $(ECO_GAP_DIR)/Vl2c_tb__ver.d | grep -x '$(abspath rtl/l2c_hb_resolve.sv)' > /dev/null \
 	    || { echo "eco-replay-gap-fails: the bench was not built from the release RTL"; exit 1; }
 	status=0; $(ECO_GAP_DIR)/l2c_tb_sim +test=aging +seed=11 +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(ECO_GAP_DIR)/run.log 2>&1 || status=$$?; \
