@@ -709,10 +709,14 @@ sections did not give, each read from the RTL.
        of 8,208 pins. The layout stage's own checks, at the slow corner's
        0.5 ns, did not show it.
      - medium
-     - Open. The next rule keeps each leaf buffer whose gate alone would give
-       its flops more than 150 ps at the typical corner.
-     - Run r23: the sign-off command's clocks check. Listed in
-       ``signoff/pending``.
+     - Closed by taking the mends out. Gates cut into parts of an estimated
+       115 ps at most, each at its part's middle, met the slew (126.0 ps at
+       most) but loaded their tree leaves until insertion delay and skew broke
+       their limits, and leaf copies for them made it worse (run r24). The ECO
+       stage keeps release 1.0's tree, and the ECO's insertion delay target
+       stays open.
+     - Runs r23 and r24: the sign-off command's clocks check, which passes on
+       the ECO layout of run r24.
 
 Review of the release 1.0 hand-off
 ==================================

@@ -48,16 +48,16 @@ l2c_replay_age,bench_writeback_lines_per_cycle,0.1333
 l2c_replay_age,bench_writeback_lines_per_cycle_latency_12,0.087
 l2c_replay_age,bench_writeback_window_cycles,3360
 l2c_replay_age,bench_writeback_window_cycles_latency_12,5152
-l2c_replay_age,cell_area_um2,649226
+l2c_replay_age,cell_area_um2,649666
 l2c_replay_age,core_area_um2,7.54292e+06
 l2c_replay_age,die_area_um2,7.58728e+06
-l2c_replay_age,excepted_endpoints,4350
+l2c_replay_age,excepted_endpoints,4330
 l2c_replay_age,exceptions,16
-l2c_replay_age,hold_slack_ns,0.09207
+l2c_replay_age,hold_slack_ns,0.093482
 l2c_replay_age,max_delays_ns,62.8
 l2c_replay_age,period_ns,12.8
-l2c_replay_age,power_mw,133.309
-l2c_replay_age,setup_slack_ns,0.450576
+l2c_replay_age,power_mw,133.289
+l2c_replay_age,setup_slack_ns,0.450903
 l2c_replay_age,synth_cells,37784
-l2c_replay_age,timed_endpoints,40492
-l2c_replay_age,wire_length_um,7.13321e+06
+l2c_replay_age,timed_endpoints,40452
+l2c_replay_age,wire_length_um,7.13248e+06

@@ -107,37 +107,36 @@ The change is a functional ECO on the routed database of release 1.0. The RTL an
 the release stay as they are, and the ECO's changes are patches in `eco/replay_age/`, which make
 applies to a copy under `build/eco/replay_age/src`. The ECO stage (`flow/eco_replay_age.tcl`)
 finds the nets that the new cells join by simulating the release netlist and the RTL from the same
-register values, adds about 100 cells and 4 scan flags, repairs, routes the touched nets again,
-mends the latest clock branches and fills the rows again. Its own sign-off configuration,
+register values, adds 108 cells with 4 scan flags, repairs, routes the touched nets again and
+fills the rows again. It keeps release 1.0's clock tree. Its own sign-off configuration,
 `signoff/l2c_replay_age.toml`, starts from release 1.0's routed DEF and keeps its ports, pins,
 pin order and outline.
 
 | Target of the ECO | Goal | Measured | Run |
 |---|---|---|---|
-| Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r21 |
-| Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails` |
-| Cells added and removed by the ECO | at most 800 and 40 | 711 and 38 | r23 |
-| clk_l2 insertion delay | at most 3.40 ns | 3.412 ns (missed, see below) | r22, r23 |
-| clk_l2 skew | at most 0.6 ns | 0.390 ns | r22, r23 |
-| Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.092 ns | r23 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r23 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 172.59 ps on 49 pins, missed (see below) | r23 |
-| Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF FAIL, clocks only | r23 |
+| Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r24 |
+| Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails`, r24 |
+| Cells added and removed by the ECO | at most 800 and 40 | 679 and 0 | r24 |
+| clk_l2 insertion delay | at most 3.40 ns | 3.472 ns (missed, see below) | r22 to r24 |
+| clk_l2 skew | at most 0.6 ns | 0.450 ns | r24 |
+| Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.093 ns | r24 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r24 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r24 |
+| Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS | r24 |
 
-Run r21 gave the first ECO layout, without the clock mends and with the release testbench, a whole
-run of the sign-off command: 29 checks passed, among them every timing, DRC and LVS check, and only
-the record check failed, because the configuration had no recorded figures yet (see
-`runs/r21_replay_age_first.rst`). The insertion delay target was missed after four attempts,
-recorded in `runs/r22_clock_mends.rst`, and stays in `signoff/pending`. Run r23 judged the layout
-with the clock mends and the patched testbench and recorded the configuration's figures: every
-check passed but the clock-pin slew at the typical corner, which the mends broke on 49 pins where a
-local gate now drives its flops without its leaf buffer, and every own check of the ECO layout
-passed but the insertion delay target (see `runs/r23_replay_age_signoff.rst`). Both misses stand in
-`signoff/pending`, and the ECO is not signed off. Release 1.1 is not yet released: the release run of both
-configurations from a clean checkout, with the release bars, and the tag are still to come.
+Run r21 gave the first ECO layout, without clock mends and with the release testbench (see
+`runs/r21_replay_age_first.rst`). Runs r22 to r24 tried seven rules that mend the latest branches
+of the release tree in the ECO stage, to bring the insertion delay from 3.470 to 3.40 ns. The
+best reached 3.412 ns but broke the clock-pin slew at the typical corner (run r23), and the others
+broke the slew, the insertion delay and skew limits, the setup slack or the cell goal (see
+`runs/r22_clock_mends.rst` and `runs/r24_replay_age_tree_kept.rst`). The ECO stage therefore keeps
+the release tree, and the target stays missed in `signoff/pending` with its cause: the latest flops
+sit behind lane 0's local gates and their leaf buffers, and a rebuilt tree would be needed. Run
+r24 judged the ECO layout with the patched testbench and recorded the configuration's figures:
+SIGNOFF PASS with its `[frozen]` table and goals, and every own check of the ECO layout passed but the insertion delay target. Release 1.1 is not yet released: the release run of both configurations from a
+clean checkout, with the release bars, and the tag are still to come.
 
-![ECO layout, run r23](runs/final_r23.png)
-
+![ECO layout, run r24](runs/final_r24.png)
 
 ## Using the repository
 
