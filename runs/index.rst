@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. Slacks are setup at the slow corner
 (ss, 1.60 V, 100 C) with the derates and uncertainty of the functional constraints, with ideal clocks before the
 clock tree and propagated clocks after it, from the flow's own timing report at that stage, or
-from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23 and r24, and from the router's own extraction at the end of the ECO stage in r22. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
+from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24 and r25, and from the router's own extraction at the end of the ECO stage in r22. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
 DRC is the router's marker count after detailed routing, or the kit deck's marker count where
-the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24); the router left no marker in either. Area is the design
+the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25); the router left no marker in either. Area is the design
 area (standard cells, taps and macros) as the placer reports it. An overflow marked (adj.) is
 over the router's adjusted capacity only, with no edge over the real capacity.
 
@@ -40,6 +40,7 @@ r21  ECO replay_age, first layout          sign-off      +0.451    0         +0.
 r22  ECO clock mends, four rules           ECO stage     +0.462    0         +0.099     n/a        0    3,372,239
 r23  ECO with mends and testbench, record  sign-off      +0.451    0         +0.092     n/a        0    3,372,239
 r24  ECO on the release tree, record       sign-off      +0.451    0         +0.093     n/a        0    not read
+r25  release bars, 1.0's half only         sign-off      +0.786    0         +0.093     not read   0    not read
 ===  =====================================  ============  ========  ========  =========  =========  ===  =======================
 
 Records
@@ -71,3 +72,4 @@ Records
    r22_clock_mends
    r23_replay_age_signoff
    r24_replay_age_tree_kept
+   r25_release_bars_first_half

@@ -45,7 +45,7 @@ stayed as it was.
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (18 of 20 in release 1.0) | r20 (r19) |
 | Coverage | 90% of lines and branches | 99.52% and 98.46% | r18 |
 | Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes; with the release bars too | r18, r19, r20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes; with the release bars too | r18, r19, r20, r25 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
@@ -133,8 +133,12 @@ broke the slew, the insertion delay and skew limits, the setup slack or the cell
 the release tree, and the target stays missed in `signoff/pending` with its cause: the latest flops
 sit behind lane 0's local gates and their leaf buffers, and a rebuilt tree would be needed. Run
 r24 judged the ECO layout with the patched testbench and recorded the configuration's figures:
-SIGNOFF PASS with its `[frozen]` table and goals, and every own check of the ECO layout passed but the insertion delay target. Release 1.1 is not yet released: the release run of both configurations from a
-clean checkout, with the release bars, and the tag are still to come.
+SIGNOFF PASS with its `[frozen]` table and goals, and every own check of the ECO layout passed but
+the insertion delay target. Run r25, `make signoff` with the release bars on a clean checkout of
+that commit, gave SIGNOFF PASS for release 1.0's configuration, with a routed DEF byte-equal to
+run r18's and every own check passing; its ECO half was stopped before its end (see
+`runs/r25_release_bars_first_half.rst`). Release 1.1 is not yet released: the release run of both
+configurations on the release commit, and the tag, are still to come.
 
 ![ECO layout, run r24](runs/final_r24.png)
 
