@@ -127,8 +127,8 @@ pin order and outline.
 Run r21 gave the first ECO layout, without clock mends and with the release testbench (see
 `runs/r21_replay_age_first.rst`). Runs r22 to r24 tried seven rules that mend the latest branches
 of the release tree in the ECO stage, to bring the insertion delay from 3.470 to 3.40 ns. The
-best reached 3.412 ns but broke the clock-pin slew at the typical corner (run r23), and the others
-broke the slew, the insertion delay and skew limits, the setup slack or the cell goal (see
+best reached 3.412 ns but broke the clock-pin slew at the typical corner (run r23), and the others came
+out later or broke the slew, the insertion delay and skew limits, the setup slack or the cell goal (see
 `runs/r22_clock_mends.rst` and `runs/r24_replay_age_tree_kept.rst`). The ECO stage therefore keeps
 the release tree, and the target stays missed in `signoff/pending` with its cause: the latest flops
 sit behind lane 0's local gates and their leaf buffers, and a rebuilt tree would be needed. Run
