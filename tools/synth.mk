@@ -28,15 +28,19 @@ comma := ,
 
 synth: $(SYNTH_DIR)/l2c.v
 
+# RTL of the synthesis and of the equivalence reference
+# A second netlist sets this alone, so that the rules of the release keep its own RTL.
+SYNTH_RTL_FILES ?= $(RTL_FILES)
+
 # Rebuild when the size parameter changes
 $(SYNTH_DIR)/parameters.txt: FORCE
 	mkdir -p $(@D)
 	echo "BUFFER_ENTRIES=$(BUFFER_ENTRIES)" | cmp -s - $@ || echo "BUFFER_ENTRIES=$(BUFFER_ENTRIES)" > $@
 
-$(SYNTH_DIR)/l2c.v: $(call src,$(RTL_FILES) constraints/func.sdc tools/synth.tcl) $(SYNTH_DIR)/parameters.txt $(BUILD)/kit/.done
-	@echo "synth: $(words $(RTL_FILES)) RTL files, BUFFER_ENTRIES=$(BUFFER_ENTRIES)"
+$(SYNTH_DIR)/l2c.v: $(call src,$(SYNTH_RTL_FILES) constraints/func.sdc tools/synth.tcl) $(SYNTH_DIR)/parameters.txt $(BUILD)/kit/.done
+	@echo "synth: $(words $(SYNTH_RTL_FILES)) RTL files, BUFFER_ENTRIES=$(BUFFER_ENTRIES)"
 	start=$$(date +%s); \
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(BUILD)/kit $(BUFFER_ENTRIES) $(THREADS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(BUILD)/kit $(BUFFER_ENTRIES) $(THREADS) $(SYNTH_RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
 	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(SYNTH_DIR)/synth.log
 
 # Check EQUIV_NETLIST, the synthesized netlist unless given, against the RTL in functional mode
@@ -46,9 +50,9 @@ $(SYNTH_DIR)/l2c.v: $(call src,$(RTL_FILES) constraints/func.sdc tools/synth.tcl
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/l2c.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	@echo "equiv: reference from $(words $(RTL_FILES)) RTL files"
+	@echo "equiv: reference from $(words $(SYNTH_RTL_FILES)) RTL files"
 	gatesyn ref --top l2c $(addprefix --lib ,$(GRADED_LIBS)) -G BUFFER_ENTRIES=$(BUFFER_ENTRIES) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL_FILES)
 	@echo "equiv: netlist $(EQUIV_NETLIST) without scan_out"
 	perl -0777 -p \
 	    -e 's{(module\s+l2c\s*\()([^;]*?)(\)\s*;)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s/\bscan_out\s*,\s*|,\s*scan_out\b(?=\s*$$)//; "$$h$$p$$t"}se;' \
