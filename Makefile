@@ -104,13 +104,16 @@ eco-replay-gap-fails: $(ECO_SRC)/.done
 
 # Views and view checks of the ECO layout, written beside its database
 # The equivalence check of the views compares the ECO netlist with the patched RTL, while the
-# layout stages keep the release's netlist, which NETLIST holds for them. The view
-# sessions keep the release's flow folder, whose stage rules the views must not reach, and log
-# under their own names.
+# layout stages keep the release's netlist, which NETLIST holds for them. The view sessions keep
+# the release's flow folder, whose stage rules the views must not reach, and log under their own
+# names. Only the synthesis and the equivalence reference take the patched RTL. The search for
+# the ECO's nets and the patched copy keep the release RTL, because with the patched RTL there a
+# clean build's view checks start the ECO stage again from a reference that the release netlist
+# does not match.
 ECO_VIEW_SETTINGS = VIEW_DEF=$(ECO_FLOW_DIR)/l2c_final.def VIEW_GDS=$(ECO_FLOW_DIR)/l2c.gds \
     VIEW_LAYOUT=$(ECO_FLOW_DIR)/11_finish.odb VIEWS_DIR=$(ECO_DIR)/views VIEW_LOG_TAG=_replay_age \
     VIEW_SIGNOFF_CONFIG=signoff/l2c_replay_age.toml LEF_SAME_AS=$(BUILD)/views/l2c.lef
-ECO_EQUIV_SETTINGS = NETLIST=$(SYNTH_DIR)/l2c.v RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth \
+ECO_EQUIV_SETTINGS = NETLIST=$(SYNTH_DIR)/l2c.v SYNTH_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth \
     EQUIV_DIR=$(ECO_DIR)/equiv
 
 .PHONY: eco-views eco-view-checks
