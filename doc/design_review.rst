@@ -717,6 +717,31 @@ sections did not give, each read from the RTL.
        stays open.
      - Runs r23 and r24: the sign-off command's clocks check, which passes on
        the ECO layout of run r24.
+   * - RM-12
+     - Control mutant 95 of the ECO's draw, lane 0's set compare of fill
+       entry 5 stuck at 1, survives the patched testbench (runs r24 and
+       r26), though the release testbench catches it on the release RTL. A
+       lane 0 tag clear of the entry's way in any set then frees the entry
+       while it holds the fresh way for its request.
+     - medium
+     - Open, listed as a miss. The release case reached the fault because a
+       younger walk step of lane 0 took the freed way in the cycle after core
+       1's request was sent back. On the patched RTL the marker, and the age
+       rule of TA and TR before it, replayed the younger lane 0 decisions on
+       that set in every traced trial until the request had used its line,
+       so the freed way was not taken. With ``tests/cases/fresh_way_any_set_lane1.patch`` on the
+       patched RTL, ``+test=maint +seed=6`` fails 5 times; with
+       ``fresh_way_any_set_lane0.patch`` it passes, as does mutant 95 itself
+       in that run of the sign-off command's own build. Scratch trials beside the
+       patched RTL did not reach it either: the lane 0 walk at memory
+       latencies 2 to 17 and releases 0 to 12 cycles after its first read,
+       core 0 misses in other sets beside a held fill, and a stream of core 0
+       misses beside the walk, as well as ``random`` at seeds 101 to 106 and
+       ``collide`` at 107. Only a lane 0 decision on the set that is older
+       than the entry's request, in the entry's held cycles and after a lane 0
+       clear of another set, could show the fault at the ports. No case was
+       found that builds this, and no proof shows that none exists.
+     - Run ``maint`` of the patched testbench, for the lane 1 form only.
 
 Review of the release 1.0 hand-off
 ==================================

@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. Slacks are setup at the slow corner
 (ss, 1.60 V, 100 C) with the derates and uncertainty of the functional constraints, with ideal clocks before the
 clock tree and propagated clocks after it, from the flow's own timing report at that stage, or
-from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24 and r25, and from the router's own extraction at the end of the ECO stage in r22. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
+from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25 and r26, and from the router's own extraction at the end of the ECO stage in r22. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
 DRC is the router's marker count after detailed routing, or the kit deck's marker count where
-the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25); the router left no marker in either. Area is the design
+the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25, r26); the router left no marker in either. Area is the design
 area (standard cells, taps and macros) as the placer reports it. An overflow marked (adj.) is
 over the router's adjusted capacity only, with no edge over the real capacity.
 
@@ -29,18 +29,21 @@ r10  leaves of 24, whole sign-off           sign-off      +0.762    0         +0
 r11  tree drawn top down, r10 placement     clock tree    +0.102    0         +0.092     n/a        n/a  3,332,399 to 3,352,577
 r12  fill tag hold, second freeze           sign-off      +0.885    0         +0.103     not read   0    not read
 r13  leaves upsized by slew, whole run      sign-off      +0.654    0         +0.104     10         0    3,355,809
-r14  tree tuned after the builder          sign-off      +0.985    0         +0.088     8          0    3,358,085
-r15  make signoff, clean checkout          sign-off      +0.985    0         +0.088     8          0    3,358,085
-r16  survivors read, two new cases         testbench     n/a       n/a       n/a        n/a        n/a  n/a
-r17  clock ECO, upper stages moved         routed        +1.005    0         +0.073     13 (adj.)  0    not read
-r18  closing make signoff, clean checkout  sign-off      +0.786    0         +0.093     8 (adj.)   0    3,364,024
-r19  release bars, clean checkout         sign-off      +0.786    0         +0.093     8 (adj.)   0    3,364,024
-r20  cases for survivors 90 and 95        sign-off      +0.786    0         +0.093     8 (adj.)   0    3,364,024
-r21  ECO replay_age, first layout          sign-off      +0.451    0         +0.093     n/a        0    not read
-r22  ECO clock mends, four rules           ECO stage     +0.462    0         +0.099     n/a        0    3,372,239
-r23  ECO with mends and testbench, record  sign-off      +0.451    0         +0.092     n/a        0    3,372,239
-r24  ECO on the release tree, record       sign-off      +0.451    0         +0.093     n/a        0    not read
-r25  release bars, 1.0's half only         sign-off      +0.786    0         +0.093     not read   0    not read
+r14  tree tuned after the builder           sign-off      +0.985    0         +0.088     8          0    3,358,085
+r15  make signoff, clean checkout           sign-off      +0.985    0         +0.088     8          0    3,358,085
+r16  survivors read, two new cases          testbench     n/a       n/a       n/a        n/a        n/a  n/a
+r17  clock ECO, upper stages moved          routed        +1.005    0         +0.073     13 (adj.)  0    not read
+r18  closing make signoff, clean checkout   sign-off      +0.786    0         +0.093     8 (adj.)   0    3,364,024
+r19  release bars, clean checkout           sign-off      +0.786    0         +0.093     8 (adj.)   0    3,364,024
+r20  cases for survivors 90 and 95          sign-off      +0.786    0         +0.093     8 (adj.)   0    3,364,024
+r21  ECO replay_age, first layout           sign-off      +0.451    0         +0.093     n/a        0    not read
+r22  ECO clock mends, four rules            ECO stage     +0.462    0         +0.099     n/a        0    3,372,239
+r23  ECO with mends and testbench, record   sign-off      +0.451    0         +0.092     n/a        0    3,372,239
+r24  ECO on the release tree, record        sign-off      +0.451    0         +0.093     n/a        0    not read
+r25  release bars, 1.0's half only          sign-off      +0.786    0         +0.093     not read   0    not read
+r26  release run, both configurations       sign-off      +0.786    0         +0.093     not read   0    not read
+r26                                         ECO sign-off  +0.451    0         +0.093     not read   0    not read
+r27  ECO checks after the view-check fix    own checks    n/a       n/a       n/a        n/a        n/a  not read
 ===  =====================================  ============  ========  ========  =========  =========  ===  =======================
 
 Records
@@ -73,3 +76,5 @@ Records
    r23_replay_age_signoff
    r24_replay_age_tree_kept
    r25_release_bars_first_half
+   r26_release_run_eco_view_fault
+   r27_eco_checks_after_fix

@@ -7,45 +7,52 @@ AXI4 DMA slave and the fill and writeback path meet at the banks through per-ban
 AXI4 master reaches the external memory controller, and a register ring on its own clock
 configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8 ns.
 
-![Routed design, run r18](runs/final_r18.png)
+![Routed design of release 1.1, run r24](runs/final_r24.png)
 
-The design is signed off. The closing run r18 was `make signoff` on a clean checkout of commit
-108c761, with an empty home folder: the sign-off command gave SIGNOFF PASS with the die-area
-goal and an empty pending list, and every one of the project's own checks passed (see
-`runs/r18_closing_signoff.rst`). The release run r19 repeated it on the release commit with the
-sign-off command's release bars and gave every figure below again. The outline, fixed at RTL
-freeze by 45% utilization, is 3,373.64 x 2,248.99 um (7,587,283 um²). Since the first freeze the RTL changed twice, each time for
-a failing case of the closure reading in `doc/design_review.rst` (CL-1 and CL-11), and the outline
-stayed as it was.
+Release 1.1 is release 1.0's routed layout with the functional ECO replay_age, which cuts the
+wait bound of a port's oldest request under contention from 207 to 99 cycles for a read and from
+205 to 97 cycles for a write. Run r26 was `make signoff` with the sign-off command's release bars
+on a clean checkout of commit 7164c1d, with an empty home folder: both configurations, release
+1.0's `signoff/l2c.toml` and the ECO's `signoff/l2c_replay_age.toml`, gave SIGNOFF PASS, and
+every own check of both layouts passed but two. The ECO's own insertion delay target of 3.40 ns
+is missed as `signoff/pending` lists it, and the ECO's view checks stopped on a fault of the
+makefile, which is now fixed (see `runs/r26_release_run_eco_view_fault.rst`). Run r27 repeated the
+ECO half on the fixed commit in r26's build (see `runs/r27_eco_checks_after_fix.rst`). Release 1.1
+is not yet tagged: the release run on a clean checkout of the fixed commit is still to come, and
+until then release 1.0 (`v1.0`) is the release. The outline, fixed at RTL freeze by 45%
+utilization, is 3,373.64 x 2,248.99 um (7,587,283 um²) and is the same in both releases.
 
 ## Targets and results
+
+The table gives release 1.1's figures, measured on the ECO layout. Release 1.0's stand in its
+section below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
-| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r18 |
-| Oldest request's wait under contention | the interface's 207 (read) and 205 (write) cycles | 12 at most in the wait case (13 in release 1.0) | testbench `+test=aging`, r20 |
+| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r26 |
+| Oldest request's wait under contention | the interface's 99 (read) and 97 (write) cycles | asserted in every run; 12 at most in the wait case | testbench `+test=aging`, r26 |
 | Miss and writeback rates, memory at its fastest | the interface's bounds | 0.1818 and 0.1333 lines per cycle | testbench `+test=memerr` |
-| Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 37,685 synthesized, BUFFER_ENTRIES = 6 | r18 |
-| Utilization at RTL freeze | 45% | 44.62% | r18 |
-| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.786 ns | r18 |
-| Hold at ss and ff | slack at least 0 | +0.093 ns | r18 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r18 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 113.10 ps | r18 |
-| Port register skew (sign-off) | at most 0.5 ns | 0.255 ns | r18 |
-| clk_l2 skew | at most 0.6 ns | 0.463 ns | r18 |
-| clk_l2 insertion delay | at most 3.5 ns | 3.470 ns | r18 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,280 nets off | r18 |
-| Static IR drop | 3% per rail | 0.472% on VDD and 0.478% on VSS; map in `runs/ir_map_r18.png` | r18 |
-| DRC and LVS | clean | DRC clean, LVS clean | r18 |
-| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r18 |
-| No control output unknown after reset | none | none | `make reset-x` |
+| Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 37,784 synthesized from the patched RTL, BUFFER_ENTRIES = 6; the ECO adds 679 cells to release 1.0's layout and removes none | r26 |
+| Utilization at RTL freeze | 45% | 44.62% (release 1.0's floorplan, kept) | r18 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.451 ns | r26 |
+| Hold at ss and ff | slack at least 0 | +0.093 ns | r26 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r26 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r26 |
+| Port register skew (sign-off) | at most 0.5 ns | 0.247 ns | r26 |
+| clk_l2 skew | at most 0.6 ns | 0.450 ns | r26 |
+| clk_l2 insertion delay | at most 3.5 ns; the ECO's own target 3.40 ns | 3.472 ns (3.40 ns missed) | r26 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,280 nets off | r26 |
+| Static IR drop | 3% per rail | 0.475% on VDD and 0.480% on VSS | r26 |
+| DRC and LVS | clean | DRC clean, LVS clean | r26 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,208 flops | `make scan-sim` on the ECO netlist, r26 |
+| No control output unknown after reset | none | none, patched RTL | `make reset-x`, r26 |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (18 of 20 in release 1.0) | r20 (r19) |
-| Coverage | 90% of lines and branches | 99.52% and 98.46% | r18 |
-| Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes; with the release bars too | r18, r19, r20, r25 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r26 |
+| Coverage | 90% of lines and branches | 99.52% and 98.46% | r26 |
+| Hand-off views | checked as the chip uses them | LEF (against release 1.0's outline, pins and keep-out), GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the patched RTL | `make eco-checks`, r27 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with the release bars; every own check passes but the 3.40 ns target | r26, r27 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
@@ -53,55 +60,29 @@ flat level, so flat timing across a hierarchy does not apply. The project's own 
 the sign-off command for what it does not measure: the floorplan and scan rules, the trunk rule,
 skew and insertion delay, the scan shift simulation, the four-state reset check, the tag write
 queue proof, the workload on the routed netlist, the IR drop map and the checks of the hand-off
-views. `make signoff` runs them all after the command.
+views. `make signoff` runs them all after the command, on both layouts.
 
-Open in release 1.0, each with its case in `doc/design_review.rst`: the routing stage's global
-route leaves a few gcell edges one track over the router's adjusted capacity, all with free tracks
-(CL-6); the clock insertion delay keeps only 0.030 ns of margin (CL-7); the sign-off mutant draw
-leaves survivor 25, proved equal at the ports by `make dma-queue-equiv`, and control survivors 90
-and 95, which the testbench after the release catches (CL-3); the wait bounds under contention are
-hand derivations, and a younger decision just after the oldest request's replay accounts for about
-half of them (CR-3); the tag queue's room assertions run in the project's own build of the bench
-only (CL-4).
+Open in release 1.1, each with its case in `doc/design_review.rst` or `signoff/pending`:
 
-## Release 1.0
+- The ECO's own target of 3.40 ns of clk_l2 insertion delay is missed at 3.472 ns after seven
+  rules of mends, which leaves 0.028 ns of margin to the 3.5 ns limit; a rebuilt tree would be
+  needed (`signoff/pending`, RM-11).
+- Control survivor 95 of the ECO's draw, lane 0's set compare of fill entry 5 stuck at 1,
+  survives the patched testbench, and no case was found that reaches it on the patched RTL
+  (RM-12). Survivor 25 is proved equal at the ports by `make dma-queue-equiv` (CL-3).
+- The global route of release 1.0's layout, which the ECO keeps, leaves a few gcell edges one
+  track over the router's adjusted capacity, all with free tracks (CL-6).
+- The pipeline model checks the marker's rule at its own size but not the wait figures, which
+  rest on the specification's derivation (RM-8).
+- The tag queue's room assertions run in the project's own build of the bench only (CL-4).
 
-Release 1.0 is commit 5527f52, tagged `v1.0`. Its design files are those of commit 108c761, which
-run r18 signed off. Run r19 was `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the
-tagged commit, with an empty home folder: SIGNOFF PASS with nothing open, the record check
-passing on all 33 figures that r18 wrote, every own check passing, and a routed DEF byte-equal
-to r18's (see `runs/r19_release.rst`). The release delivers the RTL, testbench, constraints, flow and sign-off
-configuration from which `make views` builds the hand-off views under `build/views`: the merged
-GDS with its digest, the LEF abstract, the Liberty models and parasitics of the three corners, the
-routed netlist, and the constraints of both modes. `doc/integration.rst` gives the measured
-block. To build and check the views from a clean checkout of the release:
+## Release 1.1
 
-```
-git checkout v1.0
-ln -s /path/to/scratch build
-make views
-make view-checks
-```
-
-`make signoff` rebuilds every result and runs every check, in about 80 minutes, most of it the
-DRC deck. What stays open in the release is the list above.
-
-After the release, the testbench gained cases that catch control survivors 90 and 95, and the
-`aging` run loads its lines again before it times hits (CL-3, CL-12). Run r20, `make signoff`
-with `--record` on a clean checkout of that testbench and the release's RTL, constraints and flow,
-gave SIGNOFF PASS with 20 of 20 control mutants caught, renewed `runs/signoff.csv`, and routed the
-same DEF byte for byte (see `runs/r20_survivor_cases.rst`). The hand-off views are the release's,
-with a GDS that differs only in its date stamps.
-
-## Release 1.1 (ECO replay_age, in progress)
-
-Release 1.1 cuts the wait bound of a port's oldest request under contention from 207 to 99 cycles
-for a read and from 205 to 97 cycles for a write (design review CR-3). A replay marker keeps a
-request that HB sent back to its queue in sight of the age rule until it enters TA again, so a
-younger request of the other core can no longer replay it in that time. The specification
-derives the new bounds, the pipeline model checks the marker at its size, and every bench run of
-the patched testbench asserts them. Its replay gap case fails on the release 1.0 RTL (`make
-eco-replay-gap-fails`).
+A replay marker keeps a request that HB sent back to its queue in sight of the age rule until it
+enters TA again, so a younger request of the other core can no longer replay it in that time
+(design review CR-3). The specification derives the new bounds, the pipeline model checks the
+marker at its size, and every bench run of the patched testbench asserts them. Its replay gap
+case fails on the release 1.0 RTL (`make eco-replay-gap-fails`).
 
 The change is a functional ECO on the routed database of release 1.0. The RTL and testbench of
 the release stay as they are, and the ECO's changes are patches in `eco/replay_age/`, which make
@@ -110,19 +91,19 @@ finds the nets that the new cells join by simulating the release netlist and the
 register values, adds 108 cells with 4 scan flags, repairs, routes the touched nets again and
 fills the rows again. It keeps release 1.0's clock tree. Its own sign-off configuration,
 `signoff/l2c_replay_age.toml`, starts from release 1.0's routed DEF and keeps its ports, pins,
-pin order and outline.
+pin order and outline, so the chip's abstract of release 1.0 stays valid.
 
 | Target of the ECO | Goal | Measured | Run |
 |---|---|---|---|
-| Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r24 |
-| Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails`, r24 |
-| Cells added and removed by the ECO | at most 800 and 40 | 679 and 0 | r24 |
-| clk_l2 insertion delay | at most 3.40 ns | 3.472 ns (missed, see below) | r22 to r24 |
-| clk_l2 skew | at most 0.6 ns | 0.450 ns | r24 |
-| Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.093 ns | r24 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r24 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r24 |
-| Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS | r24 |
+| Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r26 |
+| Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails`, r26 |
+| Cells added and removed by the ECO | at most 800 and 40 | 679 and 0 | r26 |
+| clk_l2 insertion delay | at most 3.40 ns | 3.472 ns (missed, see below) | r22 to r24, r26 |
+| clk_l2 skew | at most 0.6 ns | 0.450 ns | r26 |
+| Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.093 ns | r26 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r26 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r26 |
+| Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS with the release bars | r26 |
 
 Run r21 gave the first ECO layout, without clock mends and with the release testbench (see
 `runs/r21_replay_age_first.rst`). Runs r22 to r24 tried seven rules that mend the latest branches
@@ -132,15 +113,88 @@ out later or broke the slew, the insertion delay and skew limits, the setup slac
 `runs/r22_clock_mends.rst` and `runs/r24_replay_age_tree_kept.rst`). The ECO stage therefore keeps
 the release tree, and the target stays missed in `signoff/pending` with its cause: the latest flops
 sit behind lane 0's local gates and their leaf buffers, and a rebuilt tree would be needed. Run
-r24 judged the ECO layout with the patched testbench and recorded the configuration's figures:
-SIGNOFF PASS with its `[frozen]` table and goals, and every own check of the ECO layout passed but
-the insertion delay target. Run r25, `make signoff` with the release bars on a clean checkout of
-that commit, gave SIGNOFF PASS for release 1.0's configuration, with a routed DEF byte-equal to
-run r18's and every own check passing; its ECO half was stopped before its end (see
-`runs/r25_release_bars_first_half.rst`). Release 1.1 is not yet released: the release run of both
-configurations on the release commit, and the tag, are still to come.
+r24 recorded the ECO configuration's figures in `runs/signoff.csv`, and the release run r26
+gave every one of them again under the release bars.
 
-![ECO layout, run r24](runs/final_r24.png)
+The release also fixes five faults that a review of release 1.0's hand-off found (design review,
+"Review of the release 1.0 hand-off"): the timing models carry the block's derates on every
+arc, the Liberty check compares every port at each corner, both clock pins of the abstract are
+`USE CLOCK`, a clean build's log holds no ignored error, and every `make model` run ends within
+five minutes. The views of both releases are written and checked by the same rules.
+`doc/integration.rst` says what changes for the chip. To build and check the views of release
+1.1 from a clean checkout:
+
+```
+ln -s /path/to/scratch build
+make eco-views
+make eco-checks
+```
+
+`make signoff` rebuilds both layouts and runs every check on both, in about three hours (2 h 54 min
+in run r26), most of it the two runs of the sign-off command.
+
+## Release 1.0
+
+Release 1.0 is commit 5527f52, tagged `v1.0`. Its design files are those of commit 108c761, which
+the closing run r18 signed off: `make signoff` on a clean checkout with an empty home folder gave
+SIGNOFF PASS with the die-area goal and an empty pending list, and every own check passed (see
+`runs/r18_closing_signoff.rst`). Run r19 was `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of the tagged commit, with an empty home folder: SIGNOFF PASS with nothing open, the record
+check passing on all 33 figures that r18 wrote, every own check passing, and a routed DEF
+byte-equal to r18's (see `runs/r19_release.rst`). Since the first freeze the RTL changed twice,
+each time for a failing case of the closure reading in `doc/design_review.rst` (CL-1 and CL-11),
+and the outline stayed as it was.
+
+![Routed design of release 1.0, run r18](runs/final_r18.png)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Oldest request's wait under contention | the interface's 207 (read) and 205 (write) cycles | 12 at most in the wait case (13 in release 1.0) | testbench `+test=aging`, r20 |
+| Cells | about 37,000 | 37,685 synthesized, BUFFER_ENTRIES = 6 | r18 |
+| Utilization at RTL freeze | 45% | 44.62% | r18 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.786 ns | r18 |
+| Hold at ss and ff | slack at least 0 | +0.093 ns | r18 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 113.10 ps | r18 |
+| Port register skew (sign-off) | at most 0.5 ns | 0.255 ns | r18 |
+| clk_l2 skew | at most 0.6 ns | 0.463 ns | r18 |
+| clk_l2 insertion delay | at most 3.5 ns | 3.470 ns | r18 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,280 nets off | r18 |
+| Static IR drop | 3% per rail | 0.472% on VDD and 0.478% on VSS; map in `runs/ir_map_r18.png` | r18 |
+| DRC and LVS | clean | DRC clean, LVS clean | r18 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,204 flops | `make scan-sim`, r18 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (18 of 20 in release 1.0) | r20 (r19) |
+| Coverage | 90% of lines and branches | 99.52% and 98.46% | r18 |
+| Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes; with the release bars too | r18, r19, r20, r25, r26 |
+
+The hit latencies, throughput, miss and writeback rates, reset check and tag queue proof are
+those of the table above. Open in release 1.0: the global route leaves a few gcell edges one
+track over the router's adjusted capacity, all with free tracks (CL-6); the clock insertion
+delay keeps only 0.030 ns of margin (CL-7); the mutant draw leaves survivor 25, proved equal at
+the ports by `make dma-queue-equiv` (CL-3); the wait bounds under contention are hand
+derivations, and a younger decision just after the oldest request's replay accounts for about
+half of them (CR-3, fixed in release 1.1); the tag queue's room assertions run in the project's
+own build of the bench only (CL-4).
+
+The release delivers the RTL, testbench, constraints, flow and sign-off configuration from which
+`make views` builds the hand-off views under `build/views`: the merged GDS with its digest, the
+LEF abstract, the Liberty models and parasitics of the three corners, the routed netlist, and the
+constraints of both modes. To build and check them from a clean checkout of the release:
+
+```
+git checkout v1.0
+ln -s /path/to/scratch build
+make views
+make view-checks
+```
+
+After the release, the testbench gained cases that catch control survivors 90 and 95, and the
+`aging` run loads its lines again before it times hits (CL-3, CL-12). Run r20, `make signoff`
+with `--record` on a clean checkout of that testbench and the release's RTL, constraints and flow,
+gave SIGNOFF PASS with 20 of 20 control mutants caught, renewed `runs/signoff.csv`, and routed the
+same DEF byte for byte (see `runs/r20_survivor_cases.rst`). In release 1.1 the release 1.0
+layout is still built from the same scripts, byte-equal to r18's (runs r25 and r26), and its
+hand-off views are written and checked by release 1.1's rules.
 
 ## Using the repository
 
