@@ -17,9 +17,14 @@ on a clean checkout of commit 7164c1d, with an empty home folder: both configura
 every own check of both layouts passed but two. The ECO's own insertion delay target of 3.40 ns
 is missed as `signoff/pending` lists it, and the ECO's view checks stopped on a fault of the
 makefile, which is now fixed (see `runs/r26_release_run_eco_view_fault.rst`). Run r27 repeated the
-ECO half on the fixed commit in r26's build (see `runs/r27_eco_checks_after_fix.rst`). Release 1.1
-is not yet tagged: the release run on a clean checkout of the fixed commit is still to come, and
-until then release 1.0 (`v1.0`) is the release. The outline, fixed at RTL freeze by 45%
+ECO layout's own checks on the fixed commit in r26's build, and every one passed but the 3.40 ns
+target (see `runs/r27_eco_checks_after_fix.rst`). Run r28, the same release run on a clean
+checkout of the fixed commit, rebuilt both layouts byte-equal, gave SIGNOFF PASS for release
+1.0's configuration with every own check passing, and passed the ECO's view checks in its clean
+build. It was stopped before the ECO's sign-off run ended (see
+`runs/r28_release_run_after_fix_first_half.rst`). Release 1.1 is not yet tagged: a release run of
+both configurations on one commit with the fix is still to come, and until then release 1.0
+(`v1.0`) is the release. The outline, fixed at RTL freeze by 45%
 utilization, is 3,373.64 x 2,248.99 um (7,587,283 um²) and is the same in both releases.
 
 ## Targets and results
@@ -165,7 +170,7 @@ and the outline stayed as it was.
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (18 of 20 in release 1.0) | r20 (r19) |
 | Coverage | 90% of lines and branches | 99.52% and 98.46% | r18 |
 | Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes; with the release bars too | r18, r19, r20, r25, r26 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes; with the release bars too | r18, r19, r20, r25, r26, r28 |
 
 The hit latencies, throughput, miss and writeback rates, reset check and tag queue proof are
 those of the table above. Open in release 1.0: the global route leaves a few gcell edges one
@@ -193,7 +198,7 @@ After the release, the testbench gained cases that catch control survivors 90 an
 with `--record` on a clean checkout of that testbench and the release's RTL, constraints and flow,
 gave SIGNOFF PASS with 20 of 20 control mutants caught, renewed `runs/signoff.csv`, and routed the
 same DEF byte for byte (see `runs/r20_survivor_cases.rst`). In release 1.1 the release 1.0
-layout is still built from the same scripts, byte-equal to r18's (runs r25 and r26), and its
+layout is still built from the same scripts, byte-equal to r18's (runs r25, r26 and r28), and its
 hand-off views are written and checked by release 1.1's rules.
 
 ## Using the repository
