@@ -11,20 +11,15 @@ configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8
 
 Release 1.1 is release 1.0's routed layout with the functional ECO replay_age, which cuts the
 wait bound of a port's oldest request under contention from 207 to 99 cycles for a read and from
-205 to 97 cycles for a write. Run r26 was `make signoff` with the sign-off command's release bars
-on a clean checkout of commit 7164c1d, with an empty home folder: both configurations, release
-1.0's `signoff/l2c.toml` and the ECO's `signoff/l2c_replay_age.toml`, gave SIGNOFF PASS, and
-every own check of both layouts passed but two. The ECO's own insertion delay target of 3.40 ns
-is missed as `signoff/pending` lists it, and the ECO's view checks stopped on a fault of the
-makefile, which is now fixed (see `runs/r26_release_run_eco_view_fault.rst`). Run r27 repeated the
-ECO layout's own checks on the fixed commit in r26's build, and every one passed but the 3.40 ns
-target (see `runs/r27_eco_checks_after_fix.rst`). Run r28, the same release run on a clean
-checkout of the fixed commit, rebuilt both layouts byte-equal, gave SIGNOFF PASS for release
-1.0's configuration with every own check passing, and passed the ECO's view checks in its clean
-build. It was stopped before the ECO's sign-off run ended (see
-`runs/r28_release_run_after_fix_first_half.rst`). Release 1.1 is not yet tagged: a release run of
-both configurations on one commit with the fix is still to come, and until then release 1.0
-(`v1.0`) is the release. The outline, fixed at RTL freeze by 45%
+205 to 97 cycles for a write. It is tagged `v1.1`. Run r29 was `make signoff` with the sign-off
+command's release bars on a clean checkout of commit 535162e, with an empty home folder: both
+configurations, release 1.0's `signoff/l2c.toml` and the ECO's `signoff/l2c_replay_age.toml`,
+gave SIGNOFF PASS, both layouts were rebuilt byte-equal to those of the earlier runs, and every
+own check of both layouts passed but the ECO's own insertion delay target of 3.40 ns, which
+`signoff/pending` lists (see `runs/r29_release_run.rst`). The tag is on the commit that records
+run r29, which changes only the records. Runs r26 to r28 led up to it: r26 found a fault of the
+ECO view checks' makefile, now fixed, and r27 and r28 checked the fix. Release 1.0 (`v1.0`)
+stays available for a chip that has not moved to 1.1. The outline, fixed at RTL freeze by 45%
 utilization, is 3,373.64 x 2,248.99 um (7,587,283 um²) and is the same in both releases.
 
 ## Targets and results
@@ -36,28 +31,28 @@ section below.
 |---|---|---|---|
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
-| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r26 |
-| Oldest request's wait under contention | the interface's 99 (read) and 97 (write) cycles | asserted in every run; 12 at most in the wait case | testbench `+test=aging`, r26 |
+| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r29 |
+| Oldest request's wait under contention | the interface's 99 (read) and 97 (write) cycles | asserted in every run; 12 at most in the wait case | testbench `+test=aging`, r29 |
 | Miss and writeback rates, memory at its fastest | the interface's bounds | 0.1818 and 0.1333 lines per cycle | testbench `+test=memerr` |
-| Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 37,784 synthesized from the patched RTL, BUFFER_ENTRIES = 6; the ECO adds 679 cells to release 1.0's layout and removes none | r26 |
+| Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 37,784 synthesized from the patched RTL, BUFFER_ENTRIES = 6; the ECO adds 679 cells to release 1.0's layout and removes none | r29 |
 | Utilization at RTL freeze | 45% | 44.62% (release 1.0's floorplan, kept) | r18 |
-| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.451 ns | r26 |
-| Hold at ss and ff | slack at least 0 | +0.093 ns | r26 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r26 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r26 |
-| Port register skew (sign-off) | at most 0.5 ns | 0.247 ns | r26 |
-| clk_l2 skew | at most 0.6 ns | 0.450 ns | r26 |
-| clk_l2 insertion delay | at most 3.5 ns; the ECO's own target 3.40 ns | 3.472 ns (3.40 ns missed) | r26 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,280 nets off | r26 |
-| Static IR drop | 3% per rail | 0.475% on VDD and 0.480% on VSS | r26 |
-| DRC and LVS | clean | DRC clean, LVS clean | r26 |
-| Scan chains shift through | every chain | 9 of 9 chains, 8,208 flops | `make scan-sim` on the ECO netlist, r26 |
-| No control output unknown after reset | none | none, patched RTL | `make reset-x`, r26 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.451 ns | r29 |
+| Hold at ss and ff | slack at least 0 | +0.093 ns | r29 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r29 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r29 |
+| Port register skew (sign-off) | at most 0.5 ns | 0.247 ns | r29 |
+| clk_l2 skew | at most 0.6 ns | 0.450 ns | r29 |
+| clk_l2 insertion delay | at most 3.5 ns; the ECO's own target 3.40 ns | 3.472 ns (3.40 ns missed) | r29 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,280 nets off | r29 |
+| Static IR drop | 3% per rail | 0.475% on VDD and 0.480% on VSS | r29 |
+| DRC and LVS | clean | DRC clean, LVS clean | r29 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,208 flops | `make scan-sim` on the ECO netlist, r29 |
+| No control output unknown after reset | none | none, patched RTL | `make reset-x`, r29 |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r26 |
-| Coverage | 90% of lines and branches | 99.52% and 98.46% | r26 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r29 |
+| Coverage | 90% of lines and branches | 99.52% and 98.46% | r29 |
 | Hand-off views | checked as the chip uses them | LEF (against release 1.0's outline, pins and keep-out), GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the patched RTL | `make eco-checks`, r27 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with the release bars; every own check passes but the 3.40 ns target | r26, r27 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with the release bars; every own check passes but the 3.40 ns target | r29 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
@@ -100,15 +95,15 @@ pin order and outline, so the chip's abstract of release 1.0 stays valid.
 
 | Target of the ECO | Goal | Measured | Run |
 |---|---|---|---|
-| Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r26 |
-| Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails`, r26 |
-| Cells added and removed by the ECO | at most 800 and 40 | 679 and 0 | r26 |
-| clk_l2 insertion delay | at most 3.40 ns | 3.472 ns (missed, see below) | r22 to r24, r26 |
-| clk_l2 skew | at most 0.6 ns | 0.450 ns | r26 |
-| Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.093 ns | r26 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r26 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r26 |
-| Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS with the release bars | r26 |
+| Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r29 |
+| Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails`, r29 |
+| Cells added and removed by the ECO | at most 800 and 40 | 679 and 0 | r29 |
+| clk_l2 insertion delay | at most 3.40 ns | 3.472 ns (missed, see below) | r22 to r24, r29 |
+| clk_l2 skew | at most 0.6 ns | 0.450 ns | r29 |
+| Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.093 ns | r29 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r29 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r29 |
+| Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS with the release bars | r29 |
 
 Run r21 gave the first ECO layout, without clock mends and with the release testbench (see
 `runs/r21_replay_age_first.rst`). Runs r22 to r24 tried seven rules that mend the latest branches
@@ -118,8 +113,8 @@ out later or broke the slew, the insertion delay and skew limits, the setup slac
 `runs/r22_clock_mends.rst` and `runs/r24_replay_age_tree_kept.rst`). The ECO stage therefore keeps
 the release tree, and the target stays missed in `signoff/pending` with its cause: the latest flops
 sit behind lane 0's local gates and their leaf buffers, and a rebuilt tree would be needed. Run
-r24 recorded the ECO configuration's figures in `runs/signoff.csv`, and the release run r26
-gave every one of them again under the release bars.
+r24 recorded the ECO configuration's figures in `runs/signoff.csv`, and the release runs r26 and
+r29 gave every one of them again under the release bars.
 
 The release also fixes five faults that a review of release 1.0's hand-off found (design review,
 "Review of the release 1.0 hand-off"): the timing models carry the block's derates on every
