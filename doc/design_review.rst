@@ -719,29 +719,35 @@ sections did not give, each read from the RTL.
        the ECO layout of run r24.
    * - RM-12
      - Control mutant 95 of the ECO's draw, lane 0's set compare of fill
-       entry 5 stuck at 1, survives the patched testbench (runs r24 and
-       r26), though the release testbench catches it on the release RTL. A
+       entry 5 stuck at 1, survives the patched testbench of runs r24,
+       r26 and r29, though the release testbench catches it on the release RTL. A
        lane 0 tag clear of the entry's way in any set then frees the entry
        while it holds the fresh way for its request.
      - medium
-     - Open, listed as a miss. The release case reached the fault because a
+     - None in the RTL. The release case reached the fault because a
        younger walk step of lane 0 took the freed way in the cycle after core
        1's request was sent back. On the patched RTL the marker, and the age
-       rule of TA and TR before it, replayed the younger lane 0 decisions on
-       that set in every traced trial until the request had used its line,
-       so the freed way was not taken. With ``tests/cases/fresh_way_any_set_lane1.patch`` on the
-       patched RTL, ``+test=maint +seed=6`` fails 5 times; with
-       ``fresh_way_any_set_lane0.patch`` it passes, as does mutant 95 itself
-       in that run of the sign-off command's own build. Scratch trials beside the
-       patched RTL did not reach it either: the lane 0 walk at memory
-       latencies 2 to 17 and releases 0 to 12 cycles after its first read,
-       core 0 misses in other sets beside a held fill, and a stream of core 0
-       misses beside the walk, as well as ``random`` at seeds 101 to 106 and
-       ``collide`` at 107. Only a lane 0 decision on the set that is older
-       than the entry's request, in the entry's held cycles and after a lane 0
-       clear of another set, could show the fault at the ports. No case was
-       found that builds this, and no proof shows that none exists.
-     - Run ``maint`` of the patched testbench, for the lane 1 form only.
+       rule of TA and TR before it, replay every younger lane 0 decision on
+       that set until the request has used its line, so only a lane 0
+       decision that is older than the entry's request, in the entry's held
+       cycles and after a lane 0 clear of another set, can take the freed
+       way. The patched testbench of release 1.1 (runs r24 to r29) held no
+       case that builds this order, and scratch trials of lane 0 walks,
+       held fills and random seeds did not reach it either. The older
+       request case, added to the patched testbench after the tag, builds
+       it. Core 0 parks on a held fill with a read of set S queued behind
+       it, and core 1 then misses on S into the one cache way, so core 0's
+       read is the older one. Both fills return back to back while an
+       invalidate walk runs on lane 0, which core 0 leaves free while it is
+       parked, and clears that way in other sets. With
+       ``tests/cases/fresh_way_any_set_lane0.patch`` on the patched RTL,
+       core 0's read evicts core 1's fresh line before core 1 replays, and
+       ``+test=maint +seed=6`` fails 16 of the case's 40 trials, also in a
+       build without the probes. Without the patch every trial fetches the
+       line once. The sign-off command's mutant run of the ECO's
+       configuration then catches 20 of 20 control mutants (run r30).
+     - Run ``maint`` of the patched testbench: the older request case for
+       lane 0, the fresh way trials for lane 1; run r30.
 
 Review of the release 1.0 hand-off
 ==================================

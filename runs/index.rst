@@ -47,6 +47,7 @@ r27  ECO checks after the view-check fix    own checks    n/a       n/a       n/
 r28  release bars on the fix, 1.0's half    sign-off      +0.786    0         +0.093     not read   0    not read
 r29  release run on the fix                 sign-off      +0.786    0         +0.093     not read   0    not read
 r29                                         ECO sign-off  +0.451    0         +0.093     not read   0    not read
+r30  older request case for survivor 95     testbench     n/a       n/a       n/a        n/a        n/a  n/a
 ===  =====================================  ============  ========  ========  =========  =========  ===  =======================
 
 Records
@@ -83,3 +84,4 @@ Records
    r27_eco_checks_after_fix
    r28_release_run_after_fix_first_half
    r29_release_run
+   r30_older_request_case

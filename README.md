@@ -9,18 +9,21 @@ configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8
 
 ![Routed design of release 1.1, run r24](runs/final_r24.png)
 
-Release 1.1 is release 1.0's routed layout with the functional ECO replay_age, which cuts the
-wait bound of a port's oldest request under contention from 207 to 99 cycles for a read and from
-205 to 97 cycles for a write. It is tagged `v1.1`. Run r29 was `make signoff` with the sign-off
-command's release bars on a clean checkout of commit 535162e, with an empty home folder: both
-configurations, release 1.0's `signoff/l2c.toml` and the ECO's `signoff/l2c_replay_age.toml`,
+Release 1.1 is release 1.0's routed layout with the functional ECO replay_age, which cuts the wait
+bound of a port's oldest request under contention from 207 to 99 cycles for a read and from 205 to
+97 cycles for a write. It is tagged `v1.1` (commit 048b0c2). Run r29 was `make signoff` with the
+sign-off command's release bars on a clean checkout of commit 535162e, with an empty home folder:
+both configurations, release 1.0's `signoff/l2c.toml` and the ECO's `signoff/l2c_replay_age.toml`,
 gave SIGNOFF PASS, both layouts were rebuilt byte-equal to those of the earlier runs, and every
 own check of both layouts passed but the ECO's own insertion delay target of 3.40 ns, which
 `signoff/pending` lists (see `runs/r29_release_run.rst`). The tag is on the commit that records
 run r29, which changes only the records. Runs r26 to r28 led up to it: r26 found a fault of the
-ECO view checks' makefile, now fixed, and r27 and r28 checked the fix. Release 1.0 (`v1.0`)
-stays available for a chip that has not moved to 1.1. The outline, fixed at RTL freeze by 45%
-utilization, is 3,373.64 x 2,248.99 um (7,587,283 um²) and is the same in both releases.
+ECO view checks' makefile, now fixed, and r27 and r28 checked the fix. Release 1.0 (`v1.0`) stays
+available for a chip that has not moved to 1.1. After the tag, the patched testbench gained the
+older request case, which catches the one control mutant that release 1.1's testbench missed (run
+r30, `runs/r30_older_request_case.rst`); it changes no RTL and no layout. The outline, fixed at
+RTL freeze by 45% utilization, is 3,373.64 x 2,248.99 um (7,587,283 um²) and is the same in both
+releases.
 
 ## Targets and results
 
@@ -49,7 +52,7 @@ section below.
 | Scan chains shift through | every chain | 9 of 9 chains, 8,208 flops | `make scan-sim` on the ECO netlist, r29 |
 | No control output unknown after reset | none | none, patched RTL | `make reset-x`, r29 |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r29 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in release 1.1; 29 of 30 and 20 of 20 with the older request case added after it | r29; r30 |
 | Coverage | 90% of lines and branches | 99.52% and 98.46% | r29 |
 | Hand-off views | checked as the chip uses them | LEF (against release 1.0's outline, pins and keep-out), GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the patched RTL | `make eco-checks`, r27 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with the release bars; every own check passes but the 3.40 ns target | r29 |
@@ -67,9 +70,11 @@ Open in release 1.1, each with its case in `doc/design_review.rst` or `signoff/p
 - The ECO's own target of 3.40 ns of clk_l2 insertion delay is missed at 3.472 ns after seven
   rules of mends, which leaves 0.028 ns of margin to the 3.5 ns limit; a rebuilt tree would be
   needed (`signoff/pending`, RM-11).
-- Control survivor 95 of the ECO's draw, lane 0's set compare of fill entry 5 stuck at 1,
-  survives the patched testbench, and no case was found that reaches it on the patched RTL
-  (RM-12). Survivor 25 is proved equal at the ports by `make dma-queue-equiv` (CL-3).
+- Control survivor 95 of the ECO's draw, lane 0's set compare of fill entry 5 stuck at 1, survives
+  the patched testbench of release 1.1 (run r29). The older request case, added to the patched
+  testbench after the tag, catches it, and the sign-off command's mutant run then catches 20 of 20
+  control mutants (run r30, RM-12). Survivor 25 is proved equal at the ports by `make
+  dma-queue-equiv` (CL-3).
 - The global route of release 1.0's layout, which the ECO keeps, leaves a few gcell edges one
   track over the router's adjusted capacity, all with free tracks (CL-6).
 - The pipeline model checks the marker's rule at its own size but not the wait figures, which
@@ -102,7 +107,7 @@ pin order and outline, so the chip's abstract of release 1.0 stays valid.
 | clk_l2 skew | at most 0.6 ns | 0.450 ns | r29 |
 | Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.093 ns | r29 |
 | Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r29 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r29 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in release 1.1; 29 of 30 and 20 of 20 with the older request case added after it | r29; r30 |
 | Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS with the release bars | r29 |
 
 Run r21 gave the first ECO layout, without clock mends and with the release testbench (see
