@@ -734,8 +734,8 @@ sections did not give, each read from the RTL.
        way. The patched testbench of release 1.1 (runs r24 to r29) held no
        case that builds this order, and scratch trials of lane 0 walks,
        held fills and random seeds did not reach it either. The older
-       request case, added to the patched testbench after the tag, builds
-       it. Core 0 parks on a held fill with a read of set S queued behind
+       request case, added to the patched testbench before release 1.1 was
+       tagged, builds it. Core 0 parks on a held fill with a read of set S queued behind
        it, and core 1 then misses on S into the one cache way, so core 0's
        read is the older one. Both fills return back to back while an
        invalidate walk runs on lane 0, which core 0 leaves free while it is
@@ -745,9 +745,9 @@ sections did not give, each read from the RTL.
        ``+test=maint +seed=6`` fails 16 of the case's 40 trials, also in a
        build without the probes. Without the patch every trial fetches the
        line once. The sign-off command's mutant run of the ECO's
-       configuration then catches 20 of 20 control mutants (run r30).
+       configuration then catches 20 of 20 control mutants (runs r30 and r31).
      - Run ``maint`` of the patched testbench: the older request case for
-       lane 0, the fresh way trials for lane 1; run r30.
+       lane 0, the fresh way trials for lane 1; runs r30 and r31.
 
 Review of the release 1.0 hand-off
 ==================================

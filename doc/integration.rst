@@ -22,9 +22,9 @@ Release 1.1 is a functional ECO on the routed database of release 1.0, which
 keeps the outline, the pins and their order, and the keep-out of release 1.0,
 so its abstract takes the place of release 1.0's in your floorplan without
 other change (the LEF check compares them). Run r24 judged its layout and
-recorded its figures, and the release run r29 gave them again with SIGNOFF PASS
+recorded its figures, and the release run r31 gave them again with SIGNOFF PASS
 for both configurations under the release bars, on a clean checkout of commit
-535162e, whose build the tagged commit keeps. Release 1.1 is tagged ``v1.1``,
+bf9e7eb, whose build the tagged commit keeps. Release 1.1 is tagged ``v1.1``,
 and release 1.0 (``v1.0``) stays available for a chip that has not moved to it.
 What changes for you:
 
@@ -43,11 +43,11 @@ What changes for you:
    * - ``clk_l2`` insertion delay and skew, slow corner
      - 3.470 and 0.463 ns
      - 3.472 and 0.450 ns, on release 1.0's clock tree
-     - r24, r29
+     - r24, r31
    * - Setup and hold slack, worst of modes and corners
      - +0.786 and +0.093 ns
      - +0.451 and +0.093 ns
-     - r24, r29
+     - r24, r31
    * - Clock-to-output arcs of the timing models
      - nominal; multiply by 1.113 by hand
      - carry the block's derates

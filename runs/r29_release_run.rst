@@ -72,5 +72,6 @@ LEF check found the ECO's outline, 1,173 pins and keep-out equal to release 1.0'
 Liberty check found 0 failures at each corner. The equivalence of the ECO netlist with the patched
 RTL passed.
 
-Control survivor 95 of the ECO's draw is the one of runs r24 and r26 (design review RM-12). Release
-1.1 is tagged on the commit that records this run.
+Control survivor 95 of the ECO's draw is the one of runs r24 and r26 (design review RM-12). The
+older request case then caught it (run r30), and release 1.1 is tagged after the release run r31
+of the commit with the case.

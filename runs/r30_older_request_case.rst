@@ -51,4 +51,4 @@ the line once. The case also catches ``fresh_way_any_set_lane1.patch`` in 18 tri
 24,000 cycles to the ``maint`` run. Survivor 25 stays proved equal at the ports (CL-3).
 
 This run is no sign-off: the layout items were not run, because the case changes only the
-testbench. The release run of the whole commit is recorded separately.
+testbench. Run r31 is the release run of the whole commit.

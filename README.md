@@ -11,19 +11,19 @@ configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8
 
 Release 1.1 is release 1.0's routed layout with the functional ECO replay_age, which cuts the wait
 bound of a port's oldest request under contention from 207 to 99 cycles for a read and from 205 to
-97 cycles for a write. It is tagged `v1.1` (commit 048b0c2). Run r29 was `make signoff` with the
-sign-off command's release bars on a clean checkout of commit 535162e, with an empty home folder:
-both configurations, release 1.0's `signoff/l2c.toml` and the ECO's `signoff/l2c_replay_age.toml`,
-gave SIGNOFF PASS, both layouts were rebuilt byte-equal to those of the earlier runs, and every
-own check of both layouts passed but the ECO's own insertion delay target of 3.40 ns, which
-`signoff/pending` lists (see `runs/r29_release_run.rst`). The tag is on the commit that records
-run r29, which changes only the records. Runs r26 to r28 led up to it: r26 found a fault of the
-ECO view checks' makefile, now fixed, and r27 and r28 checked the fix. Release 1.0 (`v1.0`) stays
-available for a chip that has not moved to 1.1. After the tag, the patched testbench gained the
-older request case, which catches the one control mutant that release 1.1's testbench missed (run
-r30, `runs/r30_older_request_case.rst`); it changes no RTL and no layout. The outline, fixed at
-RTL freeze by 45% utilization, is 3,373.64 x 2,248.99 um (7,587,283 um²) and is the same in both
-releases.
+97 cycles for a write. It is tagged `v1.1`, on the commit that records run r31 and changes only
+the records. Run r31 was `make signoff` with the sign-off command's release bars on a clean
+checkout of commit bf9e7eb, with an empty home folder: both configurations, release 1.0's
+`signoff/l2c.toml` and the ECO's `signoff/l2c_replay_age.toml`, gave SIGNOFF PASS, both layouts
+were rebuilt byte-equal to those of the earlier runs, the ECO's mutant run caught 20 of 20 control
+mutants, and every own check of both layouts passed but the ECO's own insertion delay target of
+3.40 ns, which `signoff/pending` lists (see `runs/r31_release_run.rst`). Run r29, the same release
+run on commit 535162e, before the patched testbench gained the older request case, gave the same
+figures but 19 of 20 control mutants (see `runs/r29_release_run.rst` and
+`runs/r30_older_request_case.rst`). Runs r26 to r28 led up to it: r26 found a fault of the ECO
+view checks' makefile, now fixed, and r27 and r28 checked the fix. Release 1.0 (`v1.0`) stays
+available for a chip that has not moved to 1.1. The outline, fixed at RTL freeze by 45%
+utilization, is 3,373.64 x 2,248.99 um (7,587,283 um²) and is the same in both releases.
 
 ## Targets and results
 
@@ -34,28 +34,28 @@ section below.
 |---|---|---|---|
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
-| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r29 |
-| Oldest request's wait under contention | the interface's 99 (read) and 97 (write) cycles | asserted in every run; 12 at most in the wait case | testbench `+test=aging`, r29 |
+| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r31 |
+| Oldest request's wait under contention | the interface's 99 (read) and 97 (write) cycles | asserted in every run; 12 at most in the wait case | testbench `+test=aging`, r31 |
 | Miss and writeback rates, memory at its fastest | the interface's bounds | 0.1818 and 0.1333 lines per cycle | testbench `+test=memerr` |
-| Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 37,784 synthesized from the patched RTL, BUFFER_ENTRIES = 6; the ECO adds 679 cells to release 1.0's layout and removes none | r29 |
+| Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 37,784 synthesized from the patched RTL, BUFFER_ENTRIES = 6; the ECO adds 679 cells to release 1.0's layout and removes none | r31 |
 | Utilization at RTL freeze | 45% | 44.62% (release 1.0's floorplan, kept) | r18 |
-| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.451 ns | r29 |
-| Hold at ss and ff | slack at least 0 | +0.093 ns | r29 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r29 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r29 |
-| Port register skew (sign-off) | at most 0.5 ns | 0.247 ns | r29 |
-| clk_l2 skew | at most 0.6 ns | 0.450 ns | r29 |
-| clk_l2 insertion delay | at most 3.5 ns; the ECO's own target 3.40 ns | 3.472 ns (3.40 ns missed) | r29 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,280 nets off | r29 |
-| Static IR drop | 3% per rail | 0.475% on VDD and 0.480% on VSS | r29 |
-| DRC and LVS | clean | DRC clean, LVS clean | r29 |
-| Scan chains shift through | every chain | 9 of 9 chains, 8,208 flops | `make scan-sim` on the ECO netlist, r29 |
-| No control output unknown after reset | none | none, patched RTL | `make reset-x`, r29 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.451 ns | r31 |
+| Hold at ss and ff | slack at least 0 | +0.093 ns | r31 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r31 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r31 |
+| Port register skew (sign-off) | at most 0.5 ns | 0.247 ns | r31 |
+| clk_l2 skew | at most 0.6 ns | 0.450 ns | r31 |
+| clk_l2 insertion delay | at most 3.5 ns; the ECO's own target 3.40 ns | 3.472 ns (3.40 ns missed) | r31 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,280 nets off | r31 |
+| Static IR drop | 3% per rail | 0.475% on VDD and 0.480% on VSS | r31 |
+| DRC and LVS | clean | DRC clean, LVS clean | r31 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,208 flops | `make scan-sim` on the ECO netlist, r31 |
+| No control output unknown after reset | none | none, patched RTL | `make reset-x`, r31 |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in release 1.1; 29 of 30 and 20 of 20 with the older request case added after it | r29; r30 |
-| Coverage | 90% of lines and branches | 99.52% and 98.46% | r29 |
-| Hand-off views | checked as the chip uses them | LEF (against release 1.0's outline, pins and keep-out), GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the patched RTL | `make eco-checks`, r27 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with the release bars; every own check passes but the 3.40 ns target | r29 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | r31 |
+| Coverage | 90% of lines and branches | 99.52% and 98.46% | r31 |
+| Hand-off views | checked as the chip uses them | LEF (against release 1.0's outline, pins and keep-out), GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the patched RTL | `make eco-checks`, r31 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations with the release bars; every own check passes but the 3.40 ns target | r31 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
@@ -70,11 +70,8 @@ Open in release 1.1, each with its case in `doc/design_review.rst` or `signoff/p
 - The ECO's own target of 3.40 ns of clk_l2 insertion delay is missed at 3.472 ns after seven
   rules of mends, which leaves 0.028 ns of margin to the 3.5 ns limit; a rebuilt tree would be
   needed (`signoff/pending`, RM-11).
-- Control survivor 95 of the ECO's draw, lane 0's set compare of fill entry 5 stuck at 1, survives
-  the patched testbench of release 1.1 (run r29). The older request case, added to the patched
-  testbench after the tag, catches it, and the sign-off command's mutant run then catches 20 of 20
-  control mutants (run r30, RM-12). Survivor 25 is proved equal at the ports by `make
-  dma-queue-equiv` (CL-3).
+- Mutant 25 of the draw of all mutants survives on both RTLs, and `make dma-queue-equiv` proves it
+  equal at the ports (CL-3).
 - The global route of release 1.0's layout, which the ECO keeps, leaves a few gcell edges one
   track over the router's adjusted capacity, all with free tracks (CL-6).
 - The pipeline model checks the marker's rule at its own size but not the wait figures, which
@@ -100,15 +97,15 @@ pin order and outline, so the chip's abstract of release 1.0 stays valid.
 
 | Target of the ECO | Goal | Measured | Run |
 |---|---|---|---|
-| Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r29 |
-| Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails`, r29 |
-| Cells added and removed by the ECO | at most 800 and 40 | 679 and 0 | r29 |
-| clk_l2 insertion delay | at most 3.40 ns | 3.472 ns (missed, see below) | r22 to r24, r29 |
-| clk_l2 skew | at most 0.6 ns | 0.450 ns | r29 |
-| Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.093 ns | r29 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r29 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in release 1.1; 29 of 30 and 20 of 20 with the older request case added after it | r29; r30 |
-| Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS with the release bars | r29 |
+| Wait bound of the oldest read and write | 99 and 97 cycles | asserted in every run; 12 at most in the wait case | r31 |
+| Replay gap case on the release RTL | fails | fails, 4 cycles over its reference | `make eco-replay-gap-fails`, r31 |
+| Cells added and removed by the ECO | at most 800 and 40 | 679 and 0 | r31 |
+| clk_l2 insertion delay | at most 3.40 ns | 3.472 ns (missed, see below) | r22 to r24, r31 |
+| clk_l2 skew | at most 0.6 ns | 0.450 ns | r31 |
+| Setup and hold slack, every mode and corner | at least 0 | +0.451 ns and +0.093 ns | r31 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 137.93 ps | r31 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | r31 |
+| Sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS with the release bars | r31 |
 
 Run r21 gave the first ECO layout, without clock mends and with the release testbench (see
 `runs/r21_replay_age_first.rst`). Runs r22 to r24 tried seven rules that mend the latest branches
@@ -118,8 +115,8 @@ out later or broke the slew, the insertion delay and skew limits, the setup slac
 `runs/r22_clock_mends.rst` and `runs/r24_replay_age_tree_kept.rst`). The ECO stage therefore keeps
 the release tree, and the target stays missed in `signoff/pending` with its cause: the latest flops
 sit behind lane 0's local gates and their leaf buffers, and a rebuilt tree would be needed. Run
-r24 recorded the ECO configuration's figures in `runs/signoff.csv`, and the release runs r26 and
-r29 gave every one of them again under the release bars.
+r24 recorded the ECO configuration's figures in `runs/signoff.csv`, and the release runs r26,
+r29 and r31 gave every one of them again under the release bars.
 
 The release also fixes five faults that a review of release 1.0's hand-off found (design review,
 "Review of the release 1.0 hand-off"): the timing models carry the block's derates on every
@@ -136,7 +133,7 @@ make eco-checks
 ```
 
 `make signoff` rebuilds both layouts and runs every check on both, in about three hours (2 h 54 min
-in run r26), most of it the two runs of the sign-off command.
+in run r26, 2 h 58 min in run r31), most of it the two runs of the sign-off command.
 
 ## Release 1.0
 
