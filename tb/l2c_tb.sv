@@ -1846,6 +1846,7 @@ module l2c_tb;
         flush_and_check("maint");
         answer_latency_cases();
         fresh_clear_cases();
+        fresh_older_cases();
     endtask
 
     // DMA bursts of every kind, with responses by address and way state
@@ -2790,6 +2791,8 @@ module l2c_tb;
     `include "tb/l2c_tb_tag_room.svh"
 `endif
     `include "tb/l2c_tb_bandwidth.svh"
+    `include "tb/l2c_tb_replay_gap.svh"
+    `include "tb/l2c_tb_fresh_older.svh"
 
     // Test selection
     initial begin
@@ -2830,10 +2833,13 @@ module l2c_tb;
             "aging": begin
                 test_aging();
                 test_wait();
+                replay_gap_cases();
             end
             "reset": test_reset();
             "bandwidth": test_bandwidth();
             "wait": test_wait();
+            "replay_gap": replay_gap_cases();
+            "fresh_older": fresh_older_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -2,8 +2,8 @@
 
     // Bounds on the wait of the oldest request of a port, from the later of its acceptance and the
     // previous response of its port, while every request in flight hits and no command runs
-    localparam int WAIT_BOUND_READ = 207;
-    localparam int WAIT_BOUND_WRITE = 205;
+    localparam int WAIT_BOUND_READ = 99;
+    localparam int WAIT_BOUND_WRITE = 97;
 
     // Quiet margins around a checked wait. A fill that ended before the wait may still write its
     // line and replay its requests, and a miss decided during the wait reaches the memory master
