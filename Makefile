@@ -52,122 +52,6 @@ include tools/backend.mk
 include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
-include tools/eco.mk
-
-# Patched copy of the project for the ECO replay_age
-# The release's RTL and testbench stay as they are. The ECO's changes are patches, applied to a
-# copy under build/, from which its synthesis, testbench and sign-off read.
-ECO_PATCHES := eco/replay_age/rtl.patch eco/replay_age/testbench.patch
-ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/* model/* tests/*.sv tests/*.sby)) design.json
-
-eco-source: $(ECO_SRC)/.done
-$(ECO_SRC)/.done: $(call src,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	rsync -a --exclude build --exclude .git --exclude runs ./ $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do [ -s $$patch ] || continue; \
-	    echo "eco: applying $$patch"; \
-	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
-	done
-	$(PYTHON) scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_DIR)/design.json
-	touch $@
-
-# The replay gap case of the patched testbench must fail on the release RTL
-# The bench is built from the release's rtl/, named by absolute path because the simulator looks a
-# relative name up in the include folder first, and the patched tb/, without optimisation to keep the
-# build short, and the replay gap case at the end of its aging run, from whose state it reaches the
-# window, must report answers later than the marker allows. The list of sources is searched without
-# grep -q, which would stop reading early and, under pipefail, fail the rule at random.
-ECO_GAP_DIR := $(ECO_DIR)/gap_on_release
-ECO_GAP_TB := $(addprefix $(ECO_SRC)/,$(BENCH_PKG) $(BENCH_TB))
-
-.PHONY: eco-replay-gap-fails
-eco-replay-gap-fails: $(ECO_SRC)/.done
-	rm -rf $(ECO_GAP_DIR)
-	mkdir -p $(ECO_GAP_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	    --top-module l2c_tb -Mdir $(ECO_GAP_DIR) -o l2c_tb_sim -j 1 -MAKEFLAGS "OPT_FAST=-O0" \
-	    -I$(ECO_SRC) $(ECO_SRC)/model/l2c_ref_pkg.sv $(ECO_SRC)/tb/l2c_tb_pkg.sv $(abspath $(BENCH_RTL)) \
-	    $(addprefix $(ECO_SRC)/,$(BENCH_TB)) $(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v \
-	    > $(ECO_GAP_DIR)/build.log 2>&1 || { tail -20 $(ECO_GAP_DIR)/build.log; exit 1; }
-	tr ' ' '\n' < $(ECO_GAP_DIR)/Vl2c_tb__ver.d | grep -x '$(abspath rtl/l2c_hb_resolve.sv)' > /dev/null \
-	    || { echo "eco-replay-gap-fails: the bench was not built from the release RTL"; exit 1; }
-	status=0; $(ECO_GAP_DIR)/l2c_tb_sim +test=aging +seed=11 +period_ns=$(BENCH_PERIOD_NS) \
-	    > $(ECO_GAP_DIR)/run.log 2>&1 || status=$$?; \
-	grep -E 'replay gap|^BENCH' $(ECO_GAP_DIR)/run.log | tail -6; \
-	if grep -v '^- ' $(ECO_GAP_DIR)/run.log | tail -n 1 | grep -q '^BENCH FAIL' \
-	    && grep -q 'BENCH FAIL.*replay gap' $(ECO_GAP_DIR)/run.log; then \
-	    echo "eco-replay-gap-fails: the release RTL failed the replay gap case, as it must"; \
-	else \
-	    echo "eco-replay-gap-fails: the release RTL passed the replay gap case (exit $$status)"; exit 1; \
-	fi
-
-# Views and view checks of the ECO layout, written beside its database
-# The equivalence check of the views compares the ECO netlist with the patched RTL, while the
-# layout stages keep the release's netlist, which NETLIST holds for them. The view sessions keep
-# the release's flow folder, whose stage rules the views must not reach, and log under their own
-# names. Only the synthesis and the equivalence reference take the patched RTL. The search for
-# the ECO's nets and the patched copy keep the release RTL, because with the patched RTL there a
-# clean build's view checks start the ECO stage again from a reference that the release netlist
-# does not match.
-ECO_VIEW_SETTINGS = VIEW_DEF=$(ECO_FLOW_DIR)/l2c_final.def VIEW_GDS=$(ECO_FLOW_DIR)/l2c.gds \
-    VIEW_LAYOUT=$(ECO_FLOW_DIR)/11_finish.odb VIEWS_DIR=$(ECO_DIR)/views VIEW_LOG_TAG=_replay_age \
-    VIEW_SIGNOFF_CONFIG=signoff/l2c_replay_age.toml LEF_SAME_AS=$(BUILD)/views/l2c.lef
-ECO_EQUIV_SETTINGS = NETLIST=$(SYNTH_DIR)/l2c.v SYNTH_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth \
-    EQUIV_DIR=$(ECO_DIR)/equiv
-
-.PHONY: eco-views eco-view-checks
-
-eco-views: $(ECO_FLOW_DIR)/l2c_final.def $(ECO_FLOW_DIR)/l2c.gds
-	$(MAKE) views $(ECO_VIEW_SETTINGS)
-
-eco-view-checks: eco-views eco-synth
-	$(MAKE) view-checks $(ECO_VIEW_SETTINGS) $(ECO_EQUIV_SETTINGS)
-
-# Pictures of the ECO layout and of its clock tree
-.PHONY: eco-images
-eco-images: $(ECO_FLOW_DIR)/l2c_final.png $(ECO_FLOW_DIR)/l2c_final_clock.png
-
-$(ECO_FLOW_DIR)/l2c_final.png: $(call src,flow/image.tcl) $(ECO_FLOW_DIR)/l2c_final.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FLOW_DIR)/l2c_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 \
-	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(ECO_FLOW_DIR)/logs/final_image.log 2>&1
-
-$(ECO_FLOW_DIR)/l2c_final_clock.png: $(call src,flow/image.tcl) $(ECO_FLOW_DIR)/l2c_final.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FLOW_DIR)/l2c_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.5 IMAGE_CLOCK=1 \
-	    $(FLOW_ENV) $(VIEWER) -exit flow/image.tcl > $(ECO_FLOW_DIR)/logs/final_clock_image.log 2>&1
-
-# Own checks of the ECO layout, as for the release, the simulations in the patched copy
-# The floorplan and scan check reads the placed design, which the ECO does not change, and the tag
-# write queue proof reads the tag store, which the patch does not touch, so both stand for both.
-# The ECO's own insertion delay target may fail only while signoff/pending lists it.
-.PHONY: eco-checks
-eco-checks: eco-views
-	status=0; \
-	$(MAKE) trunk-check VIEW_DEF=$(ECO_FLOW_DIR)/l2c_final.def || status=1; \
-	$(MAKE) clock-check $(ECO_VIEW_SETTINGS) || status=1; \
-	$(MAKE) clock-check $(ECO_VIEW_SETTINGS) CHECK_LIMITS=eco/replay_age/clock_target.tcl \
-	    || grep -q '^eco_insertion_delay ' signoff/pending || status=1; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_DIR)/views/l2c.v SCAN_DIR=$(ECO_DIR)/scan || status=1; \
-	$(MAKE) -C $(ECO_SRC) reset-x gate-workload BUILD=$(abspath $(ECO_DIR))/checks \
-	    GATE_NETLIST=$(abspath $(ECO_DIR))/views/l2c.v || status=1; \
-	$(MAKE) ir-map IR_DIR=$(BUILD)/signoff/l2c_replay_age/ir IR_PNG=$(ECO_DIR)/ir_map.png || status=1; \
-	$(MAKE) eco-view-checks || status=1; \
-	$(MAKE) eco-replay-gap-fails || status=1; \
-	exit $$status
-
-# Nets of the release netlist that the marker cells connect to, and the pins of each new cell
-# The search reads the release's routed netlist, which the release's views hold.
-RELEASE_NETLIST := $(BUILD)/views/l2c.v
-
-$(ECO_LOCATE_DIR)/plan.tsv: $(call src,scripts/eco_locate.py eco/replay_age/points.txt) $(RELEASE_NETLIST) \
-        $(ECO_LOCATE_DIR)/reference.json
-	$(PYTHON) scripts/eco_locate.py --netlist $(RELEASE_NETLIST) --liberty $(word 1,$(ECO_LIBS)) \
-	    --reference $(ECO_LOCATE_DIR)/reference.json --points eco/replay_age/points.txt --out $@
-
-$(ECO_LOCATE_DIR)/connections.tsv: $(call src,scripts/eco_connect.py) $(ECO_LOCATE_DIR)/plan.tsv \
-        $(ECO_LOCATE_DIR)/l2c_replay_marker.v
-	$(PYTHON) scripts/eco_connect.py --cells $(ECO_LOCATE_DIR)/l2c_replay_marker.v --plan $(ECO_LOCATE_DIR)/plan.tsv \
-	    --prefix u_cache.u_resolve. --out $@
 
 # Checks of the hand-off views
 # The checks of a second layout's views work beside its views folder, since the flat figures are
@@ -363,8 +247,6 @@ signoff-early: $(BUILD)/flow/l2c_placed.def
 # Continuous integration
 check: kit
 	signoff run signoff/l2c.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) eco-source
-	signoff run signoff/l2c_replay_age.toml --only lock,design,bench
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) floorplan-check
@@ -384,13 +266,10 @@ check: kit
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) views
-	$(MAKE) eco-views eco-synth
 	status=0; \
 	signoff run signoff/l2c.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x ir-map tag-queue-proof \
 	    view-checks || status=1; \
-	signoff run signoff/l2c_replay_age.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:
