@@ -362,7 +362,8 @@ Limits assumed of neighbours
   cross 4 KB and WRAP bursts are aligned.
 - The memory controller follows AXI4, returns exactly two beats per read and one
   response per write, and may reorder and interleave responses of different
-  IDs. The block's ``rready`` and ``bready`` are always high out of reset.
+  IDs. The block's ``rready`` and ``bready`` are sampled high from the fourth
+  rising edge of ``clk_l2`` after ``rst_l2_n`` rises until the next reset.
 - The ring master sends one request at a time to the block's node and waits for
   the response, and keeps the three flits of a frame on consecutive cycles.
 

@@ -338,7 +338,9 @@ Errors
        stays invalid and no bank is written. ``IRQ_STATUS.MEM_READ_ERROR`` is
        set and ``MEM_ERROR_LOG`` is updated.
    * - A writeback ends with ``BRESP`` other than OKAY
-     - No core response is affected. The line's data is lost.
+     - No core response is affected. The line's data is lost. After a write
+       back's B error the line stays valid and clean, so reads return its data
+       until it is evicted and memory's data after.
        ``IRQ_STATUS.MEM_WRITE_ERROR`` is set and ``MEM_ERROR_LOG`` is updated.
 
 Requests of the same port that follow a failed request are served normally.
@@ -396,7 +398,7 @@ other port can no longer replay it in that time. The specification derives both
 bounds.
 
 A window access that is the only request of its port in flight gets its
-response within 8 cycles.
+response within 8 cycles while no command runs.
 
 The banks are shared by age. A requester waits for its banks at most the cycles
 below, counted from the cycle in which it asks for them. The exception is a lookup that has found a parity error, which
@@ -551,8 +553,8 @@ Cleared entries are all zero.
 DMA slave
 =========
 
-The DMA slave reaches the RAM window only. It serves FIXED, INCR and WRAP bursts
-of up to 256 beats with sizes of 1, 2, 4 and 8 bytes, including narrow and
+The DMA slave reaches the RAM window only. It serves INCR bursts of up to 256
+beats and FIXED and WRAP bursts of up to 16, with sizes of 1, 2, 4 and 8 bytes, including narrow and
 unaligned transfers as AXI4 defines them. A 64-bit beat uses two banks of one
 group for one cycle, so the slave moves at most one beat per cycle.
 
@@ -588,7 +590,7 @@ sent after its last beat has been written to the banks. ``dma_awready`` and
 ``dma_arready`` are low until the tag clear after reset has ended.
 
 A burst must stay within AXI4's rules (no 4 KB boundary crossed, an aligned WRAP
-start). The outcome of a burst that breaks them is not specified.
+start). The outcome of any other burst that breaks them is not specified.
 
 Memory master
 =============
@@ -620,12 +622,14 @@ At most ``BUFFER_ENTRIES`` reads and ``BUFFER_ENTRIES`` writes are outstanding.
 At most one transaction to any one line is outstanding at a time, and a fill of
 a line that is being written back is not issued before that write's B response.
 The master accepts R beats of different IDs interleaved and in any order.
-``mem_rready`` and ``mem_bready`` are high whenever the ``clk_l2`` domain is out
-of reset. Only misses, evictions, uncached writes and maintenance commands cause
+``mem_rready`` and ``mem_bready`` are sampled high from the fourth rising edge of
+``clk_l2`` after ``rst_l2_n`` rises until the next reset. Only misses, evictions, uncached writes and maintenance commands cause
 transactions. The master issues nothing after reset until the first of these.
 
 ``MEM_BASE`` applies to requests presented after the ring write that changes it.
 Change it only while the cache holds no dirty line and no miss is in flight.
+Lines already cached keep their data until they are evicted, so invalidate the
+cache around a change.
 
 Register ring
 =============
@@ -655,7 +659,7 @@ three flits on consecutive cycles with valid high: a header, then
      - Register index of the request
 
 The data flits of a read request carry no meaning. The data flits of a response
-carry the register value for a read and the written value for a write. They are
+carry the register value for a read and the request's data as sent for a write. They are
 0 in an in-place response, in an ERROR response to a read, and in an ERROR
 response caused by a reset of the ``clk_l2`` domain.
 
@@ -857,7 +861,7 @@ Fields
    * -
      - 30:29
      - RESP
-     - The error response code.
+     - The error response code, that of the first failing beat.
    * -
      - 31
      - VALID
@@ -932,8 +936,9 @@ inclusive. Lines in the RAM window are skipped. When ``MAINT_END`` is below
    * - 3
      - Preload and lock
      - A line that is present is locked. A missing line is fetched and locked.
-       When no way of the set is eligible, or the fill gets an error, the line
-       is left unloaded.
+       When every cache way of the set is locked or in RAM mode, or the fill
+       gets an error, the line is left unloaded. A way that is busy only for a
+       while is waited for.
 
 Commands 0 to 2 walk the range line by line when it holds at most 1,024 lines,
 and walk the 256 sets otherwise. Command 3 always walks line by line. A command
