@@ -113,6 +113,20 @@ def read_tech_lef(path):
     return spacing, vias
 
 
+def read_manufacturing_grid(path):
+    for line in open(path):
+        words = line.split("#")[0].replace(";", " ; ").split()
+        if words[:1] == ["MANUFACTURINGGRID"]:
+            return float(words[1])
+    raise ValueError(f"no MANUFACTURINGGRID in {path}")
+
+
+def keepout_square(die, share, grid):
+    """Northeast keep-out in um, its side rounded up to the manufacturing grid as the floorplan does."""
+    side = math.ceil(share * (die[3] - die[1]) / grid - 1e-6) * grid
+    return (die[2] - side, die[3] - side, die[2], die[3])
+
+
 def spacing_for(table, width):
     """Least spacing to a shape whose narrow side is width, by the layer's table."""
     return max((value for least, value in table if width >= least), default=0.0)
@@ -279,8 +293,7 @@ def main():
     check.report(abs(aspect - TARGETS["aspect"]) <= 0.01, f"outline {aspect:.3f}:1, wider east-west")
 
     # Keep-out square at the northeast corner
-    side = float(settings["keepout_share"]) * (die[3] - die[1])
-    keepout = (die[2] - side, die[3] - side, die[2], die[3])
+    keepout = keepout_square(die, float(settings["keepout_share"]), read_manufacturing_grid(tech_lef))
     print(f"check_floorplan: keep-out ({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f})")
 
     # Utilization: cells with taps, without fill and decap, and macros, over the core less the keep-out
