@@ -12,7 +12,8 @@ BUFFER_ENTRIES ?= 6
 .PHONY: all help kit check signoff lef-same-as-fails signoff-early floorplan-check model bench clean ir-map ir-map-fails \
         tag-queue-proof tag-queue-proof-fails view-checks view-checks-fails gds-check gds-check-fails \
         lef-check lef-check-fails netlist-check netlist-check-fails spef-check spef-check-fails \
-        liberty-check liberty-check-fails pin-table dma-queue-equiv dma-queue-equiv-fails
+        liberty-check liberty-check-fails pin-table dma-queue-equiv dma-queue-equiv-fails \
+        keepout-check keepout-check-fails
 
 all: views
 
@@ -185,6 +186,41 @@ $(shell $(PYTHON) scripts/stamp.py $(STAMPS) $(sort $(STAMPED)))
 # Floorplan and scan targets of the placed design
 floorplan-check: $(BUILD)/flow/l2c_placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+
+# Keep-out of a layout, by default the finished one, with every cell, pin, wire and via
+# that the flow added after placement
+KEEPOUT_DEF ?= $(BUILD)/flow/l2c_final.def
+KEEPOUT_LEFS = --tech-lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) $(addprefix --lef ,$(FLOW_MACRO_LEFS))
+
+keepout-check: $(KEEPOUT_DEF) $(FLOW_CELL_LEF)
+	$(PYTHON) scripts/check_keepout.py --def $(KEEPOUT_DEF) --settings flow/settings.tcl $(KEEPOUT_LEFS)
+
+# The keep-out check must fail on tests/cases/keepout_bad.def with exactly one cell and one
+# trunk segment inside, and must stop on a copy that holds a wire style, which it cannot read.
+# Exit 1 is its verdict, exit 2 a layout it could not read.
+KEEPOUT_BAD_FIGURES := inside: 1 of 4 components, 0 of 2 pins, 1 of 5 wire segments, 0 of 1 vias, \
+    0 of 3 supply wire shapes, 0 of 1 supply vias, 0 of 0 fill shapes
+KEEPOUT_BAD_DIR := $(BUILD)/keepout_bad
+
+keepout-check-fails: $(FLOW_CELL_LEF)
+	@mkdir -p $(KEEPOUT_BAD_DIR)
+	@echo "keepout-check-fails: checking tests/cases/keepout_bad.def, which must fail"
+	status=0; $(PYTHON) scripts/check_keepout.py --def tests/cases/keepout_bad.def --settings flow/settings.tcl \
+	    --tech-lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) > $(KEEPOUT_BAD_DIR)/bad.log || status=$$?; \
+	cat $(KEEPOUT_BAD_DIR)/bad.log; \
+	if [ $$status -ne 1 ]; then echo "keepout-check-fails: exit $$status, expected 1"; exit 1; fi; \
+	grep -qFx "check_keepout: $(KEEPOUT_BAD_FIGURES)" $(KEEPOUT_BAD_DIR)/bad.log \
+	    || { echo "keepout-check-fails: the figures are not $(KEEPOUT_BAD_FIGURES)"; exit 1; }
+	@echo "keepout-check-fails: checking a copy with a wire style, which must stop the check"
+	sed 's/+ USE CLOCK + NONDEFAULTRULE/+ USE CLOCK + STYLE 1 + NONDEFAULTRULE/' tests/cases/keepout_bad.def \
+	    > $(KEEPOUT_BAD_DIR)/style.def
+	if cmp -s tests/cases/keepout_bad.def $(KEEPOUT_BAD_DIR)/style.def; then \
+	    echo "keepout-check-fails: the sed script changed nothing"; exit 1; \
+	fi
+	status=0; $(PYTHON) scripts/check_keepout.py --def $(KEEPOUT_BAD_DIR)/style.def --settings flow/settings.tcl \
+	    --tech-lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) || status=$$?; \
+	if [ $$status -ne 2 ]; then echo "keepout-check-fails: exit $$status, expected 2"; exit 1; fi
+	@echo "keepout-check-fails: both failed as they must"
 
 # Bound of the tag write queue
 # The tag store is proved with its sources held to their rules, and must fail once the fill's
