@@ -286,6 +286,7 @@ check: kit
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) floorplan-check
+	$(MAKE) keepout-check-fails
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/l2c_placed.v
 	$(MAKE) signoff-early
 	$(MAKE) reset-x
@@ -304,7 +305,7 @@ signoff:
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/l2c.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k floorplan-check trunk-check clock-check scan-sim gate-workload reset-x ir-map tag-queue-proof \
+	$(MAKE) -k floorplan-check keepout-check trunk-check clock-check scan-sim gate-workload reset-x ir-map tag-queue-proof \
 	    view-checks || status=1; \
 	exit $$status
 
