@@ -232,6 +232,8 @@ module l2c_maint
                 IDLE: begin
                     if (cmd_valid && cmd_ready) begin
                         if (cmd_mode) begin
+                            // Run the walk as write back and invalidate, because HB decides every step by its command
+                            command <= MAINT_WRITE_BACK_INV;
                             new_split <= cmd_ram_ways;
                             convert <= 1'b1;
                             if (cmd_ram_ways > split) begin
