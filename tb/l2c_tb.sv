@@ -1047,6 +1047,7 @@ module l2c_tb;
             void'(core1.write(line_address((i / 128) % 4, (i % 128) * 2 + 1), 16'hFFFF, random_line()));
         end
         wait_idle("read and clean write streams");
+        clean_write_streams();
 
         note("workload: a write back walk makes progress while both cores stream hits");
         begin
@@ -2790,6 +2791,7 @@ module l2c_tb;
 `ifdef L2C_TB_PROBES
     `include "tb/l2c_tb_tag_room.svh"
 `endif
+    `include "tb/l2c_tb_command_rates.svh"
     `include "tb/l2c_tb_bandwidth.svh"
     `include "tb/l2c_tb_replay_gap.svh"
     `include "tb/l2c_tb_fresh_older.svh"

@@ -105,4 +105,5 @@
         bandwidth_at(0, 12'h100, "");
         bandwidth_at(BANDWIDTH_REALISTIC_LATENCY, 12'h200, $sformatf("_latency_%0d", BANDWIDTH_REALISTIC_LATENCY));
         flush_and_check("bandwidth");
+        command_rates();
     endtask
