@@ -434,6 +434,11 @@ write. Each such write needs one lookup and one tag write from the same tag
 ports, so when both cores stream writes to clean lines they reach half the peak
 rate, four words per cycle together.
 
+The rates of this section are steady-state rates. A stream also pays the
+pipeline's fill and drain once, so its average is a little lower: 400 writes to
+clean lines from each core averaged 3.96 words per cycle from the first request
+to the last response (``workload`` run, run r32).
+
 Misses are paced by the cores, not by the memory master. The master can issue
 one read every two cycles and one writeback every three, but each core port has
 at most one miss outstanding, and the younger requests of the port wait until
@@ -491,9 +496,12 @@ the tag writes have drained by the time the fill arrives. The DMA slave reaches
 only the RAM window and makes no misses. A core miss holds one fill entry, and
 its dirty victim one writeback entry until the B response, so
 ``BUFFER_ENTRIES`` does not limit these streams. The other entries serve
-preloads, maintenance walks and uncached writes, which can reach the master's
-own limits of 0.5 reads and 0.33 writebacks per cycle. Those rates were not
-measured.
+preloads, maintenance walks and uncached writes. The maintenance engine issues
+one step at a time, so a preload fetches at most one line every three cycles,
+while write backs and uncached writes can reach the master's limit of 0.33
+writebacks per cycle. With memory answering at once, a preload of 256 missing
+lines fetched 0.3333 lines per cycle and a write back of 256 dirty lines sent
+0.3333 writebacks per cycle (``memerr`` run, run r32).
 
 At 78.125 MHz one line per cycle is 1.25 GB/s. With a memory that answers at
 once, the cores need 227 MB/s of 16-byte reads, or 167 MB/s of reads together

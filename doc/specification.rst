@@ -190,7 +190,9 @@ cost of the tag writes falls on the core that makes them. When one core streams
 writes to clean lines and the other streams read hits in the other bank group,
 the reading core keeps one line per cycle (four words) and the writing core
 completes one write every two cycles (two words), because it issues only when
-its lane is on port 1.
+its lane is on port 1. These are steady-state rates, and 400 writes beside a
+reader averaged 0.498 writes per cycle from the first request to the last
+response (``workload`` run, run r32).
 
 Tag writes and forwarding
 -------------------------
