@@ -1547,6 +1547,7 @@ module l2c_tb;
         wait_idle("way left RAM");
         dma.valid_percent = 80;
         flush_and_check("convert");
+        convert_preload_cases();
     endtask
 
     // Make lines dirty with known data
@@ -2795,6 +2796,7 @@ module l2c_tb;
     `include "tb/l2c_tb_bandwidth.svh"
     `include "tb/l2c_tb_replay_gap.svh"
     `include "tb/l2c_tb_fresh_older.svh"
+    `include "tb/l2c_tb_convert_preload.svh"
 
     // Test selection
     initial begin
@@ -2842,6 +2844,7 @@ module l2c_tb;
             "wait": test_wait();
             "replay_gap": replay_gap_cases();
             "fresh_older": fresh_older_cases();
+            "convert_preload": convert_preload_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
