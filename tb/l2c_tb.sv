@@ -1849,6 +1849,7 @@ module l2c_tb;
         answer_latency_cases();
         fresh_clear_cases();
         fresh_older_cases();
+        maint_lockout_cases();
     endtask
 
     // DMA bursts of every kind, with responses by address and way state
@@ -2797,6 +2798,7 @@ module l2c_tb;
     `include "tb/l2c_tb_replay_gap.svh"
     `include "tb/l2c_tb_fresh_older.svh"
     `include "tb/l2c_tb_convert_preload.svh"
+    `include "tb/l2c_tb_maint_lockout.svh"
 
     // Test selection
     initial begin
@@ -2845,6 +2847,7 @@ module l2c_tb;
             "replay_gap": replay_gap_cases();
             "fresh_older": fresh_older_cases();
             "convert_preload": convert_preload_cases();
+            "maint_lockout": maint_lockout_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
