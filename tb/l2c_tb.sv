@@ -366,14 +366,19 @@ module l2c_tb;
     );
 
     // Quiet outputs while the clk_l2 logic is in reset
-    // Judge them from the second edge in reset on. A simulation that starts the reset synchroniser
-    // at 0 gives the reset flops no falling edge, so they keep their start values until the first
-    // clock edge, which a circuit does not.
+    // Judge them at every edge that samples rst_l2_n low, which leaves out an edge in the same time
+    // step as the fall. The reset at start-up is judged from its second edge on, because a
+    // simulation that starts the reset synchroniser at 0 gives the reset flops no falling edge, so
+    // they keep their start values until the first clock edge, which a circuit does not.
+    bit l2_reset_released = 0;
+
     always @(posedge clk_l2) begin
         cycles_in_l2_reset <= rst_l2_n ? 0 : cycles_in_l2_reset + 1;
+        if (rst_l2_n && cycles_in_l2_reset > 0) l2_reset_released <= 1;
     end
 
-    quiet_in_reset: assert property (@(posedge clk_l2) (!rst_l2_n && cycles_in_l2_reset >= 1) |->
+    quiet_in_reset: assert property (@(posedge clk_l2)
+            (!rst_l2_n && (cycles_in_l2_reset >= 1 || l2_reset_released)) |->
             !core0_req_ready && !core1_req_ready && !core0_rsp_valid && !core1_rsp_valid && !core_irq &&
             !dma_awready && !dma_wready && !dma_arready && !dma_bvalid && !dma_rvalid &&
             !mem_awvalid && !mem_wvalid && !mem_arvalid)
