@@ -545,13 +545,19 @@ Clocks and resets
      - 0 in ``func``, 1 in ``shift``.
 
 The ring node receives and forwards flits and decodes its frames by hop count.
-It reaches the register file in ``clk_l2`` through a request and acknowledge
-handshake with held data. The held request and response registers have no reset
-and load only while the handshake is idle. Only the request and acknowledge
-flags are reset, so an asynchronous reset of one side never changes data that
-the other side is sampling. The ``clk_l2`` reset is also synchronised into the
-ring domain. While the ``clk_l2`` side is in reset, the node answers the frames
-addressed to it with ERROR, so the ring never stalls.
+It counts the flits of the frame in progress at its output as the next node
+frames them, and sends a header (forwarded, queued or of its own response) only
+when the output is between frames. After a frame that was cut short upstream it
+therefore sends one cycle with valid low before the next header, as the input
+did.
+
+The node reaches the register file in ``clk_l2`` through a request and
+acknowledge handshake with held data. The held request and response registers
+have no reset and load only while the handshake is idle. Only the request and
+acknowledge flags are reset, so an asynchronous reset of one side never changes
+data that the other side is sampling. The ``clk_l2`` reset is also synchronised
+into the ring domain. While the ``clk_l2`` side is in reset, the node answers
+the frames addressed to it with ERROR, so the ring never stalls.
 
 A reset of ``clk_l2`` alone clears the registers, the tags and every buffer and
 abandons all transactions, and the tag clear follows it. The ring node goes on

@@ -249,8 +249,9 @@ module l2c_ring_node (
     logic [1:0]  send_status;
     logic [31:0] send_data;
     logic [1:0]  queue_count;
+    logic [1:0]  output_position;
 
-    assign send_start = response_pending & ~send_active & (queue_count == 2'd0) & ~pass_continues;
+    assign send_start = response_pending & ~send_active & (queue_count == 2'd0) & (output_position == 2'd0) & ~pass_continues;
     assign send_now = send_start | send_active;
     assign send_flit_index = send_active ? send_index : 2'd0;
     assign response_sent = send_now & (send_flit_index == 2'd2);
@@ -279,15 +280,27 @@ module l2c_ring_node (
         end
     end
 
-    // Queue passing flits behind a response, three deep
+    // Queue passing flits behind a response or a held header, three deep
 
+    logic        queue_head;
+    logic        pass_head;
+    logic        output_gap;
     logic        queue_push;
     logic        queue_pop;
     logic [1:0]  queue_slot;
     logic [15:0] queue_flit [3];
+    logic        queue_first [3];
 
-    assign queue_pop = ~send_now & (queue_count != 2'd0);
-    assign queue_push = pass_valid & (send_now | (queue_count != 2'd0));
+    assign queue_head = ~send_now & (queue_count != 2'd0);
+    assign pass_head = ~send_now & (queue_count == 2'd0) & pass_valid;
+
+    // Send valid low instead of a header while the output is inside a frame
+    // The next node ends a frame that was cut short upstream only at a gap, so a header sent right
+    // after such a frame would be taken as its next flit.
+    assign output_gap = (output_position != 2'd0) & (queue_head ? queue_first[0] : pass_head & header_valid);
+
+    assign queue_pop = queue_head & ~output_gap;
+    assign queue_push = pass_valid & (send_now | (queue_count != 2'd0) | output_gap);
     assign queue_slot = queue_count - {1'b0, queue_pop};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -295,14 +308,17 @@ module l2c_ring_node (
             queue_count <= 2'd0;
             for (int slot = 0; slot < 3; slot++) begin
                 queue_flit[slot] <= '0;
+                queue_first[slot] <= 1'b0;
             end
         end else begin
             queue_count <= queue_slot + {1'b0, queue_push};
             for (int slot = 0; slot < 3; slot++) begin
                 if (queue_push && queue_slot == 2'(slot)) begin
                     queue_flit[slot] <= pass_flit;
+                    queue_first[slot] <= header_valid;
                 end else if (queue_pop && slot < 2) begin
                     queue_flit[slot] <= queue_flit[slot + 1];
+                    queue_first[slot] <= queue_first[slot + 1];
                 end
             end
         end
@@ -315,21 +331,42 @@ module l2c_ring_node (
         end
     end
 
-    // Register the output
+    // Pick the output flit
+
+    logic        next_valid;
+    logic [15:0] next_flit;
+
+    always_comb begin
+        if (send_now) begin
+            next_valid = 1'b1;
+            next_flit = send_flit;
+        end else if (output_gap) begin
+            next_valid = 1'b0;
+            next_flit = 16'd0;
+        end else if (queue_head) begin
+            next_valid = 1'b1;
+            next_flit = queue_flit[0];
+        end else begin
+            next_valid = pass_valid;
+            next_flit = pass_valid ? pass_flit : 16'd0;
+        end
+    end
+
+    // Register the output and count its flits as the next node frames them
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_out_valid <= 1'b0;
             ring_out_flit <= '0;
-        end else if (send_now) begin
-            ring_out_valid <= 1'b1;
-            ring_out_flit <= send_flit;
-        end else if (queue_count != 2'd0) begin
-            ring_out_valid <= 1'b1;
-            ring_out_flit <= queue_flit[0];
+            output_position <= 2'd0;
         end else begin
-            ring_out_valid <= pass_valid;
-            ring_out_flit <= pass_valid ? pass_flit : 16'd0;
+            ring_out_valid <= next_valid;
+            ring_out_flit <= next_flit;
+            if (!next_valid || output_position == 2'd2) begin
+                output_position <= 2'd0;
+            end else begin
+                output_position <= output_position + 2'd1;
+            end
         end
     end
 
