@@ -553,11 +553,12 @@ did.
 
 The node reaches the register file in ``clk_l2`` through a request and
 acknowledge handshake with held data. The held request and response registers
-have no reset and load only while the handshake is idle. Only the request and
-acknowledge flags are reset, so an asynchronous reset of one side never changes
-data that the other side is sampling. The ``clk_l2`` reset is also synchronised
-into the ring domain. While the ``clk_l2`` side is in reset, the node answers
-the frames addressed to it with ERROR, so the ring never stalls.
+have no reset and load only while the handshake is idle and their own side is
+out of reset. Only the request and acknowledge flags are reset, so an
+asynchronous reset of one side never changes data that the other side is
+sampling. The ``clk_l2`` reset is also synchronised into the ring domain. While
+the ``clk_l2`` side is in reset, the node answers the frames addressed to it
+with ERROR, so the ring never stalls.
 
 A reset of ``clk_l2`` alone clears the registers, the tags and every buffer and
 abandons all transactions, and the tag clear follows it. The ring node goes on
@@ -588,7 +589,11 @@ For ``rst_ring_n``, the node's flops need two ``clk_ring`` cycles of reset
 request flag falling. If it had already sampled the flag, it finishes that
 access within 4 *T*\ :sub:`L` = 51.2 ns, and its acknowledge falls before the
 node samples it again, so the round trip closes inside the 80 ns. That is
-7 ``clk_l2`` cycles.
+7 ``clk_l2`` cycles. In reset the node's flags read as an idle handshake, and a
+header for the node would decode as a new request. The reset therefore also
+holds the node's request gate closed. The held request cannot change during
+that access, and the access has ended before the node can load the request
+again after the release.
 
 When both are asserted together, the longer length applies.
 

@@ -145,11 +145,16 @@ module l2c_ring_node (
     assign capture_high = ring_in_valid & (position == 2'd1) & (service == SERVICE_RECEIVE);
     assign capture_low = ring_in_valid & (position == 2'd2) & (service == SERVICE_RECEIVE);
 
+    logic capture_enable;
     logic request_clk;
+
+    // Shut the gate in reset, where the decode sees an idle handshake while the main clock side
+    // can still be serving the request that the reset cut
+    assign capture_enable = rst_n & (capture_header | capture_high | capture_low);
 
     l2c_clock_gate u_request_gate (
         .clk       (clk),
-        .enable    (capture_header | capture_high | capture_low),
+        .enable    (capture_enable),
         .scan_en   (scan_en),
         .gated_clk (request_clk)
     );
