@@ -2636,6 +2636,7 @@ module l2c_tb;
         $display("FIGURE contended_hit_latency_cycles %0d", worst);
         $display("FIGURE contended_dma_beat_gap_cycles %0d", worst_gap);
         flush_and_check("aging");
+        bank_age_cases();
     endtask
 
     // Resets of each domain, alone and together, in traffic and in ring transfers
@@ -2804,6 +2805,7 @@ module l2c_tb;
     `include "tb/l2c_tb_fresh_older.svh"
     `include "tb/l2c_tb_convert_preload.svh"
     `include "tb/l2c_tb_maint_lockout.svh"
+    `include "tb/l2c_tb_bank_age.svh"
 
     // Test selection
     initial begin
@@ -2853,6 +2855,7 @@ module l2c_tb;
             "fresh_older": fresh_older_cases();
             "convert_preload": convert_preload_cases();
             "maint_lockout": maint_lockout_cases();
+            "bank_age": bank_age_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
