@@ -1368,6 +1368,7 @@ module l2c_tb;
         run_plru_cases();
         tag_queue_burst();
         tag_queue_ways_seeds();
+        victim_clash_cases();
     endtask
 
     // Random traffic with evictions and random memory behaviour
@@ -2806,6 +2807,7 @@ module l2c_tb;
     `include "tb/l2c_tb_convert_preload.svh"
     `include "tb/l2c_tb_maint_lockout.svh"
     `include "tb/l2c_tb_bank_age.svh"
+    `include "tb/l2c_tb_victim_clash.svh"
 
     // Test selection
     initial begin
@@ -2856,6 +2858,7 @@ module l2c_tb;
             "convert_preload": convert_preload_cases();
             "maint_lockout": maint_lockout_cases();
             "bank_age": bank_age_cases();
+            "victim_clash": victim_clash_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
