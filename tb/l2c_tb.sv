@@ -1101,6 +1101,7 @@ module l2c_tb;
         wait_idle("workload mixed traffic");
         check_window("workload window read back");
         flush_and_check("workload");
+        shared_group_cases();
     endtask
 
     // Two requests from the two cores, the second a number of cycles after the first
@@ -2808,6 +2809,7 @@ module l2c_tb;
     `include "tb/l2c_tb_maint_lockout.svh"
     `include "tb/l2c_tb_bank_age.svh"
     `include "tb/l2c_tb_victim_clash.svh"
+    `include "tb/l2c_tb_shared_group.svh"
 
     // Test selection
     initial begin
@@ -2859,6 +2861,7 @@ module l2c_tb;
             "maint_lockout": maint_lockout_cases();
             "bank_age": bank_age_cases();
             "victim_clash": victim_clash_cases();
+            "shared_group": shared_group_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
