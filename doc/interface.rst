@@ -675,8 +675,10 @@ Node behaviour
 --------------
 
 The node forwards every flit one ``clk_ring`` cycle after it arrives, unless it
-acts on the frame or the flit has to wait behind a response that the node is
-sending.
+acts on the frame or the flit has to wait. A flit waits behind a response that
+the node is sending, and a header waits while the node's output is inside a
+frame, so a frame cut short upstream still ends with valid low at the output
+before the next frame starts.
 
 - A request with a hop count above 0 is forwarded with the count reduced by one.
   Responses, and headers of kind 00, are forwarded unchanged.
