@@ -2103,6 +2103,7 @@ module l2c_tb;
         reg_expect(REG_MEM_BASE, 32'h80, '1, "MEM_BASE restored");
         traffic(0, 50, pool, 50, 0, 1);
         flush_and_check("ring");
+        cut_frame_cases();
     endtask
 
     // Tag parity upsets injected in the tag macro model
@@ -2810,6 +2811,7 @@ module l2c_tb;
     `include "tb/l2c_tb_bank_age.svh"
     `include "tb/l2c_tb_victim_clash.svh"
     `include "tb/l2c_tb_shared_group.svh"
+    `include "tb/l2c_tb_cut_frame.svh"
 
     // Test selection
     initial begin
@@ -2862,6 +2864,7 @@ module l2c_tb;
             "bank_age": bank_age_cases();
             "victim_clash": victim_clash_cases();
             "shared_group": shared_group_cases();
+            "cut_frame": cut_frame_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

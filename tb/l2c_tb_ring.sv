@@ -28,6 +28,11 @@ module l2c_tb_ring (
     int frames_received = 0;
     int timeouts = 0;
 
+    // Cycle-by-cycle record of the output, kept instead of frames while raw_capture is set
+    bit raw_capture = 0;
+    bit raw_valid[$];
+    logic [15:0] raw_flit[$];
+
     // Sample the reset in the middle of the cycle
     // A reset asserted in the same time step as a rising edge races with the output sampled at
     // that edge, which still shows the value from before the reset, so only a reset already low
@@ -58,7 +63,11 @@ module l2c_tb_ring (
             in_flit <= 16'($urandom);
         end
 
-        if (!rst_n) begin
+        if (raw_capture && rst_n) begin
+            raw_valid.push_back(out_valid);
+            raw_flit.push_back(out_flit);
+            flit_index = 0;
+        end else if (!rst_n) begin
             if (reset_low_at_fall && out_valid) begin
                 fail("ring output valid during ring reset");
             end
@@ -114,6 +123,16 @@ module l2c_tb_ring (
         send_valid.push_back(1);
         send_flit.push_back(data[15:0]);
         frames_sent++;
+    endfunction
+
+    // Send only the first flits of a frame
+    function automatic void send_cut(logic [1:0] kind, int hops, int index, logic [31:0] data, int flits);
+        logic [15:0] frame_flits[3];
+        frame_flits = '{{kind, 6'(hops), 8'(index)}, data[31:16], data[15:0]};
+        for (int i = 0; i < flits; i++) begin
+            send_valid.push_back(1);
+            send_flit.push_back(frame_flits[i]);
+        end
     endfunction
 
     function automatic void send_idle(int count);
