@@ -35,6 +35,7 @@ module l2c_tb;
     logic rst_l2_n = 1;
     logic rst_ring_n = 1;
     real ring_period_ns = 40.0;
+    real l2_stretch_ns = 0.0;
     bit clocks_running = 0;
 
     // Design ports
@@ -408,7 +409,15 @@ module l2c_tb;
         clocks_running = 1;
         fork
             forever begin
-                #(period_ns / 2.0) clk_l2 = 1;
+                #(period_ns / 2.0);
+                // Hold the rising edge back by any stretch that a case asks for, and shift cycle_now() with it.
+                // A stretch only lengthens a cycle, so every cycle keeps its full period.
+                if (l2_stretch_ns > 0.0) begin
+                    #(l2_stretch_ns);
+                    first_edge_ns += l2_stretch_ns;
+                    l2_stretch_ns = 0.0;
+                end
+                clk_l2 = 1;
                 #(period_ns / 2.0) clk_l2 = 0;
             end
             begin
@@ -2784,6 +2793,7 @@ module l2c_tb;
         void'(core1.read(line_address(12'h002, 8'h01)));
         wait_idle("after the reset sweep");
         flush_and_check("reset");
+        reset_header_cases();
     endtask
 
 
@@ -2812,6 +2822,7 @@ module l2c_tb;
     `include "tb/l2c_tb_victim_clash.svh"
     `include "tb/l2c_tb_shared_group.svh"
     `include "tb/l2c_tb_cut_frame.svh"
+    `include "tb/l2c_tb_reset_header.svh"
 
     // Test selection
     initial begin
@@ -2865,6 +2876,7 @@ module l2c_tb;
             "victim_clash": victim_clash_cases();
             "shared_group": shared_group_cases();
             "cut_frame": cut_frame_cases();
+            "reset_header": reset_header_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
