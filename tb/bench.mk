@@ -26,9 +26,6 @@ BENCH_RUNS := \
 
 # Build with the internal probes of tb/l2c_tb_tag_room.svh, which sign-off's own build leaves out
 $(BENCH_DIR)/l2c_tb_sim: $(call src,$(BENCH_PKG) $(BENCH_RTL) $(BENCH_TB) $(sort $(wildcard tb/*.svh)))
-$(BENCH_DIR)/l2c_tb_sim: $(call src,$(BENCH_PKG) $(BENCH_RTL) $(BENCH_TB) tb/l2c_tb_models.svh tb/l2c_tb_review.svh tb/l2c_tb_plru.svh tb/l2c_tb_tag_queue.svh tb/l2c_tb_tag_queue_ways.svh tb/l2c_tb_dma_queue.svh \
-		tb/l2c_tb_answer_latency.svh tb/l2c_tb_fresh_clear.svh tb/l2c_tb_fill_wait.svh tb/l2c_tb_tag_room.svh tb/l2c_tb_bandwidth.svh tb/l2c_tb_wait.svh \
-		tb/l2c_tb_replay_gap.svh tb/l2c_tb_fresh_older.svh tb/l2c_tb_cut_frame.svh tb/l2c_tb_reset_header.svh)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= -DL2C_TB_PROBES \
 		--top-module l2c_tb -Mdir $(BENCH_DIR) -o l2c_tb_sim -j 4 \
