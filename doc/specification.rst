@@ -977,32 +977,36 @@ them all.
        evictions, mixed traffic
    * - ``workload``
      - Both cores stream read hits to opposite groups, then writes to clean and
-       to dirty lines, then mixed traffic with DMA and maintenance. Prints the
-       throughput and latency figures and gives the activity for the power
-       analysis.
+       to dirty lines, streams of clean writes alone and beside reads timed
+       from first request to last response, then mixed traffic with DMA and
+       maintenance, and two cores on one bank group. Prints the throughput and
+       latency figures and gives the activity for the power analysis.
    * - ``collide``
      - The same line and the same set from both cores at small offsets,
        secondary misses at every offset from a fill, both cores changing one
        set in one cycle, fresh fills, the tag write queue under bursts of fills
-       (the case with lines spread over the ways on five seeds)
+       (the case with lines spread over the ways on five seeds), two misses
+       against three accesses to a dirty line in the one cache way
    * - ``random``
      - Random core, DMA and memory behaviour with maintenance on a small
        footprint
    * - ``convert``
      - Way conversions in both directions with dirty lines, fills, DMA bursts
-       and window accesses in flight, and ``RAM_WAYS`` = 4
+       and window accesses in flight, ``RAM_WAYS`` = 4, and a conversion after
+       a preload
    * - ``maint``
      - Address and set walks with their range edges, preload and lock,
        refused and queued commands, the done interrupt, a set walk under
        traffic, commands in the first cycles after reset, uncached answers
        beside a writeback walk on their own lane, fresh fills against a preload
-       walk that clears their way in other sets from either lane
+       walk that clears their way in other sets from either lane, core 0 beside a
+       preload or a conversion whose steps are sent back
    * - ``dma``
      - Every burst type and size, narrow and unaligned transfers, DECERR and
        SLVERR, random bursts against core traffic
    * - ``ring``
-     - Forwarding, in-place responses, BUSY, cut frames, every register,
-       ``core_irq`` and ``MEM_BASE``
+     - Forwarding, in-place responses, BUSY, cut frames and the gap that ends
+       them at the output, every register, ``core_irq`` and ``MEM_BASE``
    * - ``parity``
      - Upsets on every field of a tag entry through the tag macro model, both
        cores on a bad set, a walk over a bad entry
@@ -1012,19 +1016,22 @@ them all.
        that evict dirty lines, streamed from both cores with the memory at its
        minimum latency and at 12 cycles. Prints ``FIGURE miss_lines_per_cycle``
        and ``FIGURE writeback_lines_per_cycle`` and fails below the bound of
-       *Kinabalu-L2C interface* (Throughput)
+       *Kinabalu-L2C interface* (Throughput), and the memory rates of a preload
+       and of a write back
    * - ``aging``
      - Hit latency and DMA beat gaps under bank contention, against the bank
        wait bound. Preload fills into a bank group that both cores and the DMA
        keep busy, timed from the last read beat to the done interrupt against
        the fill's bound. Then both cores and the DMA on one bank group, clean
        writes that fill the tag write queue, an oldest request of core 0 on a
-       set that core 1 writes, and a burst of fills under clean writes. Prints
+       set that core 1 writes, a burst of fills under clean writes, and oldest
+       requests beside misses with dirty victims on a few sets. Prints
        ``FIGURE worst_wait_cycles`` and the worst wait of each requester
        against its bound
    * - ``reset``
      - Each reset alone and both together in mid-traffic at the minimum
-       length, and in every cycle of a ring transfer
+       length, in every cycle of a ring transfer, and a ring header during
+       ``rst_ring_n`` at ``clk_l2`` phases 0.1 ns apart
 
 The workload run prints ``FIGURE bank_words_per_cycle`` while both cores stream
 line reads to opposite groups, and ``FIGURE hit_latency_cycles`` and
