@@ -14,10 +14,10 @@
     // writeback that it causes fall within the same time.
     localparam int LOCKOUT_PRELOAD_BOUND = 160;
 
-    // A window access that is the only request of its port in flight is answered within 8 cycles
-    // (Kinabalu-L2C interface, Latency). The interface gives no bound for a cache hit while a
-    // command runs, so the hit trial takes the read wait bound under contention.
-    localparam int LOCKOUT_WINDOW_BOUND = 8;
+    // The interface bounds a lone window access at 8 cycles only while no command runs, and a cache
+    // hit not at all while one runs (Kinabalu-L2C interface, Latency), so both trials take the read
+    // wait bound under contention.
+    localparam int LOCKOUT_WINDOW_BOUND = WAIT_BOUND_READ;
     localparam int LOCKOUT_HIT_BOUND = WAIT_BOUND_READ;
 
     localparam int LOCKOUT_HOLD = 1250;
