@@ -407,7 +407,11 @@ The following rules govern misses.
    park, and a replay for a pending decision, a lost same-set decision, a
    retiring entry, no eligible way or no free entry. Otherwise a younger
    request already in TR could reach the banks first. Nothing that is squashed
-   has touched a bank.
+   has touched a bank. A maintenance step belongs to no port, so when it is
+   sent back or parks it leaves HB like a finished step, and the core
+   requests behind it in TA and TR go on. Squashing them would leave the
+   port with nothing to issue in the next cycle, and the engine would take
+   the lane again.
 5. Writes allocate. A replayed write hit sets dirty through a tag write. If every
    cache way of the set is locked or RAM, a read is fetched without allocation
    and answered from the fill entry, and a write goes out through a writeback
@@ -480,7 +484,9 @@ that are not present. Lines in the RAM window are skipped.
 Invalidate also clears lock and drops dirty data, so memory's copy becomes the
 line's value. Preload fills a missing line and sets lock, or sets lock on a hit.
 A preload that finds every cache way of the set locked, or whose fill gets an
-error, leaves the line unloaded and the walk goes on. While a set walk waits at
+error, leaves the line unloaded and the walk goes on. A way that is busy only
+for a while (a fill in flight, a fresh line not yet used, or no free entry) is
+waited for, because the step is sent back and offered again. While a set walk waits at
 a set, new misses in that set wait for it (rule 9). A command reports done (``maint_done``, and ``MAINT_BUSY`` low)
 only after every writeback it started has its B response.
 

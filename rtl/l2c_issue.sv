@@ -173,7 +173,7 @@ module l2c_issue
         for (int lane = 0; lane < 2; lane++) begin
             issue[lane] = (ta_valid[lane] & ~maint_take[lane]) | window_go[lane];
             pop[lane] = (hb_done[lane] & ~hb_op[lane].maint) | window_go[lane] | answer_take[lane];
-            rewind[lane] = hb_hold[lane] | hb_back[lane] | answer_take[lane];
+            rewind[lane] = hb_hold[lane] | (hb_back[lane] & ~hb_op[lane].maint) | answer_take[lane];
             rewind_skip[lane] = hb_hold[lane] & ~hb_op[lane].maint;
             release_owner[lane] = pop[lane];
         end

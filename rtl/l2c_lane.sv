@@ -91,7 +91,12 @@ module l2c_lane
     logic [3:0]                hb_fill_busy;
     logic [2:0]                hb_plru;
 
-    assign hb_advance = ~hb_hold & ~hb_back;
+    // Let a maintenance step that goes back leave HB like a finished one, so that the core
+    // requests behind it in TA and TR go on
+    logic hb_clear;
+
+    assign hb_clear = hb_back & ~hb_op.maint;
+    assign hb_advance = ~hb_hold & ~hb_clear;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -99,7 +104,7 @@ module l2c_lane
             hb_valid <= 1'b0;
         end else begin
             tr_valid <= ta_valid & hb_advance;
-            if (hb_back) begin
+            if (hb_clear) begin
                 hb_valid <= 1'b0;
             end else if (hb_advance) begin
                 hb_valid <= tr_valid;
