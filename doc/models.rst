@@ -184,6 +184,11 @@ cycle, and at most one lane loses bank arbitration per cycle, and only a lane
 that hits. With every line resident (``START_RESIDENT``) a lane loses at most
 two cycles in a row, which is the arbiter's bound while no fill is in flight.
 
+A write hit to a dirty line counts as a set-changing decision in the age
+rules, as it does in the design. A miss never takes as its victim the way that
+an older request of the other lane hits, while a younger hit does not stop
+it.
+
 The replay marker adds to the age rule. A set-changing decision of lane B is
 also not taken while lane A is marked and the request that the marker
 follows is older. In the ``replayed`` cycle that request is the one just sent
@@ -200,7 +205,8 @@ Checks
   outstanding fill, and one fill per line.
 - Data: every decision that is taken is checked against the tags as they
   will be once every queued write has landed. A hit must find its line in its
-  way. An allocation must not find its line in a way or a fill, must not evict
+  way, except a read hit on the way that the other lane allocates in the same
+  cycle, which reads the line before the fill writes the banks. An allocation must not find its line in a way or a fill, must not evict
   a locked way, must write back a victim that holds a write newer than memory,
   and must write it back under the right line.
 - Order: a response must belong to the oldest outstanding request of its port.
@@ -317,10 +323,9 @@ which MC-9 fails, and the wait bound stays a check that holds in both cases.
 Results
 =======
 
-Both targets were run in the model run of the replay marker on the shared
-15-core machine, with four checker threads per run and other jobs beside
-them (a placement, three routing jobs and a testbench build, load average 10
-to 14).
+Both targets were last run with the victim rule of rule 6 as it stands, on the
+shared 15-core machine with four checker threads per run and testbench runs
+beside them.
 
 .. list-table:: ``make model``
    :header-rows: 1
@@ -335,34 +340,34 @@ to 14).
      - none
      - 37,782
      - 163,956
-     - 3
+     - 1
    * - ``protocol_maintenance``
      - ``LINES`` 2, ``MAINT_COMMANDS`` 2
      - 832,057
      - 3,930,428
-     - 71
+     - 42
    * - ``pipeline``
      - ``BANK_LOSSES`` false
-     - 2,310,317
-     - 6,918,977
-     - 148
+     - 2,459,405
+     - 7,435,699
+     - 89
    * - ``pipeline_locked``
      - ``START_LOCKED``, ``BANK_LOSSES`` false
-     - 1,898,264
-     - 6,223,212
-     - 120
+     - 2,008,534
+     - 6,585,082
+     - 76
    * - ``pipeline_progress``
      - ``REQUESTS`` 2, ``PROVE_PROGRESS``
-     - 106,016
-     - 319,992
-     - 37
+     - 111,028
+     - 336,732
+     - 19
    * - ``pipeline_wait``
      - ``LINES`` 2, ``START_RESIDENT``
-     - 1,944,724
-     - 6,429,304
-     - 109
+     - 2,536,160
+     - 8,045,040
+     - 80
 
-All six report no error, and the whole target took about 9 minutes with
+All six report no error, and the whole target took about 6 minutes with
 compilation. Before the cut, ``pipeline`` needed 5,876,706 states and took
 243 s to 309 s, so it could pass the 300 s limit on a busy machine. Packing
 the requests of each lane in age order and taking the entries as a scalarset

@@ -318,7 +318,8 @@ count. All banks rank the requesters by age, with a fixed tie-break, and grant
 in that order. A request that needs several banks gets all of them or none, so
 the oldest waiting requester always gets every bank it needs. A lane that loses
 holds in HB, its tag data kept current by forwarding, and the younger requests
-of its port hold behind it.
+of its port hold behind it. This includes a miss that can allocate but must
+first read its dirty victim.
 
 A lane asks for banks only for an operation that either uses them when granted
 or leaves HB in that cycle. In particular a write asks only while the tag write
@@ -328,11 +329,15 @@ every younger requester for as long as it waits.
 
 The wait of a requester R is bounded as follows. If R is not granted in a cycle,
 one of its banks went to a requester X ranked above R. X's next request starts
-with age 0, below R, which has already waited. A lane that was sent back to TA
-keeps its age but leaves HB for at least three cycles, and by then R has been
-granted. Each of the other requesters can therefore pass R at most once while
-R waits, so with *N* requesters R waits at most *N* - 1 cycles. The four
-requesters give a bound of three cycles, and two while no fill is in flight.
+with age 0, below R, which has already waited. X can also be a lane that is
+granted and sent back in the same cycle, such as a younger request that loses
+the set to R by the age rule. A lane that was sent back to TA keeps its age but
+leaves HB for at least three cycles, and by then R has been granted. This needs
+R to stay in HB while it waits, which is why a miss with a dirty victim holds
+for its banks rather than replaying. Each of the other requesters can therefore
+pass R at most once while R waits, so with *N* requesters R waits at most
+*N* - 1 cycles. The four requesters give a bound of three cycles, and two while
+no fill is in flight.
 
 A fill asks for banks only while seven or fewer tag writes are queued or
 staged. When eight wait, no lane can add one, so the fill asks within five
@@ -424,8 +429,12 @@ The following rules govern misses.
    response, as its own AW with its own strobes. The AWs of one line therefore
    follow the order of the write responses.
 6. When both lanes are in HB on the same set and one of them misses, its victim
-   is never the way that the other lane hits. When both miss on one set, the
-   younger lane is replayed.
+   is never the way that an older request of the other lane hits, and the miss
+   replays instead. A younger request that hits the chosen victim does not stop
+   an older miss. A younger write hit loses the set by the age rule of *Tag
+   writes and forwarding*. A younger read hit either reads the line before the
+   fill writes the banks, or competes with the victim read for the same banks.
+   When both miss on one set, the younger lane is replayed.
 7. A way that has just been filled is marked and stays out of victim choice
    until the request that fetched it has taken its banks or has been answered
    with an error. The mark belongs to the tag entry, so every tag write that
@@ -486,9 +495,10 @@ line's value. Preload fills a missing line and sets lock, or sets lock on a hit.
 A preload that finds every cache way of the set locked, or whose fill gets an
 error, leaves the line unloaded and the walk goes on. A way that is busy only
 for a while (a fill in flight, a fresh line not yet used, or no free entry) is
-waited for, because the step is sent back and offered again. While a set walk waits at
-a set, new misses in that set wait for it (rule 9). A command reports done (``maint_done``, and ``MAINT_BUSY`` low)
-only after every writeback it started has its B response.
+waited for, because the step is sent back and offered again. While a set walk
+waits at a set, new misses in that set wait for it (rule 9). A command reports
+done (``maint_done``, and ``MAINT_BUSY`` low) only after every writeback it
+started has its B response.
 
 Way conversion
 ==============

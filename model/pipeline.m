@@ -323,12 +323,19 @@ begin
          lane[k].hb.view[w].valid & lane[k].hb.view[w].line = hb_line(k);
 end;
 
+-- The victim is never the way that an older request of the other lane hits.
 function eligible(k: lane_t; w: way_t; other_loses: boolean): boolean;
 var view: view_t;
+    other_older: boolean;
 begin
   view := lane[k].hb.view;
+  other_older := false;
+  if lane[1 - k].hb.valid then
+    other_older := lane[1 - k].request[lane[1 - k].hb.slot].rank <
+                   lane[k].request[lane[k].hb.slot].rank;
+  end;
   return !(view[w].valid & view[w].lock) & !fill_target(w) &
-         isundefined(fetcher[w]) & !other_hits(1 - k, w, other_loses);
+         isundefined(fetcher[w]) & !(other_older & other_hits(1 - k, w, other_loses));
 end;
 
 -- Rank of the request at the port queue output, or LANES*SLOTS for none
@@ -547,6 +554,14 @@ begin
   return outcome = ALLOCATE | outcome = UNCACHED_READ | outcome = UNCACHED_WRITE;
 end;
 
+function write_hit(k: lane_t; outcome: outcome_t): boolean;
+begin
+  if outcome != HIT then
+    return false;
+  end;
+  return hb_op(k) = WRITE;
+end;
+
 -- One clock cycle
 
 procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
@@ -576,6 +591,7 @@ procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
     found: boolean;
     in_ta: array [lane_t] of boolean;
     answered: boolean;
+    shared: boolean;
   begin
     for k: lane_t do
       lose[k] := loser = k + 1;
@@ -685,10 +701,12 @@ procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
       end;
     end;
 
-    -- Let a younger request change the set only with no older one in flight
+    -- Let a younger request change the set only with no older one in flight. A write hit
+    -- to a dirty line counts, because its bank write must not meet an older eviction.
     if AGE_ORDERED_DECISIONS then
       for k: lane_t do
-        if (outcome[k] = DIRTY_SET | outcome[k] = ALLOCATE) & older_in_flight(k) then
+        if (outcome[k] = DIRTY_SET | outcome[k] = ALLOCATE | write_hit(k, outcome[k])) &
+           older_in_flight(k) then
           outcome[k] := REPLAY;
           yielded[k] := true;
           undefine way[k];
@@ -697,8 +715,8 @@ procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
     end;
 
     -- Keep the older lane's decision or miss when both take one in a cycle
-    if (outcome[0] = DIRTY_SET | misses(outcome[0])) &
-       (outcome[1] = DIRTY_SET | misses(outcome[1])) then
+    if (outcome[0] = DIRTY_SET | misses(outcome[0]) | write_hit(0, outcome[0])) &
+       (outcome[1] = DIRTY_SET | misses(outcome[1]) | write_hit(1, outcome[1])) then
       if lane[0].request[lane[0].hb.slot].rank < lane[1].request[lane[1].hb.slot].rank then
         older := 0;
       else
@@ -721,7 +739,13 @@ procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
       after := settled();
     end;
     for k: lane_t do
-      if outcome[k] = HIT | outcome[k] = DIRTY_SET then
+      -- A read hit on the way that the other lane allocates in the same cycle reads the line
+      -- before the fill writes the banks
+      shared := false;
+      if outcome[k] = HIT & outcome[1 - k] = ALLOCATE then
+        shared := hb_op(k) = READ & way[1 - k] = way[k];
+      end;
+      if (outcome[k] = HIT | outcome[k] = DIRTY_SET) & !shared then
         if !(after[way[k]].valid & after[way[k]].line = hb_line(k)) then
           error "hit on a way that no longer holds the line";
         end;

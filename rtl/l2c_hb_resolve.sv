@@ -245,8 +245,8 @@ module l2c_hb_resolve
             park_on_wb[lane] = 1'b0;
             park_mask[lane] = fill_match[lane];
 
-            // The other lane on this set must never lose the way that it hits
-            victim_clash[lane] = same_set & ~hb_op[1-lane].by_set & hit[1-lane] &
+            // An older request of the other lane on this set must never lose the way that it hits
+            victim_clash[lane] = same_set & older[1-lane] & ~hb_op[1-lane].by_set & hit[1-lane] &
                                  (hit_way[1-lane] == victim_way[lane]);
             dirty_victim = victim_valid[lane] & victim_dirty[lane];
             can_allocate = may_allocate[lane] & fill_room[lane] & victim_found[lane] &
@@ -296,13 +296,14 @@ module l2c_hb_resolve
                 end else if (victim_clash[lane]) begin
                     go_back[lane] = 1'b1;
                 end else begin
+                    // Hold for the banks of a dirty victim, so that the miss keeps its place by age
                     action[lane] = ACT_MISS;
                     park_mask[lane] = BUFFER_ENTRIES'(1) << fill_free_index[lane];
                     touch[lane] = can_allocate;
                     need_banks[lane] = dirty_victim;
                     wants_wait[lane] = ~can_allocate;
                     ready[lane] = can_allocate & (~dirty_victim | bank_grant[lane]);
-                    go_back[lane] = ~ready[lane];
+                    go_back[lane] = ~can_allocate;
                 end
             end else if (target[lane]) begin
                 // Maintenance on a present line
@@ -380,9 +381,9 @@ module l2c_hb_resolve
 
     // Find an older request of the same set in TA, TR or HB of the other lane. Requests of an
     // agent that waits in the allocation queue do not count, nor does an older miss that cannot
-    // allocate now or that gives way because its victim is this lane's hit: each of them may be
-    // waiting for this lane to go on. Only a strictly older request in TA or TR counts, because
-    // ages saturate and a tie there could block both lanes for good; in HB a tie goes to lane 0.
+    // allocate now, because each of them may be waiting for this lane to go on. Only a strictly
+    // older request in TA or TR counts, because ages saturate and a tie there could block both
+    // lanes for good; in HB a tie goes to lane 0.
     // An older lane in HB that takes a set-changing decision in this cycle counts even while it
     // waits, or both lanes could take the parity error of one bad entry.
     logic [1:0] older_ahead;
@@ -398,7 +399,7 @@ module l2c_hb_resolve
             tr_older = tr_age[1-lane] > hb_age[lane];
             ta_waits = ta_op[1-lane].maint ? waiting[AGENT_MAINT] : waiting[1-lane];
             tr_waits = tr_op[1-lane].maint ? waiting[AGENT_MAINT] : waiting[1-lane];
-            hb_waits = agent_waiting[1-lane] | wants_wait[1-lane] | victim_clash[1-lane];
+            hb_waits = agent_waiting[1-lane] | wants_wait[1-lane];
             older_ahead[lane] = (ta_valid[1-lane] & (ta_op[1-lane].line[7:0] == set[lane]) & ta_older &
                                  ~ta_waits) |
                                 (tr_valid[1-lane] & (tr_op[1-lane].line[7:0] == set[lane]) & tr_older &
