@@ -175,7 +175,10 @@ forwards it into TR and HB (and into the lane whose TA read met it), moves the
 lanes on, squashes where needed and issues the oldest queued request of each
 lane into TA. A lane that replays issues nothing in the next cycle, because
 its port queue rewinds, so the replayed request enters TA two cycles after
-its HB cycle at the earliest. A core write does not enter TA on port 0 while
+its HB cycle at the earliest. A lane that holds keeps the request in TR and
+issues nothing in the next cycle. A tag write in a later cycle of that wait
+marks the kept request stale, and it replays when it reaches HB. The request
+in TA moves into an empty TR, or goes back to the queue. A core write does not enter TA on port 0 while
 a tag write waits. It stays at the port queue output, and the tag write takes
 the port. The TR compare uses the entry table of its own cycle, so an entry
 that HB allocates in that cycle is not seen. Requests arrive at the end of a
@@ -323,9 +326,9 @@ which MC-9 fails, and the wait bound stays a check that holds in both cases.
 Results
 =======
 
-Both targets were last run with the victim rule of rule 6 as it stands, on the
-shared 15-core machine with four checker threads per run and testbench runs
-beside them.
+Both targets were last run with the victim rule of rule 6 and the hold that
+keeps TR as they stand, on the shared 15-core machine with four checker threads
+per run and a testbench build beside them.
 
 .. list-table:: ``make model``
    :header-rows: 1
@@ -340,32 +343,32 @@ beside them.
      - none
      - 37,782
      - 163,956
-     - 1
+     - 2
    * - ``protocol_maintenance``
      - ``LINES`` 2, ``MAINT_COMMANDS`` 2
      - 832,057
      - 3,930,428
-     - 42
+     - 41
    * - ``pipeline``
      - ``BANK_LOSSES`` false
      - 2,459,405
      - 7,435,699
-     - 89
+     - 93
    * - ``pipeline_locked``
      - ``START_LOCKED``, ``BANK_LOSSES`` false
      - 2,008,534
      - 6,585,082
-     - 76
+     - 80
    * - ``pipeline_progress``
      - ``REQUESTS`` 2, ``PROVE_PROGRESS``
-     - 111,028
-     - 336,732
-     - 19
+     - 113,556
+     - 344,188
+     - 18
    * - ``pipeline_wait``
      - ``LINES`` 2, ``START_RESIDENT``
-     - 2,536,160
-     - 8,045,040
-     - 80
+     - 2,339,472
+     - 7,657,042
+     - 77
 
 All six report no error, and the whole target took about 6 minutes with
 compilation. Before the cut, ``pipeline`` needed 5,876,706 states and took

@@ -235,10 +235,12 @@ set-changing decision is also kept for one cycle after HB, and this includes a
 write hit to a dirty line and an uncached read or write, which write no tag. A
 lane in HB is replayed from TA when its set matches a staged or queued write,
 a decision of either lane in the previous cycle, or the other lane's decision
-in the same cycle. When both lanes take set-changing decisions on one set in
-the same cycle, the older request's decision stands and only the other lane
-replays (on equal age, lane 0 stands). Read hits change no tag, so streams of
-read hits never replay.
+in the same cycle. A request that waited in TR behind a hold is also replayed
+when a tag write reached its set during the wait, because its entries are not
+forwarded while it waits. When both lanes take set-changing decisions on one
+set in the same cycle, the older request's decision stands and only the other
+lane replays (on equal age, lane 0 stands). Read hits change no tag, so streams
+of read hits never replay.
 
 Age also orders decisions across cycles. A set-changing decision in HB is not
 taken, and its lane replays, while the other lane holds an older request of the
@@ -319,7 +321,9 @@ in that order. A request that needs several banks gets all of them or none, so
 the oldest waiting requester always gets every bank it needs. A lane that loses
 holds in HB, its tag data kept current by forwarding, and the younger requests
 of its port hold behind it. This includes a miss that can allocate but must
-first read its dirty victim.
+first read its dirty victim. Because the request behind a holding lane is
+already in TR, it reaches HB in the cycle after the hold ends, and two cores
+that use the same group get one line through it every cycle between them.
 
 A lane asks for banks only for an operation that either uses them when granted
 or leaves HB in that cycle. In particular a write asks only while the tag write
@@ -412,11 +416,14 @@ The following rules govern misses.
    park, and a replay for a pending decision, a lost same-set decision, a
    retiring entry, no eligible way or no free entry. Otherwise a younger
    request already in TR could reach the banks first. Nothing that is squashed
-   has touched a bank. A maintenance step belongs to no port, so when it is
-   sent back or parks it leaves HB like a finished step, and the core
-   requests behind it in TA and TR go on. Squashing them would leave the
-   port with nothing to issue in the next cycle, and the engine would take
-   the lane again.
+   has touched a bank. When HB holds, the request in TR stays there with the
+   entries that it read. A request in TA moves into TR when TR is empty, and
+   otherwise goes back to Q, or to the engine if it is a maintenance step. That
+   costs no cycle, because a lane that held issues nothing in the next cycle.
+   A maintenance step belongs to no port, so when it is sent back or parks it
+   leaves HB like a finished step, and the core requests behind it in TA and
+   TR go on. Squashing them would leave the port with nothing to issue in the
+   next cycle, and the engine would take the lane again.
 5. Writes allocate. A replayed write hit sets dirty through a tag write. If every
    cache way of the set is locked or RAM, a read is fetched without allocation
    and answered from the fill entry, and a write goes out through a writeback

@@ -91,6 +91,8 @@ type
     view: view_t;
     match: match_t;
     entry: entry_t;
+    kept: boolean;
+    stale: boolean;
   end;
 
   lane_state_t: record
@@ -224,6 +226,8 @@ begin
   undefine stage.view;
   undefine stage.match;
   undefine stage.entry;
+  undefine stage.kept;
+  undefine stage.stale;
 end;
 
 procedure clear_request(var request: request_t);
@@ -639,7 +643,10 @@ procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
       else
         request := lane[k].request[lane[k].hb.slot];
         view := lane[k].hb.view;
-        if PENDING_REGISTERS & decision_pending() then
+        if lane[k].hb.stale then
+          outcome[k] := REPLAY;
+          yielded[k] := true;
+        elsif PENDING_REGISTERS & decision_pending() then
           outcome[k] := REPLAY;
           yielded[k] := true;
           if oldest_of_lane(k, request.rank) &
@@ -965,9 +972,36 @@ procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
       if outcome[k] = HOLD then
         if writing then
           lane[k].hb.view[write.way] := write.tag;
-          if lane[k].tr.valid then
-            lane[k].tr.view[write.way] := write.tag;
+        end;
+
+        -- TR keeps its request, which a write in a later cycle of the wait makes stale. TA moves
+        -- into an empty TR, or goes back to the queue.
+        if lane[k].tr.valid then
+          if writing then
+            if lane[k].tr.kept then
+              lane[k].tr.stale := true;
+            else
+              lane[k].tr.view[write.way] := write.tag;
+            end;
           end;
+          lane[k].tr.kept := true;
+          if lane[k].ta.valid then
+            lane[k].request[lane[k].ta.slot].place := QUEUED;
+            clear_stage(lane[k].ta);
+          end;
+        elsif lane[k].ta.valid then
+          if !(port0_holds & parity = k) then
+            lane[k].tr := lane[k].ta;
+            lane[k].tr.view := before;
+            lane[k].tr.kept := false;
+            lane[k].tr.stale := false;
+            if writing & FORWARD_INTO_TA then
+              lane[k].tr.view[write.way] := write.tag;
+            end;
+          else
+            lane[k].request[lane[k].ta.slot].place := QUEUED;
+          end;
+          clear_stage(lane[k].ta);
         end;
       elsif outcome[k] = PARK | outcome[k] = ALLOCATE | outcome[k] = UNCACHED_READ |
             (outcome[k] = REPLAY & SQUASH_ON_REPLAY) then
@@ -1002,9 +1036,12 @@ procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
           end;
           if lane[k].hb.match != NO_MATCH then
             undefine lane[k].hb.view;
+          elsif writing & lane[k].hb.kept then
+            lane[k].hb.stale := true;
           elsif writing then
             lane[k].hb.view[write.way] := write.tag;
           end;
+          undefine lane[k].hb.kept;
           clear_stage(lane[k].tr);
         end;
 
@@ -1012,6 +1049,8 @@ procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
         if lane[k].ta.valid & !(port0_holds & parity = k) then
           lane[k].tr := lane[k].ta;
           lane[k].tr.view := before;
+          lane[k].tr.kept := false;
+          lane[k].tr.stale := false;
           if writing & FORWARD_INTO_TA then
             lane[k].tr.view[write.way] := write.tag;
           end;
@@ -1035,7 +1074,7 @@ procedure cycle(loser: lose_t; fill_back: replies_t; wb_back: replies_t);
 
     -- Issue the oldest queued request of each lane into TA
     for k: lane_t do
-      if !lane[k].ta.valid & outcome[k] != REPLAY &
+      if !lane[k].ta.valid & outcome[k] != REPLAY & outcome[k] != HOLD &
          !exists s: slot_t do lane[k].request[s].valid & lane[k].request[s].place = PARKED end then
         taken := false;
         oldest := LANES * SLOTS;

@@ -95,6 +95,7 @@ module l2c_cache
     logic [1:0]                  port_pop;
     logic [1:0]                  port_rewind;
     logic [1:0]                  port_rewind_skip;
+    logic [1:0]                  port_rewind_keep;
     logic [1:0]                  rsp_load;
     logic [1:0][127:0]           rsp_load_data;
     logic [1:0]                  rsp_load_error;
@@ -124,6 +125,7 @@ module l2c_cache
         .pop            (port_pop[0]),
         .rewind         (port_rewind[0]),
         .rewind_skip    (port_rewind_skip[0]),
+        .rewind_keep    (port_rewind_keep[0]),
         .rsp_load       (rsp_load[0]),
         .rsp_load_data  (rsp_load_data[0]),
         .rsp_load_error (rsp_load_error[0])
@@ -154,6 +156,7 @@ module l2c_cache
         .pop            (port_pop[1]),
         .rewind         (port_rewind[1]),
         .rewind_skip    (port_rewind_skip[1]),
+        .rewind_keep    (port_rewind_keep[1]),
         .rsp_load       (rsp_load[1]),
         .rsp_load_data  (rsp_load_data[1]),
         .rsp_load_error (rsp_load_error[1])
@@ -193,6 +196,7 @@ module l2c_cache
     logic [1:0]                        hb_valid;
     lane_op_t [1:0]                    hb_op;
     logic [1:0][AGE_BITS-1:0]          hb_age;
+    logic [1:0]                        hb_stale;
     logic [1:0]                        hb_done;
     logic [1:0]                        hb_hold;
     logic [1:0]                        hb_back;
@@ -267,6 +271,7 @@ module l2c_cache
             .hb_valid         (hb_valid[lane]),
             .hb_op            (hb_op[lane]),
             .hb_age           (hb_age[lane]),
+            .hb_stale         (hb_stale[lane]),
             .hit              (hit[lane]),
             .hit_way          (hit_way[lane]),
             .hit_dirty        (hit_dirty[lane]),
@@ -565,7 +570,8 @@ module l2c_cache
         .issue           (port_issue),
         .pop             (port_pop),
         .rewind          (port_rewind),
-        .rewind_skip     (port_rewind_skip)
+        .rewind_skip     (port_rewind_skip),
+        .rewind_keep     (port_rewind_keep)
     );
 
     // HB decisions
@@ -597,6 +603,7 @@ module l2c_cache
         .hb_valid          (hb_valid),
         .hb_op             (hb_op),
         .hb_age            (hb_age),
+        .hb_stale          (hb_stale),
         .hit               (hit),
         .hit_way           (hit_way),
         .hit_dirty         (hit_dirty),

@@ -20,6 +20,7 @@ module l2c_hb_resolve
     input  logic [1:0]                       hb_valid,
     input  lane_op_t [1:0]                   hb_op,
     input  logic [1:0][AGE_BITS-1:0]         hb_age,
+    input  logic [1:0]                       hb_stale,
     input  logic [1:0]                       hit,
     input  logic [1:0][1:0]                  hit_way,
     input  logic [1:0]                       hit_dirty,
@@ -146,14 +147,15 @@ module l2c_hb_resolve
     assign older[0] = hb_age[0] >= hb_age[1];
     assign older[1] = ~older[0];
 
-    // Add the decisions of the last cycle, which the TR compares did not yet see
+    // Add the decisions of the last cycle, which the TR compares did not yet see, and the writes
+    // that a request kept in TR missed
     logic [1:0]      decided;
     logic [1:0][7:0] decided_set;
     logic [1:0]      pending;
 
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
-            pending[lane] = tag_pending[lane] |
+            pending[lane] = tag_pending[lane] | hb_stale[lane] |
                             (decided[0] & (decided_set[0] == set[lane])) |
                             (decided[1] & (decided_set[1] == set[lane]));
         end

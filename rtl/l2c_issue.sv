@@ -68,7 +68,8 @@ module l2c_issue
     output logic [1:0]                       issue,
     output logic [1:0]                       pop,
     output logic [1:0]                       rewind,
-    output logic [1:0]                       rewind_skip
+    output logic [1:0]                       rewind_skip,
+    output logic [1:0]                       rewind_keep
 );
 
     // Park, and leave the park when the entry retires or answers
@@ -168,24 +169,28 @@ module l2c_issue
         end
     end
 
-    // Steer the port queue from the HB outcome
+    // Steer the port queue from the HB outcome. A hold keeps a core request in TR, either the one
+    // there or the one that moves there from TA, and the queue then restarts behind it.
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
             issue[lane] = (ta_valid[lane] & ~maint_take[lane]) | window_go[lane];
             pop[lane] = (hb_done[lane] & ~hb_op[lane].maint) | window_go[lane] | answer_take[lane];
             rewind[lane] = hb_hold[lane] | (hb_back[lane] & ~hb_op[lane].maint) | answer_take[lane];
             rewind_skip[lane] = hb_hold[lane] & ~hb_op[lane].maint;
+            rewind_keep[lane] = tr_valid[lane] ? ~tr_op[lane].maint : (ta_valid[lane] & ~maint_take[lane]);
             release_owner[lane] = pop[lane];
         end
     end
 
-    // Offer a maintenance step again when a lane squashes it
+    // Offer a maintenance step again when a lane squashes it or sends it back. A hold squashes
+    // only a step in TA behind a kept TR request.
     always_comb begin
         maint_lost = 1'b0;
         for (int lane = 0; lane < 2; lane++) begin
-            if ((hb_hold[lane] || hb_back[lane]) &&
-                (maint_take[lane] || (tr_valid[lane] && tr_op[lane].maint) ||
-                 (hb_valid[lane] && hb_op[lane].maint && !maint_parked))) begin
+            if ((hb_back[lane] &&
+                 (maint_take[lane] || (tr_valid[lane] && tr_op[lane].maint) ||
+                  (hb_valid[lane] && hb_op[lane].maint && !maint_parked))) ||
+                (hb_hold[lane] && maint_take[lane] && tr_valid[lane])) begin
                 maint_lost = 1'b1;
             end
         end

@@ -45,6 +45,7 @@ module l2c_lane
     output logic                      hb_valid,
     output lane_op_t                  hb_op,
     output logic [AGE_BITS-1:0]       hb_age,
+    output logic                      hb_stale,
 
     // HB evaluation
     output logic                      hit,
@@ -98,12 +99,36 @@ module l2c_lane
     assign hb_clear = hb_back & ~hb_op.maint;
     assign hb_advance = ~hb_hold & ~hb_clear;
 
+    // Keep the request of TR behind a hold. A request in TA moves into an empty TR, and goes back
+    // to its port queue when TR is taken. The kept request's op and age come from copies and its
+    // tags from the fresh register, picked by a registered flag, so that the late hold decision
+    // reaches only the valid flags.
+    logic                tr_keep;
+    logic                tr_kept;
+    lane_op_t            tr_op_loaded;
+    logic [AGE_BITS-1:0] tr_age_loaded;
+    lane_op_t            copy_op;
+    logic [AGE_BITS-1:0] copy_age;
+    logic                copy_clk;
+
+    assign tr_keep = hb_hold & tr_valid;
+    assign tr_op = tr_kept ? copy_op : tr_op_loaded;
+    assign tr_age = tr_kept ? copy_age : tr_age_loaded;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tr_valid <= 1'b0;
+            tr_kept <= 1'b0;
             hb_valid <= 1'b0;
         end else begin
-            tr_valid <= ta_valid & hb_advance;
+            tr_kept <= tr_keep;
+            if (hb_clear) begin
+                tr_valid <= 1'b0;
+            end else if (hb_hold) begin
+                tr_valid <= tr_valid | ta_valid;
+            end else begin
+                tr_valid <= ta_valid;
+            end
             if (hb_clear) begin
                 hb_valid <= 1'b0;
             end else if (hb_advance) begin
@@ -112,13 +137,25 @@ module l2c_lane
         end
     end
 
+    l2c_clock_gate u_copy_gate (
+        .clk       (clk),
+        .enable    (tr_valid),
+        .scan_en   (scan_en),
+        .gated_clk (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+        copy_op <= tr_op;
+        copy_age <= (tr_age == '1) ? tr_age : tr_age + 1'b1;
+    end
+
     // Carry the age of the request along for the order between the lanes. Each stage adds the
     // cycle it spent, because HB ages are compared with the other lane's TA and TR ages. One
     // cycle short, two requests accepted together would each look older than the other and
     // replay each other until both ages saturate.
     always_ff @(posedge clk) begin
-        tr_op <= ta_op;
-        tr_age <= (ta_age == '1) ? ta_age : ta_age + 1'b1;
+        tr_op_loaded <= ta_op;
+        tr_age_loaded <= (ta_age == '1) ? ta_age : ta_age + 1'b1;
         if (hb_advance) begin
             hb_age <= (tr_age == '1) ? tr_age : tr_age + 1'b1;
         end else if (hb_age != '1) begin
@@ -134,7 +171,8 @@ module l2c_lane
     end
 
     // Keep fresh tag data from the macros and a copy kept current while HB holds. Two registers
-    // and a select at the start of HB keep the late hold decision off 64 data inputs.
+    // and a select at the start of HB keep the late hold decision off 64 data inputs. The fresh
+    // register also holds the entries of a TR request kept behind a hold.
     logic [63:0] tr_tags;
     logic [63:0] fresh_tags;
     logic [63:0] kept_tags;
@@ -158,13 +196,31 @@ module l2c_lane
 
     l2c_clock_gate u_fresh_gate (
         .clk       (clk),
-        .enable    (tr_valid),
+        .enable    (tr_valid & ~tr_kept),
         .scan_en   (scan_en),
         .gated_clk (fresh_clk)
     );
 
     always_ff @(posedge fresh_clk) begin
         fresh_tags <= tr_tags;
+    end
+
+    // Mark a kept TR request whose set was written while it waited, so that HB replays it
+    logic tr_stale;
+    logic stale_now;
+
+    assign stale_now = tr_kept & (tr_stale | (write_now_valid & (write_now_set == tr_op.line[7:0])));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tr_stale <= 1'b0;
+            hb_stale <= 1'b0;
+        end else begin
+            tr_stale <= stale_now;
+            if (hb_advance) begin
+                hb_stale <= stale_now;
+            end
+        end
     end
 
     l2c_clock_gate u_kept_gate (

@@ -35,6 +35,7 @@ module l2c_port
     input  logic                 pop,
     input  logic                 rewind,
     input  logic                 rewind_skip,
+    input  logic                 rewind_keep,
 
     // Response
     input  logic                 rsp_load,
@@ -92,8 +93,10 @@ module l2c_port
     assign count = tail - head;
 
     always_comb begin
-        if (rewind) begin
-            issue_ptr_next = (pop | rewind_skip) ? head + 1'b1 : head;
+        if (rewind && rewind_skip) begin
+            issue_ptr_next = rewind_keep ? head + 2'd2 : head + 1'b1;
+        end else if (rewind) begin
+            issue_ptr_next = pop ? head + 1'b1 : head;
         end else if (issue) begin
             issue_ptr_next = issue_ptr + 1'b1;
         end else begin
