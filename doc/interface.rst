@@ -1001,7 +1001,7 @@ beat.
    * - Both cores access different lines of one set in the same cycle
      - Both complete. If both miss, the older request allocates first and the
        other is retried (on a tie, core 0 is older). A victim is never the way
-       that the other core hits. Only latency is affected.
+       that an older request of the other core hits. Only latency is affected.
    * - A core and the DMA access one word in the same cycle
      - The core access and the DMA beat take effect one after the other. The
        order is free.
