@@ -799,3 +799,106 @@ fixes. The views of both releases are written and checked by the same rules.
      - The routing stage reports the count and fails only when the check
        does not finish. The trunk check of the final layout stays the gate.
      - A clean build's log. ``make trunk-check``.
+
+Faults found in release 1.1
+===========================
+
+A reading of release 1.1 at its ports found the faults below. Each was traced to
+its cause, mended in the RTL, the flow or the testbench, and covered by a case
+that fails on release 1.1 and passes on release 1.2. Release 1.2 is a new layout
+from the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - A way conversion after a preload, or after a preload over an empty
+       range, wrote the converting ways' dirty lines back and then rewrote
+       their entries valid, locked and dirty. A read then hit way 0's old
+       line and returned window data, and a later conversion wrote that data
+       to memory.
+     - high
+     - The engine's command is set to write back and invalidate when it takes
+       a mode command, so no step of a conversion walk carries the code of an
+       earlier maintenance command.
+     - ``convert`` run, conversion after a preload (``+test=convert_preload``).
+   * - RV-2
+     - A maintenance step that HB sent back rewound lane 0's port queue and
+       squashed core 0's request in TA or TR, and the engine took the lane's
+       TA slot again. A preload into the one eligible way, which core 0's own
+       miss had just filled, deadlocked, and core 0 stopped for as long as a
+       conversion's write backs waited for B responses.
+     - high
+     - A maintenance step that leaves HB squashes nothing: TR moves into HB as
+       if the step had finished, and the port queue rewinds for core requests
+       only.
+     - ``maint`` run, core 0 beside a command whose steps are sent back
+       (``+test=maint_lockout``).
+   * - RV-3
+     - A miss with a dirty victim that lost the bank grant replayed instead of
+       holding, and an older miss gave way to a younger hit on its only
+       victim. Both lanes then met on one set every fourth cycle and sent each
+       other back until an 8-bit age saturated, for 250 to 1,020 cycles.
+     - high
+     - A miss that can allocate but is not granted its victim's banks holds in
+       HB, as the bank wait derivation assumes. A miss gives way only to an
+       older hit of the other lane (rule 6), and a younger write hit loses the
+       set by the age rule.
+     - ``aging`` run, oldest waits beside misses with dirty victims
+       (``+test=bank_age``). ``collide`` run, victim clash in the one cache way
+       (``+test=victim_clash``).
+   * - RV-4
+     - After a frame cut short upstream, the ring node sent its response, or
+       a queued frame, in the cycle after the cut frame's last flit. The next
+       node read the first flit as the cut frame's third, and the frames after
+       it were misframed until a gap.
+     - high
+     - The node counts the flits of the frame in progress at its output and
+       starts a frame, from the queue, the input or its response, only between
+       frames. Queued flits keep the mark of a frame's first flit.
+     - ``ring`` run, cut frames (``+test=cut_frame``).
+   * - RV-5
+     - A ring header that reached the node during ``rst_ring_n`` was loaded
+       into the held request while the ``clk_l2`` side could still be serving
+       it. In 13 of 128 ``clk_l2`` phases a write of ``IRQ_ENABLE`` changed
+       ``MEM_BASE`` instead.
+     - high
+     - The held request's clock gate opens only while the node is out of
+       reset, so flits in reset are lost, as the interface states.
+     - ``reset`` run, a ring header in reset over ``clk_l2`` phases 0.1 ns
+       apart (``+test=reset_header``).
+   * - RV-6
+     - Two cores streaming hits in one bank group reached 3.2 words per cycle
+       against the four stated. The lane that lost the banks held in HB, but
+       its port queue rewound and squashed its requests in TA and TR.
+     - medium
+     - On a hold, TR keeps its request, and a request in TA moves into an
+       empty TR or goes back to Q. A tag write to the kept request's set marks
+       it stale, and HB replays it like a pending decision.
+     - ``workload`` run, two cores on one bank group
+       (``+test=shared_group``).
+   * - RV-7
+     - The keep-out was checked on the placed design only, so the clock tree,
+       repair, diode and fill cells and every wire added later were never
+       checked against it.
+     - medium
+     - ``make keepout-check`` counts every component, pin, wire and via of
+       the finished layout's DEF against the keep-out and fails on any inside.
+       ``make signoff`` runs it.
+     - ``make keepout-check``. ``make keepout-check-fails``: one cell and one
+       trunk segment inside.
+   * - RV-8
+     - The testbench's check of quiet outputs in reset skipped the first
+       ``clk_l2`` edge of every reset, the edge at which a ready left high
+       would let a port take a transfer.
+     - medium
+     - The check judges every edge that samples ``rst_l2_n`` low, except the
+       first edge of the reset at time zero.
+     - ``reset`` run. ``tests/cases/core_ready_sync_reset.patch`` (a port's
+       ready with a synchronous reset) fails it.
