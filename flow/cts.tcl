@@ -221,12 +221,9 @@ while {[llength [set loads [net_loads $net]]] == 1} {
     lappend root_chain $instance
     set net [[$instance findITerm X] getNet]
 }
-if {[llength $root_chain] % 2} {
-    set root_chain [lrange $root_chain 0 end-1]
-}
 set strong_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set root_inverters {}
-foreach instance $root_chain {
+foreach instance [lrange $root_chain 0 [expr {[llength $root_chain] / 2 * 2 - 1}]] {
     set name [$instance getName]
     set input_net [[$instance findITerm A] getNet]
     set output_net [[$instance findITerm X] getNet]
@@ -238,6 +235,32 @@ foreach instance $root_chain {
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
     lappend root_inverters $inverter
+}
+
+# Split the last buffer of an odd chain into two inverters, the second halfway to its load
+# One netlist gave a single clkbuf_16 at the pin driving a 1.4 mm wire to the tree above the
+# spine, and the routed insertion delay reached 3.94 ns. Two inverters keep the edge's polarity.
+if {[llength $root_chain] % 2} {
+    set instance [lindex $root_chain end]
+    set name [$instance getName]
+    set input_net [[$instance findITerm A] getNet]
+    set output_net [[$instance findITerm X] getNet]
+    lassign [$instance getLocation] x y
+    lassign [[[lindex [net_loads $output_net] 0] getInst] getLocation] load_x load_y
+    odb::dbInst_destroy $instance
+    set middle_net [odb::dbNet_create $block ${name}_half]
+    $middle_net setSigType CLOCK
+    set first [odb::dbInst_create $block $strong_master $name]
+    [$first findITerm A] connect $input_net
+    [$first findITerm Y] connect $middle_net
+    $first setLocation $x $y
+    $first setPlacementStatus PLACED
+    set second [odb::dbInst_create $block $strong_master ${name}_half]
+    [$second findITerm A] connect $middle_net
+    [$second findITerm Y] connect $output_net
+    $second setLocation [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]
+    $second setPlacementStatus PLACED
+    lappend root_inverters $first $second
 }
 if {[llength $root_inverters]} {
     set root [lindex $root_inverters 0]
