@@ -379,23 +379,19 @@ and the response to the previous request of its port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 20
+   :widths: 60 20
 
    * - Oldest request of a port
-     - Release 1.1 (cycles)
-     - Release 1.0 (cycles)
+     - Bound (cycles)
    * - Read
      - 99
-     - 207
    * - Write, including its wait in the port queue while more than three tag
        writes are queued
      - 97
-     - 205
 
-Release 1.1 keeps a request that a lane has sent back to its queue in sight of
-the age rule until it enters the pipeline again, so a younger request of the
-other port can no longer replay it in that time. The specification derives both
-bounds.
+A request that a lane has sent back to its queue stays in sight of the age rule
+until it enters the pipeline again, so a younger request of the other port
+cannot replay it in that time. The specification derives both bounds.
 
 A window access that is the only request of its port in flight gets its
 response within 8 cycles while no command runs.

@@ -261,8 +261,6 @@ because HB does not advance in a replay cycle. From then on it reads them from
 the port queue's output registers, where the request waits as the next request
 of its port. Like a request in TA or TR, a marked request counts only when it is
 strictly older and while its port does not wait in the allocation queue.
-Release 1.0 has no marker, so there a younger decision can replay the oldest
-request while it is back in Q.
 
 An allocation queues a tag write only for a valid victim. An allocation into an
 invalid way is covered by the previous-cycle compare in the next cycle, and from
@@ -302,12 +300,6 @@ most three writes are queued at that point, written within 15 cycles. At its
 last pass R may wait four cycles for room for its own dirty-set write before it
 asks for banks. A write is therefore answered within
 15 + 15 + 4 x 13 + 5 + 4 + 2 + 4 = 97 cycles.
-
-In release 1.0 a younger request of the other port can also set dirty on R's set
-while R is back in Q after a replay. Such a write can stand behind six others
-and is written within 1 + 7 x 5 = 36 cycles, and at most three of them follow
-the write that first replayed R, so the bounds there are 99 + 3 x 36 = 207
-cycles for a read and 97 + 3 x 36 = 205 cycles for a write.
 
 Bank arbitration
 ================
