@@ -2794,6 +2794,7 @@ module l2c_tb;
         wait_idle("after the reset sweep");
         flush_and_check("reset");
         reset_header_cases();
+        ring_release_cases();
     endtask
 
 
@@ -2823,6 +2824,7 @@ module l2c_tb;
     `include "tb/l2c_tb_shared_group.svh"
     `include "tb/l2c_tb_cut_frame.svh"
     `include "tb/l2c_tb_reset_header.svh"
+    `include "tb/l2c_tb_ring_release.svh"
 
     // Test selection
     initial begin
@@ -2877,6 +2879,7 @@ module l2c_tb;
             "shared_group": shared_group_cases();
             "cut_frame": cut_frame_cases();
             "reset_header": reset_header_cases();
+            "ring_release": ring_release_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
