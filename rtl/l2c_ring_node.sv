@@ -61,6 +61,29 @@ module l2c_ring_node (
 
     assign l2_alive = ~l2_in_reset;
 
+    // Find the frame boundaries again after a reset
+    // A reset released in the middle of a passing frame would take its next data flit for a header.
+    // The node drops flits until it has seen valid low, also in the cycle before its release, which
+    // a register without reset keeps.
+
+    logic valid_before;
+    logic in_step;
+    logic aligned;
+
+    always_ff @(posedge clk) begin
+        valid_before <= ring_in_valid;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_step <= 1'b0;
+        end else if (!ring_in_valid || !valid_before) begin
+            in_step <= 1'b1;
+        end
+    end
+
+    assign aligned = in_step | ~valid_before;
+
     // Track the flit position inside a frame, dropping a frame that breaks off
 
     logic [1:0] position;
@@ -70,7 +93,7 @@ module l2c_ring_node (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             position <= 2'd0;
-        end else if (!ring_in_valid || position == 2'd2) begin
+        end else if (!ring_in_valid || !aligned || position == 2'd2) begin
             position <= 2'd0;
         end else begin
             position <= position + 2'd1;
@@ -91,7 +114,7 @@ module l2c_ring_node (
     assign header_hops = ring_in_flit[13:8];
     assign header_request = (header_kind == KIND_READ) | (header_kind == KIND_WRITE);
     assign header_local = header_request & (header_hops == 6'd0);
-    assign header_valid = ring_in_valid & (position == 2'd0);
+    assign header_valid = ring_in_valid & aligned & (position == 2'd0);
 
     always_comb begin
         header_action = FORWARD;
@@ -128,7 +151,7 @@ module l2c_ring_node (
             pass_valid = header_action != CONSUME;
             pass_flit = header_out;
         end else begin
-            pass_valid = ring_in_valid & (action != CONSUME);
+            pass_valid = ring_in_valid & aligned & (action != CONSUME);
             pass_flit = (action == ANSWER) ? 16'd0 : ring_in_flit;
         end
     end
