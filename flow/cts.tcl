@@ -248,14 +248,14 @@ if {[llength $root_chain] % 2} {
     lassign [$instance getLocation] x y
     lassign [[[lindex [net_loads $output_net] 0] getInst] getLocation] load_x load_y
     odb::dbInst_destroy $instance
-    set middle_net [odb::dbNet_create $block ${name}_half]
+    set middle_net [odb::dbNet_create $block ${name}_between]
     $middle_net setSigType CLOCK
     set first [odb::dbInst_create $block $strong_master $name]
     [$first findITerm A] connect $input_net
     [$first findITerm Y] connect $middle_net
     $first setLocation $x $y
     $first setPlacementStatus PLACED
-    set second [odb::dbInst_create $block $strong_master ${name}_half]
+    set second [odb::dbInst_create $block $strong_master ${name}_second]
     [$second findITerm A] connect $middle_net
     [$second findITerm Y] connect $output_net
     $second setLocation [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]
