@@ -1092,7 +1092,9 @@ as an edge, what a monitor samples depends on the order of events.
    The ring node returns to idle, flits in it are lost and ``ring_out_valid`` is
    low. Registers, cache contents and ``clk_l2`` traffic are not affected. A
    request that was in service may or may not take effect, and no response is
-   sent for it.
+   sent for it. After the release the node drops the flits of a frame that is in
+   progress, and of frames that follow it back to back, until ``ring_in_valid``
+   is low for a cycle, so such frames are lost whole.
 
 Both together
    The effects of both apply.

@@ -608,7 +608,12 @@ node samples it again, so the round trip closes inside the 80 ns. That is
 header for the node would decode as a new request. The reset therefore also
 holds the node's request gate closed. The held request cannot change during
 that access, and the access has ended before the node can load the request
-again after the release.
+again after the release. The node's flit counter restarts at the release, so a
+release in the middle of a passing frame would take its next data flit for a
+header. The node therefore drops its input flits until it has seen
+``ring_in_valid`` low, and a register without reset keeps the input's valid from
+the cycle before the release, so a frame that starts after an idle input is
+taken at once.
 
 When both are asserted together, the longer length applies.
 
