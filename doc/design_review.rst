@@ -902,3 +902,70 @@ from the mended RTL.
        first edge of the reset at time zero.
      - ``reset`` run. ``tests/cases/core_ready_sync_reset.patch`` (a port's
        ready with a synchronous reset) fails it.
+
+Review of the release 1.2 rules
+===============================
+
+The rules that release 1.2 changes were reviewed by a reader who had no part in
+them and read only the requirements, the specification and the interface. The
+review worked both lanes on one set with holds, stale marks and replays in each
+cycle, the kept TR request against tag writes, fills, parity and victim
+invalidations, a hold in the cycle a fill retires, a maintenance step kept in TR,
+the per-port order with TR kept and TA sent back to Q, deadlock between the age
+rule, the victim rule and the bank hold, the tag write queue's room with TR kept,
+and the ring node around its own reset. Those cases held but for the four below.
+RW-1 and RW-2 were shown at the ports in a scratch bench, and RW-3 and RW-4 were
+worked by hand from the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RW-1
+     - A release of ``rst_ring_n`` in the middle of a passing frame restarted
+       the node's flit counter, so the next data flit was decoded as a header.
+       A data flit of 0x8003 wrote ``MEM_BASE``, and the frames after it left
+       shifted by a flit until a gap.
+     - high
+     - After its reset the node drops input flits until it has seen
+       ``ring_in_valid`` low, and a register without reset keeps the valid of
+       the cycle before the release, so a frame after an idle input is taken
+       at once.
+     - ``reset`` run, back-to-back frames across the release at every flit
+       position (``+test=ring_release``).
+   * - RW-2
+     - An address walk step whose set holds a bad entry reports and
+       invalidates it and finishes without acting on its own line. A preload
+       then leaves its line unloaded with free ways in the set, and a write
+       back leaves its dirty line unwritten, with only the parity report as a
+       sign.
+     - medium
+     - None yet. Sending the step back after the parity invalidation would
+       let its next pass act on the line. Open in the README.
+     - Not covered. Shown in a scratch bench only.
+   * - RW-3
+     - While a command runs, a maintenance step that is granted the banks and
+       sent back, the core request that then moves from TR into HB on the
+       same lane, a DMA beat, the step again and a fill can each pass a core
+       request in turn, which then waits 5 cycles for its banks against the
+       interface's 4. The count did not allow for the step and the core
+       request of one lane as two requesters.
+     - medium
+     - None yet. Either the bound becomes 5 cycles while a command runs, or a
+       step asks for banks only with its writeback and tag room in hand. Open
+       in the README.
+     - Not covered. Worked by hand, not simulated.
+   * - RW-4
+     - A miss held for its victim's banks can turn away a younger miss of the
+       other lane that then joins the waiting queue, and in the next cycle
+       the held miss must queue behind it, so the younger miss allocates
+       first. Only latency and order are affected.
+     - low
+     - None yet. A miss that can allocate could count as the head of the
+       waiting queue. Open in the README.
+     - Not covered. Worked by hand, not simulated.
