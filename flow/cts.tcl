@@ -314,6 +314,80 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: [llength [concat {*}[lrange $levels 1 end]]] upper tree stages moved to the middle of their loads"
 
+# Take out pairs of single-load inverters that stand together at the top of the clk_l2 tree
+# On one netlist the builder put four single-load inverters in a row at the centre on the way to
+# the west half, whose registers then came out up to 0.45 ns after the others (1.05 ns of skew).
+# A pair within 200 um is a delay, not a repeater, and is taken out whole, so every register stays
+# on the rising edge, and its loads move to the net that drove it. Only the five levels below the
+# root inverters are searched, after the upper stages have moved, because the builder's
+# single-load stages lower down balance nearby branches: taking every pair out left 1.3 ns of
+# hold slack missing after the tree, and taking them out before the move pulled the root pair
+# away from the pin's column.
+set pair_levels 5
+set pair_span 200000
+proc single_load_inverter {instance} {
+    if {![string match "*clkinv*" [[$instance getMaster] getName]]} {
+        return 0
+    }
+    return [expr {[llength [net_loads [[tree_output $instance] getNet]]] == 1}]
+}
+set removed_pairs 0
+if {[llength $root_inverters]} {
+    set tree_top [[[lindex $root_inverters end] findITerm Y] getNet]
+} else {
+    set tree_top [$clock_pin getNet]
+}
+
+# Find the stages of the top levels once, so that stages that move up are not taken as well
+set top_stages {}
+set frontier [list $tree_top]
+for {set level 0} {$level < $pair_levels} {incr level} {
+    set next {}
+    foreach net $frontier {
+        foreach load [net_loads $net] {
+            set stage [$load getInst]
+            if {[tree_output $stage] ne "NULL"} {
+                lappend top_stages [$stage getName]
+                lappend next [[tree_output $stage] getNet]
+            }
+        }
+    }
+    set frontier $next
+}
+
+# Take out a single-load inverter and the inverter that it drives, both among those stages
+foreach name $top_stages {
+    set first [$block findInst $name]
+    if {$first eq "NULL" || ![single_load_inverter $first]} {
+        continue
+    }
+    set second [[lindex [net_loads [[tree_output $first] getNet]] 0] getInst]
+    if {[lsearch -exact $top_stages [$second getName]] < 0
+        || ![string match "*clkinv*" [[$second getMaster] getName]]} {
+        continue
+    }
+    lassign [$first getLocation] first_x first_y
+    lassign [$second getLocation] second_x second_y
+    if {abs($first_x - $second_x) + abs($first_y - $second_y) > $pair_span} {
+        continue
+    }
+    set input_net [[$first findITerm A] getNet]
+    set middle_net [[tree_output $first] getNet]
+    set output_net [[tree_output $second] getNet]
+    set moved [net_loads $output_net]
+    odb::dbInst_destroy $first
+    odb::dbInst_destroy $second
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbNet_destroy $middle_net
+    odb::dbNet_destroy $output_net
+    incr removed_pairs
+}
+puts "cts: $removed_pairs pairs of single-load inverters taken out of the clk_l2 tree"
+estimate_parasitics -placement
+
 # Split the slow stages on the late branches of the clk_l2 tree, from the leaves up
 # The builder leaves some of its inverters with up to 11 loads over a wide box, and their edges
 # reach 0.4 to 0.65 ns at the slow corner, which slows the next stage too. A clkinv_8 over the

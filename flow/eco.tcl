@@ -174,6 +174,70 @@ foreach instance $late_stages {
 }
 global_connect
 
+# Delay the SRAM clock pins that arrive too early, each behind a clkbuf_1 beside its pin
+# On one netlist two data macros took the clock 0.10 ns before every register and 0.65 ns before
+# the latest one, which broke the skew limit of 0.6 ns on their own. The skew check takes arrivals
+# midway between the late and early values of the slow corner, about 0.927 of the late value with
+# the derates of 1.113 and 0.95, so a pin more than 0.59 ns of late arrival (0.55 ns midway)
+# before the latest register gets the buffer. The session holds the fast corner as well, so only
+# late arrivals are read. The hold repair below covers the inputs of those macros.
+set early_window 0.59
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+proc late_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} {
+        return ""
+    }
+    return $late
+}
+set latest_register 0.0
+foreach pin [all_registers -clock clk_l2 -edge_triggered -clock_pins] {
+    set arrival [late_arrival $pin]
+    if {$arrival ne "" && $arrival > $latest_register} {
+        set latest_register $arrival
+    }
+}
+set delayed_pins 0
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk0 clk1}} {
+            continue
+        }
+        set arrival [late_arrival [get_pins "[$instance getName]/[[$iterm getMTerm] getName]"]]
+        if {$arrival eq "" || $arrival >= $latest_register - $early_window} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+
+        # The leaf net now drives a buffer, so it becomes a trunk and takes the trunk rule
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            lappend new_trunks [$net getName]
+        }
+        set name "[$instance getName]_[[$iterm getMTerm] getName]_delay"
+        set delay [odb::dbInst_create $block $delay_master $name]
+        set delayed_net [odb::dbNet_create $block "${name}_net"]
+        $delayed_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $delayed_net
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $delayed_net
+        lassign [$iterm getAvgXY] found x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        incr delayed_pins
+    }
+}
+global_connect
+puts [format "eco: %d SRAM clock pins over %.2f ns before the latest register at %.3f ns delayed" \
+    $delayed_pins $early_window $latest_register]
+
 # Hold the new trunk nets to met3 and met4 as well
 if {[llength $new_trunks] && [info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
     set trunk_nets $new_trunks
