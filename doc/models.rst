@@ -721,16 +721,15 @@ the HB registers and then at the port queue output until it enters TA.
 With it, core 1's write of B replays in cycle 6 and is answered after core 0's
 read.
 
-Testbench case MC-9: the replay gap case of the ECO's testbench, at the end
-of the ``aging`` run. The model's own sequence does not reach the window in
-the RTL, because there the dirty-set write of core 0's write of A is still
-staged or queued in the window and replays core 1's write of B as well, so
-the release RTL passes it. The case instead replays the oldest request R of
+Testbench case MC-9: the replay gap case, at the end of the ``aging`` run. The
+model's own sequence does not reach the window in the RTL, because there the
+dirty-set write of core 0's write of A is still staged or queued in the window
+and replays core 1's write of B as well, so RTL without the marker passes it. The case instead replays the oldest request R of
 one core by a write of the other core to R's set, keeps the tag write queue
 busy with a write to another set, and then drives a younger clean write of
 the other core to R's set into each of the one or two cycles after the
 replay, on both lanes. R must be answered within 2 cycles of the same
-trial with the younger write on another set. The release RTL answers 4
+trial with the younger write on another set. Release 1.0's RTL answers 4
 cycles later at the first and the second cycle of the window (14 and 15
 cycles against 10 and 11), and the RTL with the marker never later.
 
