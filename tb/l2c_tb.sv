@@ -2649,6 +2649,7 @@ module l2c_tb;
         $display("FIGURE contended_dma_beat_gap_cycles %0d", worst_gap);
         flush_and_check("aging");
         bank_age_cases();
+        kept_age_cases();
     endtask
 
     // Resets of each domain, alone and together, in traffic and in ring transfers
@@ -2820,6 +2821,7 @@ module l2c_tb;
     `include "tb/l2c_tb_convert_preload.svh"
     `include "tb/l2c_tb_maint_lockout.svh"
     `include "tb/l2c_tb_bank_age.svh"
+    `include "tb/l2c_tb_kept_age.svh"
     `include "tb/l2c_tb_victim_clash.svh"
     `include "tb/l2c_tb_shared_group.svh"
     `include "tb/l2c_tb_cut_frame.svh"
@@ -2875,6 +2877,7 @@ module l2c_tb;
             "convert_preload": convert_preload_cases();
             "maint_lockout": maint_lockout_cases();
             "bank_age": bank_age_cases();
+            "kept_age": kept_age_cases();
             "victim_clash": victim_clash_cases();
             "shared_group": shared_group_cases();
             "cut_frame": cut_frame_cases();
