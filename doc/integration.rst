@@ -8,59 +8,55 @@ and connect its pins, clocks, resets, supply and scan chains. What the ports do
 is specified in *Kinabalu-L2C interface*, and the budgets behind the figures
 here are derived in *Kinabalu-L2C specification*.
 
-Every figure below is measured on the routed database of run r18, the closing
-sign-off run, unless it names another run. The release run r19 rebuilt the
-same routed DEF byte for byte from release 1.0 (tag ``v1.0``) and repeated the
-figures. A GDS written by another build differs from it only in the date stamps
-of its records. Figures that rest on the typical-only
-SRAM timing views or on the assumed 6 mW for each SRAM are estimates.
+Every figure below is measured on the routed database of run r34, the sign-off
+run of release 1.2, unless it names another run. Figures that rest on the
+typical-only SRAM timing views or on the assumed 6 mW for each SRAM are
+estimates.
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 is a functional ECO on the routed database of release 1.0, which
-keeps the outline, the pins and their order, and the keep-out of release 1.0,
-so its abstract takes the place of release 1.0's in your floorplan without
-other change (the LEF check compares them). Run r24 judged its layout and
-recorded its figures, and the release run r31 gave them again with SIGNOFF PASS
-for both configurations under the release bars, on a clean checkout of commit
-bf9e7eb, whose build the tagged commit keeps. Release 1.1 is tagged ``v1.1``,
-and release 1.0 (``v1.0``) stays available for a chip that has not moved to it.
-What changes for you:
+Release 1.2 is a new layout of the mended RTL, built by the whole flow. It keeps
+the outline and keep-out of releases 1.0 and 1.1 and each pin's edge and range,
+but the place of each pin within its range follows the new netlist, so you take
+release 1.2's abstract in place of the older one (the pin table below is written
+from it). What changes for you:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Item
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
      - Run
-   * - Wait bound of a port's oldest read and write under contention
-     - 207 and 205 cycles
-     - 99 and 97 cycles
-     - specification; every bench run
+   * - Pin places within their ranges
+     - those of release 1.0
+     - new, see the pin table
+     - r34
    * - ``clk_l2`` insertion delay and skew, slow corner
-     - 3.470 and 0.463 ns
-     - 3.472 and 0.450 ns, on release 1.0's clock tree
-     - r24, r31
+     - 3.472 and 0.450 ns
+     - 3.148 and 0.556 ns
+     - r31, r34
    * - Setup and hold slack, worst of modes and corners
-     - +0.786 and +0.093 ns
      - +0.451 and +0.093 ns
-     - r24, r31
-   * - Clock-to-output arcs of the timing models
-     - nominal; multiply by 1.113 by hand
-     - carry the block's derates
-     - ``make view-checks``
-   * - Clock pins in the abstract
-     - ``USE SIGNAL``
-     - ``USE CLOCK``
-     - ``make view-checks``
+     - +0.526 and +0.101 ns
+     - r31, r34
+   * - Two cores streaming hits in one bank group
+     - 3.2 words per cycle
+     - 4.0 words per cycle
+     - ``workload`` run
 
-``make eco-views`` writes the views of release 1.1 under
-``build/eco/replay_age/views``, with the same names as those of release 1.0.
-The corrected timing models and abstract are written for both releases. The
-rest of these notes gives release 1.0's figures, measured as stated.
+Release 1.2 also mends these faults of release 1.1, seen at the ports: a way
+conversion after a preload left the converting ways' dirty lines valid and
+locked, a preload into a set with one usable way could deadlock core 0, both
+cores could stop for up to 1,020 cycles when their lanes replayed each other, and
+the ring node could join frames after a frame cut short, load a header that
+arrived in its own reset, or misframe its input when its reset ended in the
+middle of a frame. *Kinabalu-L2C design review* lists each with its case. The
+wait bounds, latencies and rates of *Kinabalu-L2C interface* are those of
+release 1.1. Release 1.1 (``v1.1``) and release 1.0 (``v1.0``) stay available and
+build at their own commits.
 
 Views
 =====
@@ -181,25 +177,26 @@ registers as the sign-off command measures it.
      - Mean arrival at port registers (ns)
      - Port register skew (ns)
    * - ``ss_100C_1v60``
-     - 3.470
-     - 0.463
-     - 3.198
-     - 0.255
+     - 3.148
+     - 0.556
+     - 2.862
+     - 0.283
    * - ``tt_025C_1v80``
-     - 1.921
-     - 0.214
-     - 1.823
-     - 0.115
+     - 1.781
+     - 0.300
+     - 1.636
+     - 0.142
    * - ``ff_n40C_1v95``
-     - 1.324
-     - 0.150
-     - 1.254
-     - 0.068
+     - 1.224
+     - 0.200
+     - 1.128
+     - 0.096
 
 The Liberty models give the clock insertion delay for your clock balancing.
 The abstract gives both clock pins ``USE CLOCK``. Drive them with a transition
 of at most 0.5 ns. ``clk_ring`` reaches
-its port registers at 2.02 ns at the slow corner, with 0.04 ns of skew.
+its port registers at 1.03 ns on average at the slow corner, with 0.03 ns of
+skew.
 
 Port timing
 ===========
@@ -238,9 +235,10 @@ Inputs are assumed to be driven by the equivalent of a
 wiring to a neighbour is longer than that load allows, add a repeater outside
 the block and take its delay from the neighbour's side of the budget.
 
-With these budgets the routed block has +0.786 ns of setup slack at the slow
-corner and +0.093 ns of hold slack at the fast corner in the ``func`` mode, and
-its worst output paths leave +1.572 ns of setup and +1.017 ns of hold. The
+With these budgets the routed block has +0.526 ns of setup slack at the slow
+corner and +0.101 ns of hold slack at the fast corner in the ``func`` mode, and
+its worst output paths leave +1.613 ns of setup at the slow corner and
++0.268 ns of hold at the fast corner. The
 timing models agree with the block's own timing on every port but the two
 clocks, at each corner, within 10 ps where they are optimistic and 50 ps where
 they are pessimistic (``make view-checks``). The setup and hold checks and the
@@ -293,9 +291,9 @@ Each rail has 41 met5 straps in the abstract, which marks them as the ports of
 between the straps, so you can join the straps and route nothing else on met5
 over the block.
 
-On the testbench's workload the block draws 132.6 mW (an estimate, with 6 mW
-for each SRAM macro), and its own static drop is 0.472% on ``VDD`` and
-0.478% on ``VSS``, with the supply at the strap ends as above,
+On the testbench's workload the block draws 132.7 mW (an estimate, with 6 mW
+for each SRAM macro), and its own static drop is 0.459% on ``VDD`` and
+0.465% on ``VSS``, with the supply at the strap ends as above,
 against the 3% of each rail. The drops of the chip grid and of the block add, so
 the chip grid must deliver the supply at the strap ends within the chip's own
 share of the drop budget.
@@ -318,11 +316,11 @@ the reset pins drive the flops directly, so control them from the tester.
      - Ports
    * - 0 to 7
      - ``clk_l2``
-     - 1,009 or 1,010 each, 8,075 in all
+     - 1,019 or 1,020 each, 8,157 in all
      - ``scan_in[k]`` to ``scan_out[k]``
    * - 8
      - ``clk_ring``
-     - 129
+     - 136
      - ``scan_in[8]`` to ``scan_out[8]``
 
 Each clock's flops are ordered along a Hilbert curve over the die and cut into
@@ -376,13 +374,19 @@ Known limits
 - The timing models were compared with the block's own timing only at the
   conditions they were written for (ideal input transition, 20 fF on outputs).
   At 100 fF on an output they read up to 0.30 ns pessimistic for the latest
-  arrival and 0.19 ns optimistic for the earliest, in both releases.
+  arrival and 0.19 ns optimistic for the earliest, as measured on the layouts
+  of releases 1.0 and 1.1 and not again on release 1.2's.
 - The abstract gives each pin the gate and diffusion antenna areas of the cells
   on its net, but no partial metal areas.
 - Under contention the wait of a port's oldest request is bounded by the
   derivation in *Kinabalu-L2C specification*: 99 cycles for a read and 97 for
-  a write in release 1.1, 207 and 205 in release 1.0. The pipeline model checks
+  a write. The pipeline model checks
   the marker's rule at its own size, not the figures, and the testbench
   measured 12 at most.
+- The review of release 1.2's rules left three findings open: a walk step on
+  a set with a bad entry skips its own line, a core request can wait 5 cycles
+  for its banks while a command runs against the 4 stated, and a held miss can
+  let a younger miss allocate first (*Kinabalu-L2C design review*, RW-2 to
+  RW-4).
 - Do not run the netlist in Verilator with the kit's cell models (see
   Gate-level simulation).

@@ -1,5 +1,5 @@
 r32: the mended RTL, its cases and its clock tree
-================================================
+=================================================
 
 Run r32 covers the work that took release 1.1 to the RTL of release 1.2. The replay marker of
 the ECO replay_age moved from its patches into ``rtl/`` and ``tb/``, so the layout is built again

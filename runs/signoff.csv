@@ -1,5 +1,7 @@
 name,figure,value
 l2c,bench_bank_words_per_cycle,8
+l2c,bench_clean_write_beside_reads_per_cycle,0.4981
+l2c,bench_clean_write_stream_words_per_cycle,3.9555
 l2c,bench_clean_write_words_per_cycle,4
 l2c,bench_contended_dma_beat_gap_cycles,3
 l2c,bench_contended_hit_latency_cycles,8
@@ -11,25 +13,30 @@ l2c,bench_miss_lines_per_cycle,0.1818
 l2c,bench_miss_lines_per_cycle_latency_12,0.087
 l2c,bench_miss_window_cycles,2464
 l2c,bench_miss_window_cycles_latency_12,5152
+l2c,bench_preload_lines_per_cycle,0.3333
 l2c,bench_ram_hit_latency_cycles,4
+l2c,bench_shared_dirty_write_words_per_cycle,4
+l2c,bench_shared_group_words_per_cycle,4
+l2c,bench_shared_line_words_per_cycle,4
 l2c,bench_worst_wait_cycles,12
+l2c,bench_write_back_lines_per_cycle,0.3333
 l2c,bench_writeback_lines_per_cycle,0.1333
 l2c,bench_writeback_lines_per_cycle_latency_12,0.087
 l2c,bench_writeback_window_cycles,3360
 l2c,bench_writeback_window_cycles_latency_12,5152
-l2c,cell_area_um2,642609
+l2c,cell_area_um2,652319
 l2c,core_area_um2,7.54292e+06
 l2c,die_area_um2,7.58728e+06
-l2c,excepted_endpoints,4322
+l2c,excepted_endpoints,4360
 l2c,exceptions,16
-l2c,hold_slack_ns,0.093381
+l2c,hold_slack_ns,0.100814
 l2c,max_delays_ns,62.8
 l2c,period_ns,12.8
-l2c,power_mw,132.603
-l2c,setup_slack_ns,0.786228
-l2c,synth_cells,37685
-l2c,timed_endpoints,40428
-l2c,wire_length_um,7.02128e+06
+l2c,power_mw,132.677
+l2c,setup_slack_ns,0.52622
+l2c,synth_cells,38930
+l2c,timed_endpoints,40916
+l2c,wire_length_um,6.99292e+06
 l2c_replay_age,bench_bank_words_per_cycle,8
 l2c_replay_age,bench_clean_write_words_per_cycle,4
 l2c_replay_age,bench_contended_dma_beat_gap_cycles,3
