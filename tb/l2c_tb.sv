@@ -1379,6 +1379,7 @@ module l2c_tb;
         tag_queue_burst();
         tag_queue_ways_seeds();
         victim_clash_cases();
+        stage_valid_cases();
     endtask
 
     // Random traffic with evictions and random memory behaviour
@@ -2827,6 +2828,7 @@ module l2c_tb;
     `include "tb/l2c_tb_cut_frame.svh"
     `include "tb/l2c_tb_reset_header.svh"
     `include "tb/l2c_tb_ring_release.svh"
+    `include "tb/l2c_tb_stage_valid.svh"
 
     // Test selection
     initial begin
@@ -2883,6 +2885,7 @@ module l2c_tb;
             "cut_frame": cut_frame_cases();
             "reset_header": reset_header_cases();
             "ring_release": ring_release_cases();
+            "stage_valid": stage_valid_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
