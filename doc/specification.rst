@@ -1006,7 +1006,8 @@ them all.
        secondary misses at every offset from a fill, both cores changing one
        set in one cycle, fresh fills, the tag write queue under bursts of fills
        (the case with lines spread over the ways on five seeds), two misses
-       against three accesses to a dirty line in the one cache way
+       against three accesses to a dirty line in the one cache way, and write
+       hits while the tag write queue is full
    * - ``random``
      - Random core, DMA and memory behaviour with maintenance on a small
        footprint
@@ -1044,8 +1045,9 @@ them all.
        keep busy, timed from the last read beat to the done interrupt against
        the fill's bound. Then both cores and the DMA on one bank group, clean
        writes that fill the tag write queue, an oldest request of core 0 on a
-       set that core 1 writes, a burst of fills under clean writes, and oldest
-       requests beside misses with dirty victims on a few sets. Prints
+       set that core 1 writes, a burst of fills under clean writes, oldest
+       requests beside misses with dirty victims on a few sets, and a request
+       kept in TR behind a bank hold. Prints
        ``FIGURE worst_wait_cycles`` and the worst wait of each requester
        against its bound
    * - ``reset``
