@@ -80,6 +80,18 @@
         memory.w_ready_percent = 100;
         models_memory(2);
 
+        // Put two other lines into each set of core 1's written lines first, so that those lines take
+        // another way than core 0's and a tag write that lands in the wrong way is seen
+        for (int round = 0; round < STAGE_VALID_ROUNDS; round++) begin
+            for (int i = 0; i < STAGE_VALID_WRITES; i++) begin
+                for (int filler = 0; filler < 2; filler++) begin
+                    void'(core_push(1, 0, line_address(STAGE_VALID_TAG + 32 + filler,
+                                                       round * 16 + STAGE_VALID_PRELOAD + i * 2 + 1), 0, 0));
+                end
+            end
+        end
+        wait_idle("stage valid fillers loaded");
+
         // Load the written and read lines clean, core 0 in group A and core 1 in group B
         for (int port = 0; port < 2; port++) begin
             for (int round = 0; round < STAGE_VALID_ROUNDS; round++) begin
