@@ -18,9 +18,11 @@ short or loaded a header in its own reset, and two cores that reached 3.2 words 
 bank group (design review RV-1 to RV-6). The keep-out is now checked on the routed layout (RV-7),
 the testbench's reset check judges the first edge of every reset (RV-8), and a review of the
 changed rules found a ring node that misframed its input after its own reset, which is mended
-too (RW-1). Each fault has a bench case that fails on release 1.1's RTL (see
-`runs/r32_release_1_2_rtl.rst`). Run r34 was `make signoff` with `--record` on a clean checkout of
-commit 82f6b6e with an empty home folder: SIGNOFF PASS with the locked limits and goals and an empty pending list, and every own check passed, in 2,277 s (see `runs/r34_release_1_2_signoff.rst`).
+too (RW-1). Each design fault has a bench case that fails on release 1.1's RTL, and the two new
+checks each fail on a bad input (see `runs/r32_release_1_2_rtl.rst`). Run r34 was `make signoff`
+with `--record` on a clean checkout of commit 82f6b6e with an empty home folder: SIGNOFF PASS
+with the locked limits and goals and an empty pending list, and every own check passed, in
+2,277 s (see `runs/r34_release_1_2_signoff.rst`).
 The outline, 3,373.64 x 2,248.99 um (7,587,283 um²), fixed at RTL freeze by 45% utilization, the
 keep-out, and each pin's edge and range are those of release 1.0, but the pins' places within
 their ranges follow the new netlist, so the chip takes release 1.2's abstract.
@@ -62,9 +64,10 @@ flat level, so flat timing across a hierarchy does not apply. The project's own 
 the sign-off command for what it does not measure: the floorplan and scan rules, the keep-out on
 the routed layout, the trunk rule, skew and insertion delay, the scan shift simulation, the
 four-state reset check, the tag write queue proof, the workload on the routed netlist, the IR drop
-map and the checks of the hand-off views. `make signoff` runs them all after the command, in 38 minutes in run r34.
+map and the checks of the hand-off views. `make signoff` runs them all after the command, in
+38 minutes in run r34.
 
-Open in release 1.2, each with its case in `doc/design_review.rst`:
+Open in release 1.2, each with its case in `doc/design_review.rst` or its run record:
 
 - An address walk step whose set holds an entry with bad parity reports it and finishes without
   acting on its own line, so a preload can leave its line unloaded and a write back its line
