@@ -382,7 +382,7 @@ Known limits
   derivation in *Kinabalu-L2C specification*: 99 cycles for a read and 97 for
   a write. The pipeline model checks
   the marker's rule at its own size, not the figures, and the testbench
-  measured 12 at most.
+  measured 14 at most.
 - The review of release 1.2's rules left three findings open: a walk step on
   a set with a bad entry skips its own line, a core request can wait 5 cycles
   for its banks while a command runs against the 4 stated, and a held miss can

@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. Slacks are setup at the slow corner
 (ss, 1.60 V, 100 C) with the derates and uncertainty of the functional constraints, with ideal clocks before the
 clock tree and propagated clocks after it, from the flow's own timing report at that stage, or
-from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25, r26, r28, r29, r31 and r34, and from the router's own extraction at the end of the ECO stage in r22 and r32. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
+from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25, r26, r28, r29, r31, r34, r35 and r37, and from the router's own extraction at the end of the ECO stage in r22 and r32. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
 DRC is the router's marker count after detailed routing, or the kit deck's marker count where
-the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25, r26, r28, r29, r31, r34); the router left no marker in either. Area is the design
+the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25, r26, r28, r29, r31, r34, r35, r37); the router left no marker in either. Area is the design
 area (standard cells, taps and macros) as the placer reports it. An overflow marked (adj.) is
 over the router's adjusted capacity only, with no edge over the real capacity.
 
@@ -54,6 +54,9 @@ r32  mended RTL, root buffer split          ECO stage     +0.337    0         +0
 r32  ring release mend, tree mends          ECO stage     +0.448    0         +0.098     not read   0    not read
 r33  make signoff, cell and net one name    sign-off      not read  0         not read   not read   n/a  not read
 r34  make signoff, release 1.2              sign-off      +0.526    0         +0.101     13 (adj.)  0    3,292,281
+r35  release bars, kept age case            sign-off      +0.526    0         +0.101     13 (adj.)  0    3,292,281
+r36  full tag write queue case moved        testbench     n/a       n/a       n/a        n/a        n/a  n/a
+r37  make signoff, both cases recorded      sign-off      +0.526    0         +0.101     13 (adj.)  0    3,292,281
 ===  =====================================  ============  ========  ========  =========  =========  ===  =======================
 
 Records
@@ -95,3 +98,5 @@ Records
    r32_release_1_2_rtl
    r33_netlist_name_clash
    r34_release_1_2_signoff
+   r35_release_bars_and_survivors
+   r37_release_1_2_record

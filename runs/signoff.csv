@@ -18,7 +18,7 @@ l2c,bench_ram_hit_latency_cycles,4
 l2c,bench_shared_dirty_write_words_per_cycle,4
 l2c,bench_shared_group_words_per_cycle,4
 l2c,bench_shared_line_words_per_cycle,4
-l2c,bench_worst_wait_cycles,12
+l2c,bench_worst_wait_cycles,14
 l2c,bench_write_back_lines_per_cycle,0.3333
 l2c,bench_writeback_lines_per_cycle,0.1333
 l2c,bench_writeback_lines_per_cycle_latency_12,0.087

@@ -22,7 +22,9 @@ too (RW-1). Each design fault has a bench case that fails on release 1.1's RTL, 
 checks each fail on a bad input (see `runs/r32_release_1_2_rtl.rst`). Run r34 was `make signoff`
 with `--record` on a clean checkout of commit 82f6b6e with an empty home folder: SIGNOFF PASS
 with the locked limits and goals and an empty pending list, and every own check passed, in
-2,277 s (see `runs/r34_release_1_2_signoff.rst`).
+2,277 s (see `runs/r34_release_1_2_signoff.rst`). Cases for the two control mutants that it left
+alive followed (runs r35 and r36), and run r37, the same `make signoff` on commit 84fb8ad with
+those cases, gave SIGNOFF PASS again with every own check passing in 2,061 s, the routed DEF byte-equal to r34's, 20 of 20 control mutants caught, and the figures recorded anew (see `runs/r37_release_1_2_record.rst`).
 The outline, 3,373.64 x 2,248.99 um (7,587,283 um²), fixed at RTL freeze by 45% utilization, the
 keep-out, and each pin's edge and range are those of release 1.0, but the pins' places within
 their ranges follow the new netlist, so the chip takes release 1.2's abstract.
@@ -35,7 +37,7 @@ their ranges follow the new netlist, so the chip takes release 1.2's abstract.
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
 | Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r34 |
 | Two cores on one bank group | four words per cycle (interface) | 4.000 for reads, the same lines and writes to dirty lines | testbench `+test=workload`, r34 |
-| Oldest request's wait under contention | the interface's 99 (read) and 97 (write) cycles | asserted in every run; 12 at most in the wait case | testbench `+test=aging`, r34 |
+| Oldest request's wait under contention | the interface's 99 (read) and 97 (write) cycles | asserted in every run; 14 at most over the aging run | testbench `+test=aging`, r37 |
 | Miss and writeback rates, memory at its fastest | the interface's bounds | 0.1818 and 0.1333 lines per cycle | testbench `+test=memerr` |
 | Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 38,930 synthesized, BUFFER_ENTRIES = 6 | r34 |
 | Utilization at RTL freeze | 45% | 44.62% (the outline is kept since) | r18 |
@@ -53,10 +55,10 @@ their ranges follow the new netlist, so the chip takes release 1.2's abstract.
 | Scan chains shift through | every chain | 9 of 9 chains, 8,293 flops | `make scan-sim`, r34 |
 | No control output unknown after reset | none | none | `make reset-x`, r34 |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | r34 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (18 of 20 in r34) | r36, r37 |
 | Coverage | 90% of lines and branches | 99.69% and 98.51% | r34 |
 | Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r34 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes | r34 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes | r34, r37 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
