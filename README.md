@@ -24,7 +24,8 @@ with `--record` on a clean checkout of commit 82f6b6e with an empty home folder:
 with the locked limits and goals and an empty pending list, and every own check passed, in
 2,277 s (see `runs/r34_release_1_2_signoff.rst`). Cases for the two control mutants that it left
 alive followed (runs r35 and r36), and run r37, the same `make signoff` on commit 84fb8ad with
-those cases, gave SIGNOFF PASS again with every own check passing in 2,061 s, the routed DEF byte-equal to r34's, 20 of 20 control mutants caught, and the figures recorded anew (see `runs/r37_release_1_2_record.rst`).
+those cases, gave SIGNOFF PASS again with every own check passing in 2,061 s, the routed DEF byte-equal to r34's, 20 of 20 control mutants caught, and the figures recorded anew (see `runs/r37_release_1_2_record.rst`). Release 1.2 is tagged `v1.2`, on the
+commit that records runs r35 to r37, whose build is that of commit 84fb8ad.
 The outline, 3,373.64 x 2,248.99 um (7,587,283 um²), fixed at RTL freeze by 45% utilization, the
 keep-out, and each pin's edge and range are those of release 1.0, but the pins' places within
 their ranges follow the new netlist, so the chip takes release 1.2's abstract.
