@@ -10,25 +10,27 @@ configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8
 ![Routed design of release 1.2, run r34](runs/final_r34.png)
 
 Release 1.2 is a new layout of the mended RTL, built by the whole flow from a clean checkout. It
-keeps the replay marker of release 1.1, now part of the RTL, and mends the faults that a reading
-of release 1.1 at its ports found: a way conversion after a preload that locked the converting
-ways' dirty lines, a maintenance step sent back that kept core 0 out of the pipeline, two lanes
-that replayed each other until an age saturated, a ring node that joined frames after a frame cut
-short or loaded a header in its own reset, and two cores that reached 3.2 words per cycle on one
-bank group (design review RV-1 to RV-6). The keep-out is now checked on the routed layout (RV-7),
-the testbench's reset check judges the first edge of every reset (RV-8), and a review of the
-changed rules found a ring node that misframed its input after its own reset, which is mended
-too (RW-1). Each design fault has a bench case that fails on release 1.1's RTL, and the two new
-checks each fail on a bad input (see `runs/r32_release_1_2_rtl.rst`). Run r34 was `make signoff`
-with `--record` on a clean checkout of commit 82f6b6e with an empty home folder: SIGNOFF PASS
-with the locked limits and goals and an empty pending list, and every own check passed, in
-2,277 s (see `runs/r34_release_1_2_signoff.rst`). Cases for the two control mutants that it left
-alive followed (runs r35 and r36), and run r37, the same `make signoff` on commit 84fb8ad with
-those cases, gave SIGNOFF PASS again with every own check passing in 2,061 s, the routed DEF byte-equal to r34's, 20 of 20 control mutants caught, and the figures recorded anew (see `runs/r37_release_1_2_record.rst`). Release 1.2 is tagged `v1.2`, on the
-commit that records runs r35 to r37, whose build is that of commit 84fb8ad.
-The outline, 3,373.64 x 2,248.99 um (7,587,283 um²), fixed at RTL freeze by 45% utilization, the
-keep-out, and each pin's edge and range are those of release 1.0, but the pins' places within
-their ranges follow the new netlist, so the chip takes release 1.2's abstract.
+keeps the replay marker of release 1.1, now part of the RTL, and mends the faults that a reading of
+release 1.1 at its ports found: a way conversion after a preload that locked the converting ways'
+dirty lines, a maintenance step sent back that kept core 0 out of the pipeline, two lanes that
+replayed each other until an age saturated, a ring node that joined frames after a frame cut short
+or loaded a header in its own reset, and two cores that reached 3.2 words per cycle on one bank
+group (design review RV-1 to RV-6). The keep-out is now checked on the routed layout (RV-7), the
+testbench's reset check judges the first edge of every reset (RV-8), and a review of the changed
+rules found a ring node that misframed its input after its own reset, which is mended too (RW-1).
+Each design fault has a bench case that fails on release 1.1's RTL, and the two new checks each
+fail on a bad input (see `runs/r32_release_1_2_rtl.rst`). Run r34 was `make signoff` with
+`--record` on a clean checkout of commit 82f6b6e with an empty home folder: SIGNOFF PASS with the
+locked limits and goals and an empty pending list, and every own check passed, in 2,277 s (see
+`runs/r34_release_1_2_signoff.rst`). Cases for the two control mutants that it left alive followed
+(runs r35 and r36), and run r37, the same `make signoff` on commit 84fb8ad with those cases, gave
+SIGNOFF PASS again with every own check passing in 2,061 s, the routed DEF byte-equal to r34's, 20
+of 20 control mutants caught, and the figures recorded anew (see
+`runs/r37_release_1_2_record.rst`). Release 1.2 is tagged `v1.2`, on the commit that records runs
+r35 to r37, whose build is that of commit 84fb8ad. The outline, 3,373.64 x 2,248.99 um (7,587,283
+um²), fixed at RTL freeze by 45% utilization, the keep-out, and each pin's edge and range are those
+of release 1.0, but the pins' places within their ranges follow the new netlist, so the chip takes
+release 1.2's abstract.
 
 ## Targets and results
 
