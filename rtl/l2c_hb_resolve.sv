@@ -178,25 +178,32 @@ module l2c_hb_resolve
     logic [1:0]      may_allocate;
     logic [1:0]      walk_blocks;
     logic [1:0]      bank_yield;
+    logic [1:0]      miss_held;
 
+    // A miss that holds for its victim's banks keeps its turn, so a miss that begins to wait
+    // meanwhile lines up behind it
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
             agent_waiting[lane] = hb_op[lane].maint ? waiting[AGENT_MAINT] : waiting[lane];
             agent_behind[lane] = hb_op[lane].maint ? behind[AGENT_MAINT] : behind[lane];
-            may_allocate[lane] = ~|waiting | (agent_waiting[lane] & ~agent_behind[lane]);
+            may_allocate[lane] = ~|waiting | (agent_waiting[lane] & ~agent_behind[lane]) |
+                                 (miss_held[lane] & ~hb_op[lane].maint);
             walk_blocks[lane] = walk_waiting & (walk_set == set[lane]);
             bank_yield[lane] = agent_behind[lane];
         end
     end
 
-    // Free entries: with one left, it goes to the lane that may allocate, the older one if both may
+    // Free entries: with one left, it goes to the lane that may allocate, and to the older one if
+    // both may or neither may. Uncached accesses and maintenance write backs take entries whether
+    // or not they may allocate, so the choice must name one lane in every case.
     logic [1:0] fill_room;
     logic [1:0] wb_room;
 
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
             logic first;
-            first = ~hb_valid[1-lane] | ~may_allocate[1-lane] | (may_allocate[lane] & older[lane]);
+            first = ~hb_valid[1-lane] | (may_allocate[lane] & ~may_allocate[1-lane]) |
+                    ((may_allocate[lane] == may_allocate[1-lane]) & older[lane]);
             fill_room[lane] = fill_free_more | (fill_free_some & first);
             wb_room[lane] = wb_free_more | (wb_free_some & first);
         end
@@ -513,8 +520,14 @@ module l2c_hb_resolve
     // has waited in HB or at the window, kept across replays. A waiter behind another one in the
     // allocation queue bids at the lowest age, so that it never takes the banks that the first
     // waiter needs for its victim.
+    // A lane that is granted the banks and leaves HB without using them starts again from zero.
+    // Otherwise a maintenance step, which is offered again at once, could come back older than a
+    // waiting requester and pass it a second time.
     logic [1:0][AGE_BITS-1:0] port_wait;
     logic [AGE_BITS-1:0]      maint_wait;
+    logic [1:0]               grant_left;
+
+    assign grant_left = hb_valid & bank_grant & hb_back;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -522,14 +535,15 @@ module l2c_hb_resolve
             maint_wait <= '0;
         end else begin
             for (int lane = 0; lane < 2; lane++) begin
-                if ((hb_done[lane] && !hb_op[lane].maint) || window_go[lane] || answer_take[lane]) begin
+                if ((hb_done[lane] && !hb_op[lane].maint) || window_go[lane] || answer_take[lane] ||
+                    (grant_left[lane] && !hb_op[lane].maint)) begin
                     port_wait[lane] <= '0;
                 end else if (((hb_valid[lane] && !hb_op[lane].maint) || window_try[lane]) &&
                              port_wait[lane] != '1) begin
                     port_wait[lane] <= port_wait[lane] + 1'b1;
                 end
             end
-            if (maint_done) begin
+            if (maint_done || (grant_left[0] && hb_op[0].maint) || (grant_left[1] && hb_op[1].maint)) begin
                 maint_wait <= '0;
             end else if (((hb_valid[0] && hb_op[0].maint) || (hb_valid[1] && hb_op[1].maint)) &&
                          maint_wait != '1) begin
@@ -669,12 +683,13 @@ module l2c_hb_resolve
         leaving[1] = leaving[1] | window_go[1] | answer_take[1];
     end
 
-    // Keep the queue as waiting flags and an order between every two waiters
+    // Keep the queue as waiting flags and an order between every two waiters. The order of an
+    // agent that has left the queue is stale, so only a waiter can be behind.
     always_comb begin
         for (int current = 0; current < 3; current++) begin
             behind[current] = 1'b0;
             for (int other = 0; other < 3; other++) begin
-                if (other != current && waiting[other] && ahead[other][current]) begin
+                if (other != current && waiting[current] && waiting[other] && ahead[other][current]) begin
                     behind[current] = 1'b1;
                 end
             end
@@ -707,6 +722,17 @@ module l2c_hb_resolve
                         end
                     end
                 end
+            end
+        end
+    end
+
+    // Mark a core miss that holds for its victim's banks
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            miss_held <= '0;
+        end else begin
+            for (int lane = 0; lane < 2; lane++) begin
+                miss_held[lane] <= hb_hold[lane] & (action[lane] == ACT_MISS);
             end
         end
     end
