@@ -51,6 +51,7 @@ module l2c_tb_memory (
     int latency_max = 20;
     bit in_order = 0;
     bit hold_reads = 0;
+    int hold_read_tag = -1;
 
     // Error injection, one transfer each, by line of the 24-bit space: beats 1, 2 or 3 (both)
     int read_error_lines[int];
@@ -270,7 +271,8 @@ module l2c_tb_memory (
             if (current_read < 0 && !(rvalid && !rready)) begin
                 automatic int ready_list[$];
                 foreach (reads[i]) begin
-                    if (reads[i].ready_cycle <= cycle_now() && (!in_order || i == 0) && !hold_reads) begin
+                    if (reads[i].ready_cycle <= cycle_now() && (!in_order || i == 0) && !hold_reads &&
+                        reads[i].line[19:8] != hold_read_tag) begin
                         ready_list.push_back(i);
                     end
                 end
