@@ -1867,6 +1867,7 @@ module l2c_tb;
         fresh_clear_cases();
         fresh_older_cases();
         maint_lockout_cases();
+        shared_entry_cases();
     endtask
 
     // DMA bursts of every kind, with responses by address and way state
@@ -2829,6 +2830,7 @@ module l2c_tb;
     `include "tb/l2c_tb_reset_header.svh"
     `include "tb/l2c_tb_ring_release.svh"
     `include "tb/l2c_tb_stage_valid.svh"
+    `include "tb/l2c_tb_shared_entry.svh"
 
     // Test selection
     initial begin
@@ -2886,6 +2888,7 @@ module l2c_tb;
             "reset_header": reset_header_cases();
             "ring_release": ring_release_cases();
             "stage_valid": stage_valid_cases();
+            "shared_entry": shared_entry_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
