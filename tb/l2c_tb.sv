@@ -1380,6 +1380,7 @@ module l2c_tb;
         tag_queue_ways_seeds();
         victim_clash_cases();
         stage_valid_cases();
+        held_order_cases();
     endtask
 
     // Random traffic with evictions and random memory behaviour
@@ -2831,6 +2832,7 @@ module l2c_tb;
     `include "tb/l2c_tb_ring_release.svh"
     `include "tb/l2c_tb_stage_valid.svh"
     `include "tb/l2c_tb_shared_entry.svh"
+    `include "tb/l2c_tb_held_order.svh"
 
     // Test selection
     initial begin
@@ -2889,6 +2891,7 @@ module l2c_tb;
             "ring_release": ring_release_cases();
             "stage_valid": stage_valid_cases();
             "shared_entry": shared_entry_cases();
+            "held_order": held_order_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
