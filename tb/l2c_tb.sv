@@ -2653,6 +2653,7 @@ module l2c_tb;
         flush_and_check("aging");
         bank_age_cases();
         kept_age_cases();
+        stale_order_cases();
     endtask
 
     // Resets of each domain, alone and together, in traffic and in ring transfers
@@ -2833,6 +2834,7 @@ module l2c_tb;
     `include "tb/l2c_tb_stage_valid.svh"
     `include "tb/l2c_tb_shared_entry.svh"
     `include "tb/l2c_tb_held_order.svh"
+    `include "tb/l2c_tb_stale_order.svh"
 
     // Test selection
     initial begin
@@ -2892,6 +2894,7 @@ module l2c_tb;
             "stage_valid": stage_valid_cases();
             "shared_entry": shared_entry_cases();
             "held_order": held_order_cases();
+            "stale_order": stale_order_cases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
