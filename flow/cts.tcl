@@ -158,9 +158,12 @@ puts [format "cts: clk_l2 pin at (%.1f, %.1f) um, die centre line at x %.1f um" 
 # reached the farthest sinks about 0.4 ns sooner than clock buffers at the slow corner. Sign-off
 # holds clock pins to 150 ps at the typical corner. Leaves of 32 registers with an aim of 0.25 ns
 # at the slow corner reached 151.5 ps there, and leaves of 24 passed. The skew aim leaves room for
-# routing under 0.6 ns.
+# routing under 0.6 ns. The slew aim of 0.20 ns keeps the builder's stages short: on the netlist
+# of release 1.3 an aim of 0.25 ns gave stages with long wires and rows of delay pairs, a tree of
+# 3.51 to 3.93 ns by the builder's own estimate and 0.66 ns of skew and 3.62 ns of insertion
+# delay once routed, and 0.20 ns gave 2.89 to 3.14 ns, routed to 0.50 and 3.16 ns.
 set clock_tree_skew 0.35
-set clock_tree_slew 0.25
+set clock_tree_slew 0.20
 set clock_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set leaf_sinks 24
 set root_nets [lmap port {clk_l2 clk_ring} {[[$block findBTerm $port] getNet] getName}]
