@@ -949,23 +949,75 @@ worked by hand from the specification and the RTL.
        let its next pass act on the line. Open in the README.
      - Not covered. Shown in a scratch bench only.
    * - RW-3
-     - While a command runs, a maintenance step that is granted the banks and
-       sent back, the core request that then moves from TR into HB on the
-       same lane, a DMA beat, the step again and a fill can each pass a core
-       request in turn, which then waits 5 cycles for its banks against the
-       interface's 4. The count did not allow for the step and the core
-       request of one lane as two requesters.
+     - In release 1.2, while a command ran, a maintenance step that was
+       granted the banks and sent back, the core request that then moved from
+       TR into HB on the same lane, a DMA beat, the step again and a fill
+       could each pass a core request in turn, which then waited 5 cycles for
+       its banks against the interface's 4. The count did not allow for the
+       step and the core request of one lane as two requesters.
      - medium
-     - None yet. Either the bound becomes 5 cycles while a command runs, or a
-       step asks for banks only with its writeback and tag room in hand. Open
-       in the README.
-     - Not covered. Worked by hand, not simulated.
+     - A lane that is granted its banks and leaves HB without using them
+       starts its bank age again from zero, so neither the step nor any other
+       requester can pass a waiting request twice. With the step and the core
+       request of one lane counted apart, five requesters give the stated 4.
+     - No case. Write back steps sent back beside DMA reads and core traffic
+       on one bank group kept the DMA's bank wait within 4 cycles on the
+       earlier RTL as well, so no trial broke the bound at the ports (run
+       r38). The ``aging`` run measures the DMA's wait beside fills.
    * - RW-4
-     - A miss held for its victim's banks can turn away a younger miss of the
-       other lane that then joins the waiting queue, and in the next cycle
-       the held miss must queue behind it, so the younger miss allocates
-       first. Only latency and order are affected.
+     - In release 1.2, a miss held for its victim's banks could turn away a
+       younger miss of the other lane that then joined the waiting queue, and
+       in the next cycle the held miss had to queue behind it, so the younger
+       miss allocated first. Only latency and order are affected.
      - low
-     - None yet. A miss that can allocate could count as the head of the
-       waiting queue. Open in the README.
-     - Not covered. Worked by hand, not simulated.
+     - A miss that may allocate and holds for its victim's banks keeps its
+       right to allocate while it holds, so a miss that begins to wait
+       meanwhile lines up behind it. Found again at the ports as RX-3.
+     - ``collide`` run (``+test=held_order``).
+
+Faults found in release 1.2
+===========================
+
+A reading of release 1.2 at its ports found the faults below. Each was traced to
+its cause in HB's allocation and bank rules, mended in the RTL and covered by a
+case that fails on release 1.2 and passes on release 1.3. Release 1.3 is a new
+layout from the mended RTL, which also carries the fixes of RW-3 and RW-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RX-1
+     - With way 3 the only cache way, sets 5 and 6 locked, one writeback
+       entry free and a preload waiting in the allocation queue, core 0 and
+       core 1 write uncached lines in one cycle. Both are answered, but both
+       take the one free entry and core 1's write never reaches memory. Two
+       uncached reads with one fill entry free share it the same way.
+     - high
+     - When only one entry is free, exactly one lane may take it: the lane
+       that may allocate when the other may not, and otherwise the older
+       request. Uncached accesses and maintenance write backs follow the same
+       choice as misses.
+     - ``maint`` run, both writes and both reads (``+test=shared_entry``).
+   * - RX-2
+     - After core 1 and core 0 have waited together in the allocation queue,
+       every later wait of core 1 alone marked core 0 as behind it, so each
+       request of core 0 asked for banks at age zero. A hit of core 0 in the
+       bank group of a DMA burst was answered after 16 cycles against 10.
+     - high
+     - Only an agent that waits in the allocation queue can be behind
+       another. The stale order of an agent that has left the queue is
+       ignored by every reader.
+     - ``aging`` run (``+test=stale_order``).
+   * - RX-3
+     - A miss held for its dirty victim's banks turned away a younger miss of
+       the other core, which joined the allocation queue, and then had to
+       queue behind it. The younger line was fetched first in most trials.
+     - low
+     - As RW-4.
+     - ``collide`` run (``+test=held_order``).

@@ -1017,6 +1017,12 @@ beat.
    * - Two uncached reads of one line
      - Each read is fetched by its own AR. The later one waits until the
        earlier one's data has arrived, and both return memory's line.
+   * - Requests of both cores that each need a fill or writeback entry (a
+       miss, an uncached read or an uncached write) in one cycle, with one
+       entry free
+     - One request takes the entry and the other waits until another entry
+       is free. Both complete, and every uncached write reaches memory. Only
+       latency is affected.
    * - A read or write to a line that is being written back
      - The request waits for the write's B response. A line that was evicted
        then misses and is fetched again. A line that maintenance wrote back

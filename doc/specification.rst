@@ -304,18 +304,23 @@ asks for banks. A write is therefore answered within
 Bank arbitration
 ================
 
-Each bank has an arbiter among the two lanes, the DMA slave and the fill path.
-A lane makes its own victim and maintenance reads, and the fill path writes
-filled lines. Every requester has an age counter that starts when its request
-first asks for banks and counts every cycle it waits. A request that is replayed keeps its
-count. All banks rank the requesters by age, with a fixed tie-break, and grant
-in that order. A request that needs several banks gets all of them or none, so
-the oldest waiting requester always gets every bank it needs. A lane that loses
-holds in HB, its tag data kept current by forwarding, and the younger requests
-of its port hold behind it. This includes a miss that can allocate but must
-first read its dirty victim. Because the request behind a holding lane is
-already in TR, it reaches HB in the cycle after the hold ends, and two cores
-that use the same group get one line through it every cycle between them.
+Each bank has an arbiter among the two lanes, the DMA slave and the fill path. A
+lane makes its own victim and maintenance reads, and the fill path writes filled
+lines. Every requester has an age counter that starts when its request first
+asks for banks and counts every cycle it waits. A request that is replayed
+before it is granted keeps its count. A lane that is granted its banks and
+leaves HB without using them (sent back, parked, or a miss that takes a fill
+entry and parks) starts again from zero. A miss that waits in the allocation
+queue behind another waiter asks at age zero, so that it never takes the banks
+that the first waiter needs for its victim. All banks rank the requesters by
+age, with a fixed tie-break, and grant in that order. A request that needs
+several banks gets all of them or none, so the oldest waiting requester always
+gets every bank it needs. A lane that loses holds in HB, its tag data kept
+current by forwarding, and the younger requests of its port hold behind it. This
+includes a miss that can allocate but must first read its dirty victim. Because
+the request behind a holding lane is already in TR, it reaches HB in the cycle
+after the hold ends, and two cores that use the same group get one line through
+it every cycle between them.
 
 A lane asks for banks only for an operation that either uses them when granted
 or leaves HB in that cycle. In particular a write asks only while the tag write
@@ -324,16 +329,13 @@ clean line holds in HB, and a granted lane that holds would keep the banks from
 every younger requester for as long as it waits.
 
 The wait of a requester R is bounded as follows. If R is not granted in a cycle,
-one of its banks went to a requester X ranked above R. X's next request starts
-with age 0, below R, which has already waited. X can also be a lane that is
-granted and sent back in the same cycle, such as a younger request that loses
-the set to R by the age rule. A lane that was sent back to TA keeps its age but
-leaves HB for at least three cycles, and by then R has been granted. This needs
-R to stay in HB while it waits, which is why a miss with a dirty victim holds
-for its banks rather than replaying. Each of the other requesters can therefore
-pass R at most once while R waits, so with *N* requesters R waits at most
-*N* - 1 cycles. The four requesters give a bound of three cycles, and two while
-no fill is in flight.
+one of its banks went to a requester X ranked above R. Whether X uses the banks
+or leaves HB without them, it asks again with age 0, below R, which has already
+waited, and it stays below R while R waits. This needs R to stay in HB while it
+waits, which is why a miss with a dirty victim holds for its banks rather than
+replaying. Each of the other requesters can therefore pass R at most once while
+R waits, so with *N* requesters R waits at most *N* - 1 cycles. The four
+requesters give a bound of three cycles, and two while no fill is in flight.
 
 A fill asks for banks only while seven or fewer tag writes are queued or
 staged. When eight wait, no lane can add one, so the fill asks within five
@@ -341,11 +343,12 @@ cycles. With several lines collected, the fill path writes the lowest entry
 first, so the bound holds for the line that it asks for and not for every
 waiting line. A lookup that found a parity error holds in HB until the queue
 and the report slot have room, and keeps the banks it was granted meanwhile.
-A maintenance step that is sent back is offered again straight into TA, so it
-reaches HB again two cycles later with its age kept and can pass R a second
-time. While a maintenance command runs the bound is therefore four cycles. This
-is a hand derivation. The wait case of the testbench measured four cycles
-beside preload fills.
+While a maintenance command runs, a lane can carry the engine's step as well as
+the requests of its core. The step has its own age and is offered again
+straight into TA when it is sent back, so it counts as a fifth requester, and
+the bound while a command runs is four cycles. This is a hand derivation. The
+wait case of the testbench measured three cycles for a DMA beat beside preload
+fills (``aging`` run, run r38).
 
 Misses, fills and writebacks
 ============================
@@ -353,11 +356,14 @@ Misses, fills and writebacks
 ``BUFFER_ENTRIES`` sets the depth of both the fill buffer and the writeback
 buffer. Lane 0 takes the lowest free entry of a buffer and lane 1 the highest,
 so two allocations in one cycle never take the same entry. When only one entry
-is free, a lane may take it only while the other lane in HB is younger or may
-not allocate (rule 8), and on equal age lane 0 takes it. Each fill entry is one outstanding read on the memory master (``ARID`` is
-the entry index) and each writeback entry one outstanding write (``AWID`` is the
-entry index). Each core port has at most one outstanding miss. Preloads use any
-free entries.
+is free and both lanes are in HB, exactly one lane may take it: the lane that
+may allocate (rule 8) when the other may not, and otherwise the older request,
+lane 0 on equal age. This covers uncached accesses and maintenance write backs,
+which take entries whether or not they may allocate. The other lane replays, or
+joins the allocation queue if it is a miss. Each fill entry is one outstanding
+read on the memory master (``ARID`` is the entry index) and each writeback entry
+one outstanding write (``AWID`` is the entry index). Each core port has at most
+one outstanding miss. Preloads use any free entries.
 
 A writeback entry is claimed in HB, by a dirty victim, an uncached write or a
 maintenance write back, and it loads one cycle later. A claim made at cycle *t*
@@ -446,7 +452,9 @@ The following rules govern misses.
    (no eligible way, or no free fill or writeback entry), a younger miss waits
    too, and the oldest waiter allocates first. The age is the request's age
    stamp, which replays keep. Without this, the other core's newer misses can
-   take every way that frees up, round after round.
+   take every way that frees up, round after round. A miss that may allocate
+   but holds for its dirty victim's banks keeps its turn while it holds, so a
+   miss that begins to wait meanwhile lines up behind it.
 9. While a set walk waits at a set for its entries to retire, a miss in that set
    that needs a new entry waits like a lookup with no eligible way. Hits and
    parked replays go on. The walk then waits only for the entries that were
