@@ -8,18 +8,18 @@ and connect its pins, clocks, resets, supply and scan chains. What the ports do
 is specified in *Kinabalu-L2C interface*, and the budgets behind the figures
 here are derived in *Kinabalu-L2C specification*.
 
-Every figure below is measured on the routed database of run r34, the sign-off
-run of release 1.2, unless it names another run. Figures that rest on the
+Every figure below is measured on the routed database of run r39, the sign-off
+run of release 1.3, unless it names another run. Figures that rest on the
 typical-only SRAM timing views or on the assumed 6 mW for each SRAM are
 estimates.
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 is a new layout of the mended RTL, built by the whole flow. It keeps
-the outline and keep-out of releases 1.0 and 1.1 and each pin's edge and range,
+Release 1.3 is a new layout of the mended RTL, built by the whole flow. It keeps
+the outline and keep-out of the earlier releases and each pin's edge and range,
 but the place of each pin within its range follows the new netlist, so you take
-release 1.2's abstract in place of the older one (the pin table below is written
+release 1.3's abstract in place of the older one (the pin table below is written
 from it). What changes for you:
 
 .. list-table::
@@ -27,35 +27,34 @@ from it). What changes for you:
    :widths: 34 22 22 22
 
    * - Item
-     - Release 1.1
      - Release 1.2
+     - Release 1.3
      - Run
    * - Pin places within their ranges
-     - those of release 1.0
+     - those of run r34
      - new, see the pin table
-     - r34
+     - r39
    * - ``clk_l2`` insertion delay and skew, slow corner
-     - 3.472 and 0.450 ns
      - 3.148 and 0.556 ns
-     - r31, r34
+     - 3.162 and 0.504 ns
+     - r34, r39
    * - Setup and hold slack, worst of modes and corners
-     - +0.451 and +0.093 ns
      - +0.526 and +0.101 ns
-     - r31, r34
-   * - Two cores streaming hits in one bank group
-     - 3.2 words per cycle
-     - 4.0 words per cycle
-     - ``workload`` run
+     - +0.827 and +0.077 ns
+     - r34, r39
+   * - Two uncached writes of both cores with one writeback entry free
+     - one write can be lost
+     - both reach memory
+     - ``maint`` run
 
-Release 1.2 also mends these faults of release 1.1, seen at the ports: a way
-conversion after a preload left the converting ways' dirty lines valid and
-locked, a preload into a set with one usable way could deadlock core 0, both
-cores could stop for up to 1,020 cycles when their lanes replayed each other, and
-the ring node could join frames after a frame cut short, load a header that
-arrived in its own reset, or misframe its input when its reset ended in the
-middle of a frame. *Kinabalu-L2C design review* lists each with its case. The
-wait bounds, latencies and rates of *Kinabalu-L2C interface* are those of
-release 1.1. Release 1.1 (``v1.1``) and release 1.0 (``v1.0``) stay available and
+Release 1.3 also mends these faults of release 1.2, seen at the ports: two
+uncached reads could share the last fill entry, a core request could ask for
+banks at the lowest age long after the allocation queue had emptied, and a miss
+held for its victim's banks could lose its turn to a younger miss.
+*Kinabalu-L2C design review* lists each with its case. The wait bounds,
+latencies and rates of *Kinabalu-L2C interface* are those of release 1.2, and
+the bank wait of 4 cycles while a maintenance command runs now holds (RW-3).
+Releases 1.2 (``v1.2``), 1.1 (``v1.1``) and 1.0 (``v1.0``) stay available and
 build at their own commits.
 
 Views
@@ -177,25 +176,25 @@ registers as the sign-off command measures it.
      - Mean arrival at port registers (ns)
      - Port register skew (ns)
    * - ``ss_100C_1v60``
-     - 3.148
-     - 0.556
-     - 2.862
-     - 0.283
+     - 3.162
+     - 0.504
+     - 2.817
+     - 0.268
    * - ``tt_025C_1v80``
-     - 1.781
-     - 0.300
-     - 1.636
-     - 0.142
+     - 1.785
+     - 0.289
+     - 1.615
+     - 0.143
    * - ``ff_n40C_1v95``
-     - 1.224
-     - 0.200
-     - 1.128
-     - 0.096
+     - 1.236
+     - 0.229
+     - 1.111
+     - 0.104
 
 The Liberty models give the clock insertion delay for your clock balancing.
 The abstract gives both clock pins ``USE CLOCK``. Drive them with a transition
 of at most 0.5 ns. ``clk_ring`` reaches
-its port registers at 1.03 ns on average at the slow corner, with 0.03 ns of
+its port registers at 1.07 ns on average at the slow corner, with 0.01 ns of
 skew.
 
 Port timing
@@ -235,10 +234,10 @@ Inputs are assumed to be driven by the equivalent of a
 wiring to a neighbour is longer than that load allows, add a repeater outside
 the block and take its delay from the neighbour's side of the budget.
 
-With these budgets the routed block has +0.526 ns of setup slack at the slow
-corner and +0.101 ns of hold slack at the fast corner in the ``func`` mode, and
-its worst output paths leave +1.613 ns of setup at the slow corner and
-+0.268 ns of hold at the fast corner. The
+With these budgets the routed block has +0.827 ns of setup slack at the slow
+corner and +0.077 ns of hold slack at the fast corner in the ``func`` mode, and
+its worst output paths leave +1.682 ns of setup at the slow corner and
++0.290 ns of hold at the fast corner. The
 timing models agree with the block's own timing on every port but the two
 clocks, at each corner, within 10 ps where they are optimistic and 50 ps where
 they are pessimistic (``make view-checks``). The setup and hold checks and the
@@ -291,9 +290,9 @@ Each rail has 41 met5 straps in the abstract, which marks them as the ports of
 between the straps, so you can join the straps and route nothing else on met5
 over the block.
 
-On the testbench's workload the block draws 132.7 mW (an estimate, with 6 mW
-for each SRAM macro), and its own static drop is 0.459% on ``VDD`` and
-0.465% on ``VSS``, with the supply at the strap ends as above,
+On the testbench's workload the block draws 132.1 mW (an estimate, with 6 mW
+for each SRAM macro), and its own static drop is 0.466% on ``VDD`` and
+0.472% on ``VSS``, with the supply at the strap ends as above,
 against the 3% of each rail. The drops of the chip grid and of the block add, so
 the chip grid must deliver the supply at the strap ends within the chip's own
 share of the drop budget.
@@ -375,18 +374,16 @@ Known limits
   conditions they were written for (ideal input transition, 20 fF on outputs).
   At 100 fF on an output they read up to 0.30 ns pessimistic for the latest
   arrival and 0.19 ns optimistic for the earliest, as measured on the layouts
-  of releases 1.0 and 1.1 and not again on release 1.2's.
+  of releases 1.0 and 1.1 and not again on those of releases 1.2 and 1.3.
 - The abstract gives each pin the gate and diffusion antenna areas of the cells
   on its net, but no partial metal areas.
 - Under contention the wait of a port's oldest request is bounded by the
   derivation in *Kinabalu-L2C specification*: 99 cycles for a read and 97 for
   a write. The pipeline model checks
   the marker's rule at its own size, not the figures, and the testbench
-  measured 14 at most.
-- The review of release 1.2's rules left three findings open: a walk step on
-  a set with a bad entry skips its own line, a core request can wait 5 cycles
-  for its banks while a command runs against the 4 stated, and a held miss can
-  let a younger miss allocate first (*Kinabalu-L2C design review*, RW-2 to
-  RW-4).
+  measured 13 at most (run r39).
+- An address walk step on a set with a bad entry reports the entry and skips
+  its own line, so a preload can leave the line unloaded and a write back can
+  leave it dirty (*Kinabalu-L2C design review*, RW-2).
 - Do not run the netlist in Verilator with the kit's cell models (see
   Gate-level simulation).

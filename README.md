@@ -7,30 +7,25 @@ AXI4 DMA slave and the fill and writeback path meet at the banks through per-ban
 AXI4 master reaches the external memory controller, and a register ring on its own clock
 configures the block. It is closed flat as one level, `l2c`, on sky130hd at 12.8 ns.
 
-![Routed design of release 1.2, run r34](runs/final_r34.png)
+![Routed design of release 1.3, run r39](runs/final_r39.png)
 
-Release 1.2 is a new layout of the mended RTL, built by the whole flow from a clean checkout. It
-keeps the replay marker of release 1.1, now part of the RTL, and mends the faults that a reading of
-release 1.1 at its ports found: a way conversion after a preload that locked the converting ways'
-dirty lines, a maintenance step sent back that kept core 0 out of the pipeline, two lanes that
-replayed each other until an age saturated, a ring node that joined frames after a frame cut short
-or loaded a header in its own reset, and two cores that reached 3.2 words per cycle on one bank
-group (design review RV-1 to RV-6). The keep-out is now checked on the routed layout (RV-7), the
-testbench's reset check judges the first edge of every reset (RV-8), and a review of the changed
-rules found a ring node that misframed its input after its own reset, which is mended too (RW-1).
-Each design fault has a bench case that fails on release 1.1's RTL, and the two new checks each
-fail on a bad input (see `runs/r32_release_1_2_rtl.rst`). Run r34 was `make signoff` with
-`--record` on a clean checkout of commit 82f6b6e with an empty home folder: SIGNOFF PASS with the
-locked limits and goals and an empty pending list, and every own check passed, in 2,277 s (see
-`runs/r34_release_1_2_signoff.rst`). Cases for the two control mutants that it left alive followed
-(runs r35 and r36), and run r37, the same `make signoff` on commit 84fb8ad with those cases, gave
-SIGNOFF PASS again with every own check passing in 2,061 s, the routed DEF byte-equal to r34's, 20
-of 20 control mutants caught, and the figures recorded anew (see
-`runs/r37_release_1_2_record.rst`). Release 1.2 is tagged `v1.2`, on the commit that records runs
-r35 to r37, whose build is that of commit 84fb8ad. The outline, 3,373.64 x 2,248.99 um (7,587,283
-um²), fixed at RTL freeze by 45% utilization, the keep-out, and each pin's edge and range are those
-of release 1.0, but the pins' places within their ranges follow the new netlist, so the chip takes
-release 1.2's abstract.
+Release 1.3 is a new layout of the mended RTL, built by the whole flow from a clean checkout. It
+mends the faults that a reading of release 1.2 at its ports found: two uncached accesses accepted
+in one cycle could share the last free buffer entry, so that one core's uncached write never
+reached memory (design review RX-1), a queue order kept after two misses had waited together made
+core 0 ask for banks at the lowest age, so that a hit waited 10 cycles for its banks against the
+stated 3 (RX-2), and a miss held for its dirty victim's banks could lose its turn to a younger miss
+(RX-3 and RW-4). A lane that is granted its banks and leaves HB without them now starts its bank
+age again, so a core request waits at most 4 cycles for its banks while a command runs, as the
+interface states (RW-3). Each fault has a bench case that fails on release 1.2's RTL (see
+`runs/r38_release_1_3_rtl.rst`). On the new netlist the clock tree builder now aims at 0.20 ns of
+slew, because at 0.25 ns the routed tree broke both the skew and the insertion delay limits. Run
+r39 was `make signoff` with `--record` on a clean checkout of commit e2ed336 with an empty home
+folder: SIGNOFF PASS with the locked limits and goals and an empty pending list, every own check
+passed, and the figures were recorded anew, in 2,243 s (see `runs/r39_release_1_3_signoff.rst`).
+The outline, 3,373.64 x 2,248.99 um (7,587,283 um²), fixed at RTL freeze by 45% utilization, the
+keep-out, and each pin's edge and range are those of release 1.0, but the pins' places within their
+ranges follow the new netlist, so the chip takes release 1.3's abstract.
 
 ## Targets and results
 
@@ -38,30 +33,30 @@ release 1.2's abstract.
 |---|---|---|---|
 | Cache hit latency | at most 7 cycles | 6 | testbench, `+test=basic` |
 | RAM-window hit latency | at most 5 cycles | 4 | testbench, `+test=basic` |
-| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r34 |
-| Two cores on one bank group | four words per cycle (interface) | 4.000 for reads, the same lines and writes to dirty lines | testbench `+test=workload`, r34 |
-| Oldest request's wait under contention | the interface's 99 (read) and 97 (write) cycles | asserted in every run; 14 at most over the aging run | testbench `+test=aging`, r37 |
-| Miss and writeback rates, memory at its fastest | the interface's bounds | 0.1818 and 0.1333 lines per cycle | testbench `+test=memerr` |
-| Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 38,930 synthesized, BUFFER_ENTRIES = 6 | r34 |
+| Bank throughput, two cores streaming line reads | at least 7.9 words per cycle | 8.0 on the RTL and on the routed netlist | testbench `+test=workload`; `make gate-workload`, r39 |
+| Two cores on one bank group | four words per cycle (interface) | 4.000 for reads, the same lines and writes to dirty lines | testbench `+test=workload`, r39 |
+| Oldest request's wait under contention | the interface's 99 (read) and 97 (write) cycles | asserted in every run; 13 at most over the aging run | testbench `+test=aging`, r39 |
+| Miss and writeback rates, memory at its fastest | the interface's bounds | 0.1818 and 0.1333 lines per cycle | testbench `+test=memerr`, r39 |
+| Cells | about 37,000 (estimate; the limits' 74,000 is a ceiling) | 39,301 synthesized, BUFFER_ENTRIES = 6 | r39 |
 | Utilization at RTL freeze | 45% | 44.62% (the outline is kept since) | r18 |
-| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.526 ns | r34 |
-| Hold at ss and ff | slack at least 0 | +0.101 ns | r34 |
-| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r34 |
-| Clock-pin slew at typical (sign-off) | at most 150 ps | 126.57 ps | r34 |
-| Port register skew (sign-off) | at most 0.5 ns | 0.283 ns | r34 |
-| clk_l2 skew | at most 0.6 ns | 0.556 ns | r34 |
-| clk_l2 insertion delay | at most 3.5 ns | 3.148 ns | r34 |
-| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,374 nets off | r34 |
-| Keep-out, no cells, macros or signal routes | nothing inside | 0 of 549,117 components, 1,173 pins, 729,155 wire segments and 605,277 vias inside | `make keepout-check`, r34 |
-| Static IR drop | 3% per rail | 0.459% on VDD and 0.465% on VSS | r34 |
-| DRC and LVS | clean | DRC clean, LVS clean | r34 |
-| Scan chains shift through | every chain | 9 of 9 chains, 8,293 flops | `make scan-sim`, r34 |
-| No control output unknown after reset | none | none | `make reset-x`, r34 |
+| Setup at ss, 1.60 V, 100 C, 12.8 ns, every mode | slack at least 0 | +0.827 ns | r39 |
+| Hold at ss and ff | slack at least 0 | +0.077 ns | r39 |
+| Maximum transition | 0.75 ns data, 0.5 ns clock | met (sign-off electrical check) | r39 |
+| Clock-pin slew at typical (sign-off) | at most 150 ps | 98.51 ps | r39 |
+| Port register skew (sign-off) | at most 0.5 ns | 0.268 ns | r39 |
+| clk_l2 skew | at most 0.6 ns | 0.504 ns | r39 |
+| clk_l2 insertion delay | at most 3.5 ns | 3.162 ns | r39 |
+| Clock trunks on met3 and met4, double width and spacing | no segment off the rule | 0 of 1,270 nets off | r39 |
+| Keep-out, no cells, macros or signal routes | nothing inside | 0 of 549,993 components, 1,173 pins, 721,538 wire segments and 605,172 vias inside | `make keepout-check`, r39 |
+| Static IR drop | 3% per rail | 0.466% on VDD and 0.472% on VSS | r39 |
+| DRC and LVS | clean | DRC clean, LVS clean | r39 |
+| Scan chains shift through | every chain | 9 of 9 chains, 8,295 flops | `make scan-sim`, r39 |
+| No control output unknown after reset | none | none | `make reset-x`, r39 |
 | Tag write queue, queued or staged writes | at most its 8 entries | proved by induction; a ninth write without the fill's hold | `make tag-queue-proof`, `make tag-queue-proof-fails` |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (18 of 20 in r34) | r36, r37 |
-| Coverage | 90% of lines and branches | 99.69% and 98.51% | r34 |
-| Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r34 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes | r34, r37 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | r39 |
+| Coverage | 90% of lines and branches | 99.69% and 98.52% | r39 |
+| Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r39 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes | r39 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
@@ -70,23 +65,21 @@ the sign-off command for what it does not measure: the floorplan and scan rules,
 the routed layout, the trunk rule, skew and insertion delay, the scan shift simulation, the
 four-state reset check, the tag write queue proof, the workload on the routed netlist, the IR drop
 map and the checks of the hand-off views. `make signoff` runs them all after the command, in
-38 minutes in run r34.
+37 minutes in run r39.
 
-Open in release 1.2, each with its case in `doc/design_review.rst` or its run record:
+Open in release 1.3, each with its case in `doc/design_review.rst` or its run record:
 
 - An address walk step whose set holds an entry with bad parity reports it and finishes without
   acting on its own line, so a preload can leave its line unloaded and a write back its line
   dirty, with only the parity report as a sign (RW-2, shown in a scratch bench, not covered).
-- While a command runs, a maintenance step that is sent back and the core request behind it on
-  the same lane can each pass a waiting core request, which can then wait 5 cycles for its banks
-  against the interface's 4 (RW-3, worked by hand, not simulated).
-- A miss held for its victim's banks can let a younger miss of the other lane allocate first;
-  only latency and order are affected (RW-4, worked by hand, not simulated).
-- The global route leaves 13 tracks over the router's adjusted capacity on 12 gcell edges, with
-  no edge short of real tracks (CL-6, run r34).
+- The mend of RW-3, which holds a core request's bank wait to 4 cycles while a command runs, has
+  no bench case: a trial bench never took a wait past 4 cycles at the ports on release 1.2's RTL
+  either, so the bound rests on the derivation in the specification (run r38).
+- The global route leaves 15 tracks over the router's adjusted capacity on 15 gcell edges, with
+  no edge short of real tracks (CL-6, run r39).
 - `BUFFER_ENTRIES` stays at 6, the value of the earlier releases, although on the mended RTL 4
-  or 5 entries synthesize nearer the estimate of 37,000 cells (35,866 and 38,168 against 38,940).
-  The layout was closed at 6 (run r34).
+  or 5 entries synthesize nearer the estimate of 37,000 cells (35,481 and 38,731 against 39,311).
+  The layout was closed at 6 (run r39).
 - Mutant 25 of the draw of all mutants survives, and `make dma-queue-equiv` proves it equal at
   the ports (CL-3).
 - The pipeline model checks the marker's rule at its own size but not the wait figures, which
@@ -95,13 +88,17 @@ Open in release 1.2, each with its case in `doc/design_review.rst` or its run re
 
 ## Earlier releases
 
+Release 1.2 (`v1.2`, the records commit 0f75c58 of the build of commit 84fb8ad) is the layout of
+the RTL that mended release 1.1's faults, signed off by runs r34 and r37, and builds at that
+commit with `make views`. It keeps the faults that release 1.3 mends.
+
 Release 1.1 (`v1.1`, the records commit 6357d0c of the build of commit bf9e7eb) is release 1.0's
 routed layout with the functional ECO replay_age, signed off by run r31. Its stage, scripts,
 patches and sign-off configuration stay in `eco/replay_age/` and `tools/eco.mk`, outside the
 build and CI, and run at that commit (`make eco-views eco-checks`, and `make signoff` for both of
 its layouts). Release 1.0 (`v1.0`, commit 5527f52, whose design files are those of commit
 108c761) was signed off by runs r18 and r19, and builds at that commit with `make views`. Both
-keep the faults that release 1.2 mends.
+keep the faults that releases 1.2 and 1.3 mend.
 
 ## Using the repository
 
