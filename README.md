@@ -130,7 +130,7 @@ placed design, the keep-out check's bad input, the equivalence check of the plac
 `signoff run --early` on the placed design, the four-state reset check, the proof of the tag
 write queue bound with its failing case, the DMA bank queue proof with its failing case, the scan shift simulation of the placed netlist
 with its failing case, and the bad inputs of the view checks that need no layout. A rehearsal
-of CI on a clean clone with an empty home folder took 533 s on commit 82f6b6e.
+of CI on a clean clone with an empty home folder took 507 s on commit f217e85.
 
 ## Where things are
 
