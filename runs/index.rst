@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. Slacks are setup at the slow corner
 (ss, 1.60 V, 100 C) with the derates and uncertainty of the functional constraints, with ideal clocks before the
 clock tree and propagated clocks after it, from the flow's own timing report at that stage, or
-from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25, r26, r28, r29, r31, r34, r35, r37 and r39, and from the router's own extraction at the end of the ECO stage in r22, r32 and r38. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
+from the sign-off command's worst over modes and corners in r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25, r26, r28, r29, r31, r34, r35, r37, r39 and r40, and from the router's own extraction at the end of the ECO stage in r22, r32 and r38. Hold is the worst over corners. Run r11 gives the worst of its five variants. Overflow is the global router's total.
 DRC is the router's marker count after detailed routing, or the kit deck's marker count where
-the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25, r26, r28, r29, r31, r34, r35, r37, r39); the router left no marker in either. Area is the design
+the sign-off command ran it (r06, r07, r09, r10, r12, r13, r14, r15, r18, r19, r20, r21, r23, r24, r25, r26, r28, r29, r31, r34, r35, r37, r39, r40); the router left no marker in either. Area is the design
 area (standard cells, taps and macros) as the placer reports it. An overflow marked (adj.) is
 over the router's adjusted capacity only, with no edge over the real capacity.
 
@@ -60,6 +60,7 @@ r37  make signoff, both cases recorded      sign-off      +0.526    0         +0
 r38  HB mends, release 1.2 flow             ECO stage     +0.828    0         +0.104     not read   0    not read
 r38  tree builder's slew aim 0.20 ns        ECO stage     +0.727    0         +0.083     not read   0    not read
 r39  make signoff, release 1.3              sign-off      +0.827    0         +0.077     15 (adj.)  0    3,291,458
+r40  release bars, release 1.3              sign-off      +0.827    0         +0.077     15 (adj.)  0    3,291,458
 ===  =====================================  ============  ========  ========  =========  =========  ===  =======================
 
 Records
@@ -105,3 +106,4 @@ Records
    r37_release_1_2_record
    r38_release_1_3_rtl
    r39_release_1_3_signoff
+   r40_release_1_3_release_bars

@@ -23,9 +23,13 @@ slew, because at 0.25 ns the routed tree broke both the skew and the insertion d
 r39 was `make signoff` with `--record` on a clean checkout of commit e2ed336 with an empty home
 folder: SIGNOFF PASS with the locked limits and goals and an empty pending list, every own check
 passed, and the figures were recorded anew, in 2,243 s (see `runs/r39_release_1_3_signoff.rst`).
-The outline, 3,373.64 x 2,248.99 um (7,587,283 um²), fixed at RTL freeze by 45% utilization, the
-keep-out, and each pin's edge and range are those of release 1.0, but the pins' places within their
-ranges follow the new netlist, so the chip takes release 1.3's abstract.
+Run r40, the same `make signoff` with `--release` on commit f9d6201, which records r39, passed
+every bar, the record included, with the routed DEF byte-equal to r39's (see
+`runs/r40_release_1_3_release_bars.rst`). Release 1.3 is tagged `v1.3` on the commit that records
+run r40, whose build is that of commit e2ed336. The outline, 3,373.64 x 2,248.99 um (7,587,283
+um²), fixed at RTL freeze by 45% utilization, the keep-out, and each pin's edge and range are those
+of release 1.0, but the pins' places within their ranges follow the new netlist, so the chip takes
+release 1.3's abstract.
 
 ## Targets and results
 
@@ -56,7 +60,7 @@ ranges follow the new netlist, so the chip takes release 1.3's abstract.
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | r39 |
 | Coverage | 90% of lines and branches | 99.69% and 98.52% | r39 |
 | Hand-off views | checked as the chip uses them | LEF, GDS, netlist, SPEF and Liberty checks pass; netlist proved equal to the RTL | `make view-checks`, r39 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes | r39 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passes | r39, r40 |
 
 Timing at every corner rests on the typical-only SRAM views with their own derate, and power
 and IR drop on the SRAMs' Liberty and 6 mW each, so those figures are estimates. The block is one
